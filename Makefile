@@ -11,7 +11,9 @@ FLOW_SDC ?= constraints/argent_cmp_flow.sdc
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME FRAME_SLOTS RTL_FILES FLOW_SDC
 
-FLOW := build/flow
+FLOW ?= build/flow
+FLOW_DIR := $(FLOW)
+export FLOW_DIR
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_NAMES := $(foreach vt,RVT LVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120 asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122 \
   asap7sc7p5t_OA_$(vt)_SS_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120 asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123)

@@ -6,7 +6,7 @@
 FLOW_THREADS ?= 6
 export FLOW_THREADS
 
-VIEWS := build/views
+VIEWS := $(FLOW)/views
 KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
 FAST_LIB_NAMES := $(foreach vt,RVT LVT,asap7sc7p5t_AO_$(vt)_FF_nldm_211120 asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122 \
   asap7sc7p5t_OA_$(vt)_FF_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120 asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123)
@@ -28,8 +28,12 @@ $(FLOW)/lib/%_ff.lib: $(KIT_LIB)/%.lib
 	@head -n 1 $@ | grep -q '_ff)' || { echo "$@: library name not renamed"; rm -f $@; exit 1; }
 
 # Content stamps
-$(FLOW)/cts.inputs: FORCE $(FLOW)/place.odb $(CORNER_LIBS)
+$(FLOW)/cts_tree.inputs: FORCE $(FLOW)/place.odb $(CORNER_LIBS)
 	$(call stamp,$(FLOW)/place.odb flow/cts.tcl $(CORNER_SCRIPTS) $(FLOW_SDC) $(wildcard constraints/*.tcl) \
+	  $(CORNER_LIBS),"FLOW_SDC=$(FLOW_SDC)" FLOW_THREADS=$(FLOW_THREADS))
+
+$(FLOW)/cts.inputs: FORCE $(FLOW)/cts_tree.odb
+	$(call stamp,$(FLOW)/cts_tree.odb flow/cts_repair.tcl $(CORNER_SCRIPTS) $(FLOW_SDC) $(wildcard constraints/*.tcl) \
 	  $(CORNER_LIBS),"FLOW_SDC=$(FLOW_SDC)" FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/route.inputs: FORCE $(FLOW)/cts.odb
@@ -46,8 +50,11 @@ $(VIEWS)/views.inputs: FORCE $(FLOW)/final.odb
 	  constraints/argent_cmp_shift.sdc $(wildcard constraints/*.tcl) $(CORNER_LIBS),FLOW_THREADS=$(FLOW_THREADS))
 
 # Stages
-$(FLOW)/cts.odb: $(FLOW)/cts.inputs
+$(FLOW)/cts_tree.odb: $(FLOW)/cts_tree.inputs
 	openroad -no_init -exit flow/cts.tcl 2>&1 | tee $(FLOW)/logs/cts.log | grep -E '^(cts|\[ERROR)'
+
+$(FLOW)/cts.odb: $(FLOW)/cts.inputs
+	openroad -no_init -exit flow/cts_repair.tcl 2>&1 | tee $(FLOW)/logs/cts_repair.log | grep -E '^(cts|\[ERROR)'
 
 $(FLOW)/route.odb: $(FLOW)/route.inputs
 	openroad -no_init -exit flow/route.tcl 2>&1 | tee $(FLOW)/logs/route.log | grep -E '^(route|\[ERROR|\[INFO GRT-0096)'

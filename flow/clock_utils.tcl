@@ -182,9 +182,14 @@ proc pad_branch {feed_name delay {measure 0}} {
   }
   set source [[$feed findITerm A] getNet]
   lassign [inst_xy $feed] x y
+  set first 0
+  while {[$block findInst ${feed_name}_pad_$first] ne "NULL"} {
+    incr first
+  }
   for {set index 0} {$index < $count} {incr index} {
-    set pad_net [new_clock_net ${feed_name}_pad_$index]
-    add_buffer ${feed_name}_pad_$index BUFx2_ASAP7_75t_R [expr {$x - 0.6 * ($index + 1)}] $y $source $pad_net
+    set name ${feed_name}_pad_[expr {$first + $index}]
+    set pad_net [new_clock_net $name]
+    add_buffer $name BUFx2_ASAP7_75t_R [expr {$x - 0.6 * ($first + $index + 1)}] $y $source $pad_net
     [$feed findITerm A] disconnect
     [$feed findITerm A] connect $pad_net
     set source $pad_net

@@ -9,7 +9,7 @@ if {[info exists ::env(FLOW_CORNERS)]} {
   set corners $::env(FLOW_CORNERS)
 }
 define_corners {*}$corners
-set lib_dir build/flow/lib
+set lib_dir $::env(FLOW_DIR)/lib
 set kit_lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach corner $corners {
   set tag [string toupper $corner]

@@ -1,6 +1,6 @@
 # Clock tree
 set platform $::env(FLOW_HOME)/platforms/asap7
-set flow_dir build/flow
+set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 set_thread_count $::env(FLOW_THREADS)
 read_db $flow_dir/place.odb
@@ -190,6 +190,40 @@ foreach {feed early} $early_pins {
 }
 estimate_parasitics -placement
 
+# Bring test_clk to every domain's registers with the clk_core arrival
+# In test mode each mux passes test_clk straight into its own tree, and those trees differ by up to
+# 300 ps, which capture-mode crossings and chains would pay in hold buffers. Each of the other three
+# muxes gets its test input through a feed buffer of its own, padded to the clk_core registers in
+# two measured rounds.
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+set test_target [mean_arrival $core_registers]
+set test_net [[$core_mux findITerm B1] getNet]
+foreach domain {cfg fe mac} {
+  set mux [$block findInst u_clk_${domain}_mux.u_out]
+  set registers [registers_only [tree_sinks [[$mux findITerm Y] getNet]]]
+  set late [expr {$test_target - [mean_arrival $registers]}]
+  set test_input [$mux findITerm B1]
+  lassign [inst_xy $mux] x y
+  set feed_net [new_clock_net clk_${domain}_test_feed]
+  add_buffer clk_${domain}_test_feed BUFx4_ASAP7_75t_L [expr {$x - 1.0}] $y [$test_input getNet] $feed_net
+  $test_input disconnect
+  $test_input connect $feed_net
+  foreach round {1 2} {
+    puts [format "cts: test_clk reaches the %s registers %.1f ps before the clk_core ones" $domain $late]
+    pad_branch clk_${domain}_test_feed $late 1
+    estimate_parasitics -placement
+    set late [expr {$test_target - [mean_arrival $registers]}]
+  }
+}
+foreach domain {cfg fe mac} {
+  set registers [registers_only [tree_sinks [[[$block findInst u_clk_${domain}_mux.u_out] findITerm Y] getNet]]]
+  puts [format "cts: test_clk at the %s registers %.1f ps, at the clk_core ones %.1f ps" $domain \
+    [mean_arrival $registers] [mean_arrival $core_registers]]
+}
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+
 # Legalize the feeds and the pads
 detailed_placement
 estimate_parasitics -placement
@@ -216,47 +250,8 @@ foreach record $sram_feed {
 close $handle
 unset_case_analysis [get_ports test_mode]
 
-# Save the tree before repair
+# Save the tree
+# Repair runs in a session of its own (flow/cts_repair.tcl): reading the constraints a second time
+# over the untreed ones left them at -6.2 ns of setup slack, against -0.28 ns when read once.
 write_db $flow_dir/cts_tree.odb
-
-# Time the ports from the built tree
-# The constraints name the clocks at the mux outputs and move the port budgets to the registers'
-# mean arrival once the tree exists, so they are read again here.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-tee -file $tree_report -append -quiet {report_clock_skew -setup -digits 1}
-tee -file $tree_report -append -quiet {report_clock_min_period}
-timing_summary "cts before repair" $tree_report
-puts "cts: tree built in [expr {[clock seconds] - $start_time}] s"
-
-# Repair setup, then hold with a margin, at SS and FF
-set repair_start [clock seconds]
-repair_design
-repair_timing -setup -repair_tns 50 -max_passes 4
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-puts "cts: repair took [expr {[clock seconds] - $repair_start}] s"
-
-# Legalize and connect the new cells to the grid
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-
-# Report timing per corner
-set timing_report $report_dir/cts_timing.rpt
-set handle [open $timing_report w]
-puts $handle "Timing of $flow_dir/cts.odb with placement parasitics, written by flow/cts.tcl"
-close $handle
-timing_summary "cts" $timing_report
-tee -file $timing_report -append -quiet {report_clock_skew -setup -digits 1}
-tee -file $timing_report -append -quiet \
-  {report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1}
-tee -file $timing_report -append -quiet \
-  {report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1}
-report_design_area
-
-# Save
-write_db $flow_dir/cts.odb
-puts "cts: wrote $flow_dir/cts.odb in [expr {[clock seconds] - $start_time}] s"
+puts "cts: wrote $flow_dir/cts_tree.odb in [expr {[clock seconds] - $start_time}] s"

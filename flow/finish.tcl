@@ -1,5 +1,5 @@
 # Finish
-set flow_dir build/flow
+set flow_dir $::env(FLOW_DIR)
 set_thread_count $::env(FLOW_THREADS)
 read_db $flow_dir/route.odb
 

@@ -1,6 +1,6 @@
 # Floorplan
 set platform $::env(FLOW_HOME)/platforms/asap7
-set flow_dir build/flow
+set flow_dir $::env(FLOW_DIR)
 set_thread_count 8
 
 # Read the kit, the macros and the netlist

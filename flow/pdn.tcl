@@ -1,5 +1,5 @@
 # Power grid
-set flow_dir build/flow
+set flow_dir $::env(FLOW_DIR)
 set_thread_count 8
 read_db $flow_dir/floorplan.odb
 

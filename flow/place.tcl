@@ -1,5 +1,5 @@
 # Placement
-set flow_dir build/flow
+set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 set_thread_count 8
 read_db $flow_dir/pdn.odb

@@ -4,7 +4,7 @@ import os
 import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-flow_dir = "build/flow"
+flow_dir = os.environ["FLOW_DIR"]
 picture = os.path.join(flow_dir, "reports", "place.png")
 
 # Read the DEF with every LEF that it uses, keeping instance names

@@ -1,10 +1,11 @@
 # Routing
 set platform $::env(FLOW_HOME)/platforms/asap7
-set flow_dir build/flow
+set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 set_thread_count $::env(FLOW_THREADS)
 read_db $flow_dir/cts.odb
 source flow/corners.tcl
+source flow/clock_utils.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
@@ -28,28 +29,31 @@ pin_access
 global_route -congestion_report_file $report_dir/route_congestion.rpt -congestion_iterations 50 -verbose
 puts "route: global route done in [expr {[clock seconds] - $start_time}] s"
 
-# Repair timing with the global routes
+# Repair slew and capacitance with the global routes
+# Timing is left as the clock tree stage left it, for the reason given there.
 estimate_parasitics -global_routing
-timing_summary "route global" 
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
-timing_summary "route global after repair" $report_dir/route_timing.rpt
+set handle [open $report_dir/route_timing.rpt w]
+puts $handle "Timing of $flow_dir/route.odb, written by flow/route.tcl"
+close $handle
+timing_summary "route global" $report_dir/route_timing.rpt
 
 # Check antennas
 # The kit's technology LEF carries no antenna rules, so this is expected to find nothing.
 check_antennas -report_file $report_dir/route_antennas.rpt
 
-# Route in detail
+# Save the global routes
+write_db $flow_dir/route_global.odb
+
+# Route in detail, within the layers set above
 set route_start [clock seconds]
-detailed_route -output_drc $report_dir/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 puts "route: detailed route done in [expr {[clock seconds] - $route_start}] s"
 
 # Count the router's remaining violations

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 
 # Read the reset synchronizer and divider registers, which stay plain flops
 set plain_flops {}
-set wrapper_file [open build/flow/synth_wrappers.txt]
+set wrapper_file [open $::env(FLOW_DIR)/synth_wrappers.txt]
 while {[gets $wrapper_file line] >= 0} {
   lassign $line module scope flop
   if {$module in {cmp_reset_sync cmp_clock_divider}} {

@@ -61,7 +61,7 @@ proc next_stage {flop stage_flops} {
 
 # Group each synchronizer's stages in shift order
 set stage_flops {}
-set wrapper_file [open build/flow/synth_wrappers.txt]
+set wrapper_file [open $::env(FLOW_DIR)/synth_wrappers.txt]
 while {[gets $wrapper_file line] >= 0} {
   lassign $line module scope flop
   set name [string map {[ \\[ ] \\]} $flop]
@@ -209,7 +209,7 @@ proc drive_scan_out {bterm net} {
 # Stitch each chain, with a DLLx1 lockup latch on the launch clock at every change of domain
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set lockups 0
-set report [open build/flow/reports/scan_chains.rpt w]
+set report [open $::env(FLOW_DIR)/reports/scan_chains.rpt w]
 puts $report "Scan chains of the placed block, written by flow/scan_stitch.tcl"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm scan_in\[$chain\]] getNet]

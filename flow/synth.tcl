@@ -2,7 +2,7 @@
 yosys -import
 
 set top argent_cmp
-set flow_dir build/flow
+set flow_dir $::env(FLOW_DIR)
 set lib_dir $flow_dir/lib
 set report_dir $flow_dir/reports
 file mkdir $report_dir

@@ -1,8 +1,8 @@
 # Hand-off views
 # One corner a session (FLOW_CORNERS): with both loaded, the fast view takes the slow clock-to-output.
 set platform $::env(FLOW_HOME)/platforms/asap7
-set flow_dir build/flow
-set view_dir build/views
+set flow_dir $::env(FLOW_DIR)
+set view_dir $::env(FLOW_DIR)/views
 set corner $::env(FLOW_CORNERS)
 set_thread_count $::env(FLOW_THREADS)
 file mkdir $view_dir

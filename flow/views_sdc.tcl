@@ -1,8 +1,8 @@
 # Hand-off constraints of one mode (FLOW_MODE)
 # The mode's constraints are read on the routed block with its tree built, so the port budgets are
 # written against the registers' mean clock arrival.
-set flow_dir build/flow
-set view_dir build/views
+set flow_dir $::env(FLOW_DIR)
+set view_dir $::env(FLOW_DIR)/views
 set mode $::env(FLOW_MODE)
 file mkdir $view_dir
 read_db $flow_dir/final.odb

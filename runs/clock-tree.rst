@@ -1,0 +1,55 @@
+Clock tree: designed trunk against the tree builder's own tree
+==============================================================
+
+Every run below built the clock trees on a full placement (``FRAME_SLOTS`` 64) with the flow constraints, ``set_wire_rc -clock -layer M5`` and LVT clock cells, and measured clock arrivals at SS with placement parasitics, ``test_mode`` at 0.
+Arrivals are the latest rising arrival at each register clock pin, counted from the clock port.
+The limits are 350 ps of insertion on ``clk_core``, 420 ps on ``clk_cfg``, 80 ps of skew in every domain, ``clk_cfg`` within 40 ps of the mean ``clk_core`` arrival, and SRAM clocks about 60 ps ahead of the registers that feed them.
+
+Designed trunk
+--------------
+
+The trunk of the plan was built by script: the test mux beside the ``clk_core`` pin, five BUFx16f spine buffers running east 10 um above the bank row, a BUFx12f tap at the centre of each of three clusters (thirds of the core), the tree builder on the tap nets and on every gated net (``-clk_nets``), and each tap padded to the latest one.
+The trunk itself met its budget, with the spine node of the east cluster at 203 ps, but the tree below each tap took 165 to 185 ps, against the 120 ps of the plan::
+
+    cts: west registers at 300.7 ps, spine node 128.7 ps
+    cts: centre registers at 338.5 ps, spine node 165.4 ps
+    cts: east registers at 367.2 ps, spine node 202.8 ps
+
+The design has 119 ``clk_core`` clock gates, several driving 200 to 280 registers, so a gated register sits behind the gate and two or three tree levels more than a free one.
+With ``-clk_nets`` the tree builder does not balance the two, and three ways of hanging the gates earlier on the built tree were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - way of hanging the gates
+     - ``clk_core`` arrival (ps)
+     - spread (ps)
+     - cause of the spread
+   * - each gate pin on the tree net nearest its goal
+     - 280 to 595
+     - 315
+     - up to 60 um of stub on each chosen net slowed the nets above the leaves
+   * - one feed buffer per 20 um group of gates, any net
+     - 419 to 532
+     - 113
+     - feeds on the spine nodes loaded the spine; the mux output reached 81 ps
+   * - the same, nets within 30 um of the group only
+     - 357 to 650
+     - 293
+     - groups with no early net in reach stayed late
+
+After about three hours on the trunk the flow fell back to the tree builder's own tree, as planned for that case.
+
+Tree builder's tree
+-------------------
+
+``clock_tree_synthesis`` runs without ``-clk_nets`` on BUFx4 to BUFx12f (LVT), with sink clusters of 30, so it balances the gated branches itself.
+Three changes brought its ``clk_core`` arrivals from 491 to 588 ps down to 406 to 482 ps:
+
+* The tree builder moves the driver of every clock net towards its sinks, which left the ``clk_core`` mux in the middle of the core behind a 57 ps repeater from its pin, with the mux itself at 80 ps.
+  The muxes are now fixed while it runs, and a BUFx16f beside the ``clk_core`` mux drives the wire to the root.
+* With ``test_mode`` free the builder balanced ``test_clk`` across the four muxes and put five delay buffers (85 ps) into the ``clk_core`` root.
+  ``test_mode`` is held at 0 while it runs.
+* The SRAM clock pins are taken off before it runs and fed afterwards from a buffer on the tree net that gives them their lead, and the divider is fed from the ``clk_core`` tree net that brings the ``clk_cfg`` registers to the mean ``clk_core`` arrival.
+
+The figures of the tree that the routed block carries are in ``build/flow/reports/cts_tree.rpt``.
