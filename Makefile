@@ -78,6 +78,19 @@ $(FLOW)/place.odb: $(FLOW)/place.inputs
 $(FLOW)/reports/place.png: $(FLOW)/place_image.inputs
 	klayout -zz -r flow/place_image.py 2>&1 | tee $(FLOW)/logs/place_image.log
 
+# Whole sign-off
+# Builds the block to GDS and its views, runs every check of the signoff command in both modes and at every
+# corner, records the figures in runs/signoff.csv, then runs the project's own scripts on the final database.
+# Open items are listed in signoff/pending, so an open run ends with SIGNOFF OPEN and a zero status.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff
+signoff: finish views
+	@status=0; \
+	signoff run signoff/argent_cmp.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(FLOW)/logs/signoff.log || status=1; \
+	grep -qE '^SIGNOFF (PASS|OPEN)' $(FLOW)/logs/signoff.log || { echo "signoff: no passing or open verdict"; status=1; }; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
 # Continuous integration
 # Runs the lock, design and bench checks, the flow through placement, the early sign-off on the placed
 # database and the floorplan check, and counts them.

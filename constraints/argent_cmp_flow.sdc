@@ -74,7 +74,13 @@ set_output_delay {*}$axi_budget_clock -min 0.0 $axi_outputs
 
 # Scan budgets on every port, 40% of test_clk
 # The scan ports and the reset inputs have only this budget, the others have it beside their functional one.
-set test_clock [at_mean_arrival test_clk]
+# Once the tree is built, the registers see test_clk only as clk_core_test and its siblings, so the budget
+# counts from the mean clk_core_test arrival, as the shift constraints count from the mean test_clk arrival.
+if {$mux_clocks} {
+  set test_clock [at_mean_arrival clk_core_test]
+} else {
+  set test_clock [at_mean_arrival test_clk]
+}
 set test_budget [expr {0.4 * $test_period}]
 set test_inputs [get_ports -filter "direction == input" {rst_* scan_*}]
 set test_outputs [get_ports -filter "direction == output" scan_*]

@@ -45,8 +45,8 @@ signoff_run() {
 # Compare the locked files
 step lock signoff lock
 
-# Check the design description, run the testbench and its mutants
-step bench signoff_run signoff/argent_cmp.toml --only lock,design,bench,mutants
+# Check the design description, run the testbench, its mutants and its coverage
+step bench signoff_run signoff/argent_cmp.toml --only lock,design,bench,mutants,coverage
 
 # Run the RTL in four states and look for unknown control outputs after reset
 step fourstate make --no-print-directory check_fourstate
