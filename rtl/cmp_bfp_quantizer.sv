@@ -88,24 +88,31 @@ module cmp_bfp_quantizer (
     end
   end
 
-  // Select the depth
-  logic [3:0] depth_request;
-  logic [3:0] depth;
+  // Clamp every depth source ahead of the select
+  function automatic logic [3:0] clamp_depth(logic [3:0] request);
+    if (request < 4'd4) begin
+      return 4'd4;
+    end else if (request > 4'd12) begin
+      return 4'd12;
+    end else begin
+      return request;
+    end
+  endfunction
+
+  logic [15:0][3:0] override_clamped;
+  logic [15:0][3:0] loop_clamped;
 
   always_comb begin
-    if (override_en[gb_type]) begin
-      depth_request = override_depth[4 * gb_type +: 4];
-    end else begin
-      depth_request = loop_depth[4 * gb_channel +: 4];
-    end
-    if (depth_request < 4'd4) begin
-      depth = 4'd4;
-    end else if (depth_request > 4'd12) begin
-      depth = 4'd12;
-    end else begin
-      depth = depth_request;
+    for (int k = 0; k < 16; k++) begin
+      override_clamped[k] = clamp_depth(override_depth[4 * k +: 4]);
+      loop_clamped[k]     = clamp_depth(loop_depth[4 * k +: 4]);
     end
   end
+
+  // Select the depth
+  logic [3:0] depth;
+
+  assign depth = override_en[gb_type] ? override_clamped[gb_type] : loop_clamped[gb_channel];
 
   // OR the one's complement magnitudes
   logic [14:0] magnitude_or;
@@ -117,21 +124,35 @@ module cmp_bfp_quantizer (
     end
   end
 
-  // Count significant bits and find the exponent
-  logic [4:0] significant;
-  logic [3:0] exponent;
+  // Count significant bits from the leading one
+  logic [14:0] leading;
+  logic [4:0]  significant;
 
   always_comb begin
-    significant = 5'd1;
+    significant = 5'd0;
     for (int b = 0; b < 15; b++) begin
-      if (magnitude_or[b]) begin
-        significant = 5'(b + 2);
-      end
+      leading[b]  = magnitude_or[b] && (magnitude_or >> (b + 1)) == 15'd0;
+      significant = significant | ({5{leading[b]}} & 5'(b + 2));
     end
-    if (significant > {1'b0, depth}) begin
-      exponent = 4'(significant - {1'b0, depth});
-    end else begin
-      exponent = 4'd0;
+    if (magnitude_or == 15'd0) begin
+      significant = 5'd1;
+    end
+  end
+
+  // Find the exponent for every depth, then select by the depth
+  // The candidates need only the data, so the late depth meets them in a single AND-OR.
+  logic [8:0][3:0] candidate;
+  logic [3:0]      exponent;
+
+  always_comb begin
+    exponent = 4'd0;
+    for (int m = 4; m <= 12; m++) begin
+      if (significant > 5'(m)) begin
+        candidate[m - 4] = 4'(significant - 5'(m));
+      end else begin
+        candidate[m - 4] = 4'd0;
+      end
+      exponent = exponent | ({4{depth == 4'(m)}} & candidate[m - 4]);
     end
   end
 
@@ -157,24 +178,19 @@ module cmp_bfp_quantizer (
   end
 
   // Round each component
-  // (x + 2^(e-1)) >>> e is formed as ((x >>> (e-1)) + 1) >>> 1, which is
-  // equal and needs only an incrementer after the shifter.
+  // (x + 2^(e-1)) >>> e is formed as (x >>> e) plus bit e-1 of x, which is equal
+  // and needs only an incrementer after the shifter.
   logic [15:0][15:0] rounded;
-  logic [3:0]  shift;
-
-  assign shift = scale_exponent - 4'd1;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       logic signed [15:0] component;
-      logic signed [16:0] shifted;
-      component = scale_data[16 * j +: 16];
-      shifted   = 17'(component) >>> shift;
-      if (scale_exponent == 4'd0) begin
-        rounded[j] = component;
-      end else begin
-        rounded[j] = 16'((shifted + 17'sd1) >>> 1);
-      end
+      logic signed [15:0] truncated;
+      logic [16:0]        round_source;
+      component    = scale_data[16 * j +: 16];
+      truncated    = component >>> scale_exponent;
+      round_source = {component, 1'b0};
+      rounded[j]   = truncated + 16'(round_source[scale_exponent]);
     end
   end
 

@@ -70,7 +70,11 @@ module cmp_bit_packer #(
   end
 
   // Hold the block
+  // The channel is also kept as a one-hot select for the channel state reads, to cut the decode
+  // and the fanout of the binary channel out of the load phase.
   logic [3:0]   block_channel;
+  logic [15:0]  block_select;
+  logic [23:0]  block_next_time;
   logic [23:0]  block_time;
   logic [3:0]   block_type;
   logic         block_start;
@@ -83,6 +87,7 @@ module cmp_bit_packer #(
   always_ff @(posedge clk) begin
     if (block_fire) begin
       block_channel <= qb_channel;
+      block_select  <= 16'd1 << qb_channel;
       block_time    <= qb_time;
       block_type    <= qb_type;
       block_start   <= qb_start;
@@ -101,7 +106,7 @@ module cmp_bit_packer #(
   logic [WORD_BITS-1:0] channel_words   [16];
   logic [6:0]           channel_offset  [16];
   logic [127:0]         channel_partial [16];
-  logic [23:0]          channel_last    [16];
+  logic [23:0]          channel_next_time    [16];
 
   logic                 merge_open;
   logic [SLOT_BITS-1:0] merge_slot;
@@ -116,7 +121,7 @@ module cmp_bit_packer #(
     logic [WORD_BITS-1:0] state_words;
     logic [6:0]           state_offset;
     logic [127:0]         state_partial;
-    logic [23:0]          state_last;
+    logic [23:0]          state_next_time;
 
     cmp_clock_gate u_gate (
       .clk         (clk),
@@ -138,7 +143,7 @@ module cmp_bit_packer #(
       state_words   <= merge_words[WORD_BITS-1:0];
       state_offset  <= merge_offset;
       state_partial <= merge_partial;
-      state_last    <= block_time;
+      state_next_time    <= block_next_time;
     end
 
     assign channel_open[c]    = state_open;
@@ -146,17 +151,36 @@ module cmp_bit_packer #(
     assign channel_words[c]   = state_words;
     assign channel_offset[c]  = state_offset;
     assign channel_partial[c] = state_partial;
-    assign channel_last[c]    = state_last;
+    assign channel_next_time[c]    = state_next_time;
   end
 
   // Load: decide whether the open slot closes first
   logic                 current_open;
   logic [6:0]           current_offset;
   logic [WORD_BITS-1:0] current_words;
-  logic [8:0]           current_end;
-  logic [12:0]          current_room;
+  logic [SLOT_BITS-1:0] current_slot;
+  logic [23:0]          current_next_time;
+  logic [WORD_BITS+7:0] current_end;
   logic                 time_gap;
   logic                 block_fits;
+
+  // Read the channel state through the one-hot select
+  always_comb begin
+    current_open   = 1'b0;
+    current_offset = '0;
+    current_words  = '0;
+    current_slot   = '0;
+    current_next_time   = '0;
+    for (int c = 0; c < 16; c++) begin
+      if (block_select[c]) begin
+        current_open   = current_open | channel_open[c];
+        current_offset = current_offset | channel_offset[c];
+        current_words  = current_words | channel_words[c];
+        current_slot   = current_slot | channel_slot[c];
+        current_next_time   = current_next_time | channel_next_time[c];
+      end
+    end
+  end
 
   logic                 close_old;
   logic                 open_new;
@@ -164,19 +188,23 @@ module cmp_bit_packer #(
   logic [WORD_BITS-1:0] old_words;
   logic [6:0]           old_offset;
 
-  assign current_open   = channel_open[block_channel];
-  assign current_offset = channel_offset[block_channel];
-  assign current_words  = channel_words[block_channel];
-  assign current_end    = 9'(current_offset) + 9'(block_len);
-  assign current_room   = 13'(WORDS - 32'(current_words)) << 7;
-  assign time_gap       = block_time != channel_last[block_channel] + 24'd1;
-  assign block_fits     = 13'(current_end) <= current_room;
+  // The block fits when the slot's bit count after it is at most the slot size
+  assign current_end = (WORD_BITS+8)'({current_words, current_offset}) + (WORD_BITS+8)'(block_len);
+  assign time_gap    = block_time != current_next_time;
+  assign block_fits  = current_end <= (WORD_BITS+8)'(WORDS * 128);
+
+  // Form the time that continues the block, for the channel state
+  always_ff @(posedge clk) begin
+    if (phase_load) begin
+      block_next_time <= block_time + 24'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (phase_load) begin
       close_old  <= current_open && (block_close || block_first || time_gap || !block_fits);
       open_new   <= !block_close && !(current_open && !block_first && !time_gap && block_fits);
-      old_slot   <= channel_slot[block_channel];
+      old_slot   <= current_slot;
       old_words  <= current_words;
       old_offset <= current_offset;
     end
@@ -232,12 +260,35 @@ module cmp_bit_packer #(
 
   // Read the channel's partial word and decode its gate one phase ahead of the merge.
   // Only the merge writes channel state, and blocks are 4 cycles apart, so the copy stays current.
+  // The partial word is read through two copies of a one-hot select, one for each half, for fanout.
+  (* keep *) logic [15:0] partial_select_low;
+  (* keep *) logic [15:0] partial_select_high;
+  logic [127:0] partial_read;
   logic [127:0] partial_in;
+
+  always_ff @(posedge clk) begin
+    if (phase_load) begin
+      partial_select_low  <= block_select;
+      partial_select_high <= block_select;
+    end
+  end
+
+  always_comb begin
+    partial_read = '0;
+    for (int c = 0; c < 16; c++) begin
+      if (partial_select_low[c]) begin
+        partial_read[63:0] = partial_read[63:0] | channel_partial[c][63:0];
+      end
+      if (partial_select_high[c]) begin
+        partial_read[127:64] = partial_read[127:64] | channel_partial[c][127:64];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (phase_shift) begin
       shift_fine   <= {fine_high, fine_low};
-      partial_in   <= channel_partial[block_channel];
+      partial_in   <= partial_read;
       merge_select <= 16'd1 << block_channel;
     end
   end

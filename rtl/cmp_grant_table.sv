@@ -78,6 +78,8 @@ module cmp_grant_table (
   logic        free_read_issued;
   logic        free_read_returned;
   logic [8:0]  used;
+  logic [8:0]  used_up;
+  logic [8:0]  used_down;
 
   logic [3:0]  op_channel;
   logic [7:0]  op_index;
@@ -112,14 +114,30 @@ module cmp_grant_table (
   assign free_available  = free_more_now & ~free_read_issued;
   assign pool_full       = used[8];
 
-  // Pick a reserve to take over
-  logic [3:0] steal_channel;
+  // Pick a reserve to take over, lowest channel first
+  // The pick is a one-hot read, so the entry index does not wait for an encoded channel.
+  // Channel 0 is picked when no reserve is valid.
+  logic [15:0] steal_below;
+  logic [15:0] steal_hot;
+  logic [3:0]  steal_channel;
+  logic [7:0]  steal_index;
+
+  always_comb begin
+    steal_below[0] = 1'b0;
+    for (int k = 1; k < 16; k++) begin
+      steal_below[k] = steal_below[k-1] || reserve_valid[k-1];
+    end
+  end
+
+  assign steal_hot = {reserve_valid[15:1] & ~steal_below[15:1], reserve_valid[0] || !(|reserve_valid)};
 
   always_comb begin
     steal_channel = 4'd0;
-    for (int k = 15; k >= 0; k--) begin
-      if (reserve_valid[k]) begin
-        steal_channel = 4'(k);
+    steal_index   = 8'd0;
+    for (int k = 0; k < 16; k++) begin
+      if (steal_hot[k]) begin
+        steal_channel = steal_channel | 4'(k);
+        steal_index   = steal_index | reserve[k];
       end
     end
   end
@@ -210,7 +228,7 @@ module cmp_grant_table (
               mem_addr      = free_head_now;
             end else if (!free_read_issued) begin
               acquire       = 1'b1;
-              acquire_index = reserve[steal_channel];
+              acquire_index = steal_index;
               take_steal    = 1'b1;
             end
             if (acquire && nonempty[channel]) begin
@@ -293,6 +311,8 @@ module cmp_grant_table (
       free_read_issued   <= 1'b0;
       free_read_returned <= 1'b0;
       used               <= '0;
+      used_up            <= 9'd1;
+      used_down          <= 9'h1ff;
       stat_grant         <= 1'b0;
     end else begin
       state              <= state_next;
@@ -309,10 +329,15 @@ module cmp_grant_table (
         fresh <= fresh + 9'd1;
       end
 
+      // Step the count to a neighbour kept a cycle ahead, so no adder follows the pool decision
       if (append) begin
-        used <= used + 9'd1;
+        used      <= used_up;
+        used_up   <= used_up + 9'd1;
+        used_down <= used;
       end else if (pop_start) begin
-        used <= used - 9'd1;
+        used      <= used_down;
+        used_up   <= used;
+        used_down <= used_down - 9'd1;
       end
 
       if (append) begin

@@ -38,19 +38,20 @@ module cmp_rate_loop (
   // An update of the same channel in the cycle before is forwarded from the integrate stage.
   logic signed [15:0] integral [16];
   logic signed [11:0] error;
+  logic [3:0]         fill_depth;
   logic               read_valid;
   logic [3:0]         read_channel;
   logic signed [11:0] read_error;
   logic signed [15:0] read_integral;
-  logic [3:0]         read_depth;
+  logic               read_hold;
   logic signed [15:0] integral_next;
 
-  assign error = $signed({1'b0, fill_words}) - $signed({1'b0, loop_setpoint});
+  assign error      = $signed({1'b0, fill_words}) - $signed({1'b0, loop_setpoint});
+  assign fill_depth = loop_depth[4*fill_channel +: 4];
 
   always_ff @(posedge clk) begin
     read_channel <= fill_channel;
     read_error   <= error;
-    read_depth   <= loop_depth[4*fill_channel +: 4];
     if (read_valid && read_channel == fill_channel) begin
       read_integral <= integral_next;
     end else begin
@@ -58,26 +59,28 @@ module cmp_rate_loop (
     end
   end
 
-  // Integrate, saturating
-  logic signed [16:0] integral_sum;
-  logic signed [15:0] integral_new;
-  logic               integral_hold;
-
-  assign integral_sum = 17'(read_integral) + 17'(read_error);
-
-  always_comb begin
-    if (integral_sum > 17'sd32767) begin
-      integral_new = 16'sh7fff;
-    end else if (integral_sum < -17'sd32768) begin
-      integral_new = 16'sh8000;
-    end else begin
-      integral_new = integral_sum[15:0];
-    end
+  // Hold the integrator while the depth sits at a limit and the error pushes further
+  always_ff @(posedge clk) begin
+    read_hold <= (fill_depth == 4'd4 && error > 12'sd0) || (fill_depth == 4'd12 && error < 12'sd0);
   end
 
-  // Hold the integrator while the depth sits at a limit and the error pushes further
-  assign integral_hold = (read_depth == 4'd4 && read_error > 12'sd0) || (read_depth == 4'd12 && read_error < 12'sd0);
-  assign integral_next = integral_hold ? read_integral : integral_new;
+  // Integrate, saturating
+  // The sum overflows 16 bits exactly when its two top bits differ.
+  logic signed [16:0] integral_sum;
+  logic               integral_overflow;
+
+  assign integral_sum      = 17'(read_integral) + 17'(read_error);
+  assign integral_overflow = integral_sum[16] ^ integral_sum[15];
+
+  always_comb begin
+    if (read_hold) begin
+      integral_next = read_integral;
+    end else if (integral_overflow) begin
+      integral_next = {integral_sum[16], {15{~integral_sum[16]}}};
+    end else begin
+      integral_next = integral_sum[15:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !loop_en) begin
@@ -100,52 +103,104 @@ module cmp_rate_loop (
     error_integral <= integral_next;
   end
 
-  // Multiply stage 1: products with each gain nibble
+  // Multiply stage 1: reduce the rows of KP e and of KI I each to a sum and a carry word
+  // The products stay in carry-save form until the next stage, so no multiply stage ends in a wide carry chain.
+  logic signed [24:0] kp_row [8];
+  logic signed [24:0] kp_level1 [4];
+  logic signed [24:0] kp_level2 [4];
+  logic signed [24:0] kp_level3 [2];
+  logic signed [24:0] ki_row [8];
+  logic signed [24:0] ki_level1 [4];
+  logic signed [24:0] ki_level2 [4];
+  logic signed [24:0] ki_level3 [2];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      kp_row[k] = loop_kp[k] ? 25'(error_value) <<< k : 25'sd0;
+      ki_row[k] = loop_ki[k] ? 25'(error_integral) <<< k : 25'sd0;
+    end
+  end
+
+  assign kp_level1[0] = kp_row[0] ^ kp_row[1] ^ kp_row[2];
+  assign kp_level1[1] = ((kp_row[0] & kp_row[1]) | (kp_row[0] & kp_row[2]) | (kp_row[1] & kp_row[2])) <<< 1;
+  assign kp_level1[2] = kp_row[3] ^ kp_row[4] ^ kp_row[5];
+  assign kp_level1[3] = ((kp_row[3] & kp_row[4]) | (kp_row[3] & kp_row[5]) | (kp_row[4] & kp_row[5])) <<< 1;
+  assign kp_level2[0] = kp_level1[0] ^ kp_level1[1] ^ kp_level1[2];
+  assign kp_level2[1] = ((kp_level1[0] & kp_level1[1]) | (kp_level1[0] & kp_level1[2]) | (kp_level1[1] & kp_level1[2])) <<< 1;
+  assign kp_level2[2] = kp_level1[3] ^ kp_row[6] ^ kp_row[7];
+  assign kp_level2[3] = ((kp_level1[3] & kp_row[6]) | (kp_level1[3] & kp_row[7]) | (kp_row[6] & kp_row[7])) <<< 1;
+  assign kp_level3[0] = kp_level2[0] ^ kp_level2[1] ^ kp_level2[2];
+  assign kp_level3[1] = ((kp_level2[0] & kp_level2[1]) | (kp_level2[0] & kp_level2[2]) | (kp_level2[1] & kp_level2[2])) <<< 1;
+
+  assign ki_level1[0] = ki_row[0] ^ ki_row[1] ^ ki_row[2];
+  assign ki_level1[1] = ((ki_row[0] & ki_row[1]) | (ki_row[0] & ki_row[2]) | (ki_row[1] & ki_row[2])) <<< 1;
+  assign ki_level1[2] = ki_row[3] ^ ki_row[4] ^ ki_row[5];
+  assign ki_level1[3] = ((ki_row[3] & ki_row[4]) | (ki_row[3] & ki_row[5]) | (ki_row[4] & ki_row[5])) <<< 1;
+  assign ki_level2[0] = ki_level1[0] ^ ki_level1[1] ^ ki_level1[2];
+  assign ki_level2[1] = ((ki_level1[0] & ki_level1[1]) | (ki_level1[0] & ki_level1[2]) | (ki_level1[1] & ki_level1[2])) <<< 1;
+  assign ki_level2[2] = ki_level1[3] ^ ki_row[6] ^ ki_row[7];
+  assign ki_level2[3] = ((ki_level1[3] & ki_row[6]) | (ki_level1[3] & ki_row[7]) | (ki_row[6] & ki_row[7])) <<< 1;
+  assign ki_level3[0] = ki_level2[0] ^ ki_level2[1] ^ ki_level2[2];
+  assign ki_level3[1] = ((ki_level2[0] & ki_level2[1]) | (ki_level2[0] & ki_level2[2]) | (ki_level2[1] & ki_level2[2])) <<< 1;
+
   logic               product_valid;
   logic [3:0]         product_channel;
-  logic signed [16:0] kp_low;
-  logic signed [16:0] kp_high;
-  logic signed [20:0] ki_low;
-  logic signed [20:0] ki_high;
+  logic signed [24:0] kp_sum;
+  logic signed [24:0] kp_carry;
+  logic signed [24:0] ki_sum;
+  logic signed [24:0] ki_carry;
 
   always_ff @(posedge clk) begin
     product_channel <= error_channel;
-    kp_low          <= error_value * $signed({1'b0, loop_kp[3:0]});
-    kp_high         <= error_value * $signed({1'b0, loop_kp[7:4]});
-    ki_low          <= error_integral * $signed({1'b0, loop_ki[3:0]});
-    ki_high         <= error_integral * $signed({1'b0, loop_ki[7:4]});
+    kp_sum          <= kp_level3[0] ^ kp_level3[1] ^ kp_level2[3];
+    kp_carry        <= ((kp_level3[0] & kp_level3[1]) | (kp_level3[0] & kp_level2[3]) | (kp_level3[1] & kp_level2[3])) <<< 1;
+    ki_sum          <= ki_level3[0] ^ ki_level3[1] ^ ki_level2[3];
+    ki_carry        <= ((ki_level3[0] & ki_level3[1]) | (ki_level3[0] & ki_level2[3]) | (ki_level3[1] & ki_level2[3])) <<< 1;
   end
 
-  // Multiply stage 2: join the nibble products into u
+  // Multiply stage 2: join the four words into u
   logic               sum_valid;
   logic [3:0]         sum_channel;
   logic signed [24:0] control;
+  logic signed [24:0] join_level1 [2];
+  logic signed [24:0] join_sum;
+  logic signed [24:0] join_carry;
+
+  assign join_level1[0] = kp_sum ^ kp_carry ^ ki_sum;
+  assign join_level1[1] = ((kp_sum & kp_carry) | (kp_sum & ki_sum) | (kp_carry & ki_sum)) <<< 1;
+  assign join_sum       = join_level1[0] ^ join_level1[1] ^ ki_carry;
+  assign join_carry     = ((join_level1[0] & join_level1[1]) | (join_level1[0] & ki_carry) | (join_level1[1] & ki_carry)) <<< 1;
 
   always_ff @(posedge clk) begin
     sum_channel <= product_channel;
-    control     <= 25'(kp_low) + (25'(kp_high) <<< 4) + 25'(ki_low) + (25'(ki_high) <<< 4);
+    control     <= join_sum + join_carry;
   end
 
   // Shift and clamp
+  // Any shifted value outside -16 to 15 clamps by its sign alone, so only its five low bits are subtracted.
   logic               clamp_valid;
   logic [3:0]         clamp_channel;
   logic [3:0]         clamp_depth;
   logic signed [24:0] control_shifted;
-  logic signed [25:0] depth_wide;
+  logic               shifted_small;
+  logic signed [5:0]  depth_small;
   logic [3:0]         base_depth;
 
   assign control_shifted = control >>> loop_shift;
-  assign depth_wide      = $signed({22'd0, loop_base}) - 26'(control_shifted);
+  assign shifted_small   = (control_shifted[24:4] == 21'd0) || (control_shifted[24:4] == {21{1'b1}});
+  assign depth_small     = $signed({2'b00, loop_base}) - 6'($signed(control_shifted[4:0]));
   assign base_depth      = loop_base < 4'd4 ? 4'd4 : loop_base > 4'd12 ? 4'd12 : loop_base;
 
   always_ff @(posedge clk) begin
     clamp_channel <= sum_channel;
-    if (depth_wide < 26'sd4) begin
+    if (!shifted_small) begin
+      clamp_depth <= control_shifted[24] ? 4'd12 : 4'd4;
+    end else if (depth_small < 6'sd4) begin
       clamp_depth <= 4'd4;
-    end else if (depth_wide > 26'sd12) begin
+    end else if (depth_small > 6'sd12) begin
       clamp_depth <= 4'd12;
     end else begin
-      clamp_depth <= depth_wide[3:0];
+      clamp_depth <= depth_small[3:0];
     end
   end
 

@@ -123,7 +123,7 @@ module cmp_reorder_buffer #(
 
   assign stat_slot_wait = open_valid && !open_ready;
 
-  // Number frames at close
+  // Number frames at close, each channel with its own incrementer
   logic [7:0] frame_seq;
   logic [7:0] channel_seq [16];
 
@@ -135,15 +135,44 @@ module cmp_reorder_buffer #(
       end
     end else if (close_valid) begin
       frame_seq <= frame_seq + 8'd1;
-      channel_seq[close_channel] <= channel_seq[close_channel] + 8'd1;
+      for (int c = 0; c < 16; c++) begin
+        if (close_channel == 4'(c)) begin
+          channel_seq[c] <= channel_seq[c] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // Register the close fields for the slot table.
+  // The table takes them one cycle after the close, which cuts the sequence read and the slot
+  // decode apart. The release queue reads a header no sooner than two cycles after its close.
+  logic                 entry_close_valid;
+  logic [SLOT_BITS-1:0] entry_close_slot;
+  logic [12:0]          entry_close_length;
+  logic                 entry_close_end;
+  logic [7:0]           entry_close_channel_seq;
+  logic [7:0]           entry_close_frame_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_close_valid <= 1'b0;
+    end else begin
+      entry_close_valid <= close_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_valid) begin
+      entry_close_slot        <= close_slot;
+      entry_close_length      <= close_length;
+      entry_close_end         <= close_end;
+      entry_close_channel_seq <= channel_seq[close_channel];
+      entry_close_frame_seq   <= frame_seq;
     end
   end
 
   // Slot table, one clock gate for the open fields and one for the close fields
   logic [63:0] slot_header [FRAME_SLOTS];
-  logic [7:0]  close_channel_seq;
-
-  assign close_channel_seq = channel_seq[close_channel];
 
   for (genvar s = 0; s < FRAME_SLOTS; s++) begin : g_slot
     logic        open_clk;
@@ -166,7 +195,7 @@ module cmp_reorder_buffer #(
 
     cmp_clock_gate u_close_gate (
       .clk         (clk),
-      .enable      (close_valid && close_slot == SLOT_BITS'(s)),
+      .enable      (entry_close_valid && entry_close_slot == SLOT_BITS'(s)),
       .test_enable (scan_en),
       .clk_gated   (close_clk)
     );
@@ -179,10 +208,10 @@ module cmp_reorder_buffer #(
     end
 
     always_ff @(posedge close_clk) begin
-      entry_length      <= close_length;
-      entry_end         <= close_end;
-      entry_channel_seq <= close_channel_seq;
-      entry_frame_seq   <= frame_seq;
+      entry_length      <= entry_close_length;
+      entry_end         <= entry_close_end;
+      entry_channel_seq <= entry_close_channel_seq;
+      entry_frame_seq   <= entry_close_frame_seq;
     end
 
     assign slot_header[s] = {entry_frame_seq, entry_channel_seq, 1'b0, entry_end, entry_start,
@@ -276,8 +305,11 @@ module cmp_reorder_buffer #(
   logic [15:0] fill_dirty;
   logic        pack_event;
   logic [3:0]  pack_channel;
-  logic [6:0]  close_used;
-  logic [7:0]  pack_delta;
+  logic [15:0] pack_hot;
+  logic [15:0] release_hot;
+  logic        release_same;
+  logic [7:0]  close_room;
+  logic [10:0] pack_base;
   logic [10:0] pack_fill;
   logic [10:0] release_fill;
   logic [15:0] fill_changed;
@@ -286,37 +318,65 @@ module cmp_reorder_buffer #(
 
   assign pack_event   = wr_valid || close_valid;
   assign pack_channel = close_valid ? close_channel : wr_channel;
-  assign close_used   = 7'(close_length[12:7]) + 7'(|close_length[6:0]);
 
-  always_comb begin
-    pack_delta = 8'(wr_valid);
-    if (close_valid) begin
-      pack_delta = pack_delta + 8'(WORDS) - 8'(close_used);
-    end
-    if (release_valid && release_channel == pack_channel) begin
-      pack_delta = pack_delta - 8'(WORDS);
-    end
+  // Decode both channels once
+  for (genvar c = 0; c < 16; c++) begin : g_decode
+    assign pack_hot[c]    = (wr_valid && wr_channel == 4'(c)) || (close_valid && close_channel == 4'(c));
+    assign release_hot[c] = release_valid && release_channel == 4'(c);
   end
 
-  assign pack_fill    = fill[pack_channel] + {{3{pack_delta[7]}}, pack_delta};
-  assign release_fill = fill[release_channel] - 11'(WORDS);
-
-  always_comb begin
-    for (int c = 0; c < 16; c++) begin
-      fill_changed[c] = (pack_event && pack_channel == 4'(c)) || (release_valid && release_channel == 4'(c));
-    end
-  end
-
+  assign release_same = |(pack_hot & release_hot);
+  assign fill_changed = pack_hot | release_hot;
   assign fill_pending = fill_dirty | fill_changed;
 
+  // Add the change in one carry-save sum, with and without a release of the same channel
+  // The room left by a closing slot is WORDS less its used words, taken here as the complement
+  // of the full words plus one for a full last word, so no incrementer precedes the sum.
+  logic [10:0] pack_kept;
+  logic [10:0] pack_released;
+
+  assign close_room    = close_valid ? 8'(WORDS) + ~{2'd0, close_length[12:7]} + 8'(!(|close_length[6:0])) : 8'd0;
+  assign pack_base     = fill[pack_channel];
+  assign pack_kept     = pack_base + {{3{close_room[7]}}, close_room} + 11'(wr_valid);
+  assign pack_released = pack_base + {{3{close_room[7]}}, close_room} + 11'(wr_valid) - 11'(WORDS);
+  assign pack_fill     = release_same ? pack_released : pack_kept;
+  assign release_fill  = fill[release_channel] - 11'(WORDS);
+
+  // Pick the lowest pending channel
+  // A dirty channel below both updated channels is read from the registers alone, so only the
+  // two update flags wait for the channel decode.
+  logic [15:0] dirty_below;
+  logic [15:0] dirty_hot;
+  logic [3:0]  dirty_pick;
+  logic [10:0] dirty_fill;
+  logic        pack_first;
+  logic        release_first;
+  logic [15:0] pick_hot;
+
   always_comb begin
-    fill_pick = 4'd0;
-    for (int c = 15; c >= 0; c--) begin
-      if (fill_pending[c]) begin
-        fill_pick = 4'(c);
+    dirty_below[0] = 1'b0;
+    for (int c = 1; c < 16; c++) begin
+      dirty_below[c] = dirty_below[c-1] || fill_dirty[c-1];
+    end
+  end
+
+  assign dirty_hot = fill_dirty & ~dirty_below;
+
+  always_comb begin
+    dirty_pick = 4'd0;
+    dirty_fill = 11'd0;
+    for (int c = 0; c < 16; c++) begin
+      if (dirty_hot[c]) begin
+        dirty_pick = dirty_pick | 4'(c);
+        dirty_fill = dirty_fill | fill[c];
       end
     end
   end
+
+  assign pack_first    = |(pack_hot & ~dirty_below) && !(release_valid && release_channel < pack_channel);
+  assign release_first = |(release_hot & ~dirty_below) && !(pack_event && pack_channel < release_channel);
+  assign pick_hot      = pack_first ? pack_hot : release_first ? release_hot : dirty_hot;
+  assign fill_pick     = pack_first ? pack_channel : release_first ? release_channel : dirty_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -325,9 +385,9 @@ module cmp_reorder_buffer #(
       end
     end else begin
       for (int c = 0; c < 16; c++) begin
-        if (pack_event && pack_channel == 4'(c)) begin
+        if (pack_hot[c]) begin
           fill[c] <= pack_fill;
-        end else if (release_valid && release_channel == 4'(c)) begin
+        end else if (release_hot[c]) begin
           fill[c] <= release_fill;
         end
       end
@@ -340,19 +400,19 @@ module cmp_reorder_buffer #(
       fill_dirty <= '0;
       fill_valid <= 1'b0;
     end else begin
-      fill_dirty <= fill_pending & ~(16'd1 << fill_pick);
+      fill_dirty <= fill_pending & ~pick_hot;
       fill_valid <= |fill_pending;
     end
   end
 
   always_ff @(posedge clk) begin
     fill_channel <= fill_pick;
-    if (pack_event && fill_pick == pack_channel) begin
+    if (pack_first) begin
       fill_words <= pack_fill;
-    end else if (release_valid && fill_pick == release_channel) begin
+    end else if (release_first) begin
       fill_words <= release_fill;
     end else begin
-      fill_words <= fill[fill_pick];
+      fill_words <= dirty_fill;
     end
   end
 
