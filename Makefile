@@ -18,6 +18,9 @@ KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_NAMES := $(foreach vt,RVT LVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120 asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122 \
   asap7sc7p5t_OA_$(vt)_SS_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120 asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123)
 LIBS := $(LIB_NAMES:%=$(FLOW)/lib/%.lib)
+SLVT_NAMES := asap7sc7p5t_AO_SLVT_SS_nldm_211120 asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122 \
+  asap7sc7p5t_OA_SLVT_SS_nldm_211120 asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120
+SLVT_LIBS := $(SLVT_NAMES:%=$(FLOW)/lib/%.lib)
 TOOLS := $(shell yosys -V) $(shell openroad -version 2>/dev/null)
 
 .PHONY: synth floorplan pdn place FORCE
@@ -54,9 +57,9 @@ $(FLOW)/floorplan.inputs: FORCE $(FLOW)/synth.v
 $(FLOW)/pdn.inputs: FORCE $(FLOW)/floorplan.odb
 	$(call stamp,$(FLOW)/floorplan.odb flow/pdn.tcl,)
 
-$(FLOW)/place.inputs: FORCE $(FLOW)/pdn.odb
+$(FLOW)/place.inputs: FORCE $(FLOW)/pdn.odb $(SLVT_LIBS)
 	$(call stamp,$(FLOW)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/libs.tcl \
-	  $(FLOW_SDC) $(wildcard constraints/*.tcl) $(LIBS),"FLOW_SDC=$(FLOW_SDC)")
+	  $(FLOW_SDC) $(wildcard constraints/*.tcl) $(LIBS) $(SLVT_LIBS),"FLOW_SDC=$(FLOW_SDC)")
 
 $(FLOW)/place_image.inputs: FORCE $(FLOW)/place.odb
 	$(call stamp,$(FLOW)/place.def flow/place_image.py,)

@@ -83,13 +83,13 @@ Bench runs are named by their ``+test=`` argument.
    * - 14
      - A clock spine at mid-height runs over the bank row, where no buffer can go.
      - medium
-     - The spine runs north of the bank row.
-     - clock tree run: insertion and skew scripts
+     - No clock wire of the tree is buffered over the bank row. The designed spine north of the row was built and set aside for the tree builder's own tree, whose buffers stand in rows clear of the macros (runs record "Clock tree").
+     - insertion and skew scripts (``make check_clocks``) on the routed block
    * - 15
      - Hold buffers may exceed 9% of cell area at SRAM inputs and in shift mode.
      - medium
      - SRAM clocks about 60 ps early, lockup latches at every domain change, ``clk_cfg`` balanced to the core's mean arrival; repair last.
-     - hold-buffer report per mode and corner
+     - hold-buffer report per mode and corner (``make check_hold``) on the routed block
    * - 16
      - The divider stops during a core reset, so cfg registers with synchronous reset are never reset.
      - medium

@@ -59,6 +59,18 @@ estimate_parasitics -placement
 repair_design
 progress "design repaired"
 
+# Repair setup in functional mode, with SLVT cells allowed
+# With test_mode free, the lockup latches of the scan chains are timed with ideal clocks of both clock
+# families at once and given borrowed time that no mode has (about -230 ps against a 10 ns test period),
+# and repair stops on them. Shift runs at 100 MHz, so the functional view is the one repaired here.
+foreach lib [lsort [glob $flow_dir/lib/asap7sc7p5t_*_SLVT_SS_*.lib]] {
+  read_liberty $lib
+}
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 0 -repair_tns 20
+unset_case_analysis [get_ports test_mode]
+progress "setup repaired"
+
 # Legalize and connect the new cells to the grid
 detailed_placement
 check_placement -verbose
@@ -84,6 +96,22 @@ tee -file $timing_report -append -quiet \
 report_tns -digits 1
 report_wns -digits 1
 report_design_area
+
+# Report the functional mode alone
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set handle [open $timing_report a]
+puts $handle "\nFunctional mode (test_mode and scan_en at 0)"
+close $handle
+tee -file $timing_report -append -quiet {report_tns -digits 1}
+tee -file $timing_report -append -quiet {report_wns -digits 1}
+tee -file $timing_report -append -quiet \
+  {report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 1}
+puts "place: functional mode"
+report_tns -digits 1
+report_wns -digits 1
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 
 # Save
 write_db $flow_dir/place.odb

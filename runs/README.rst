@@ -68,6 +68,16 @@ No run has reached global routing yet, so overflow and DRC counts are not availa
      - not routed
      - 12,672
      - loop integrator read in its own stage; worst path now the packer's partial-word read; commit 933a89c
+   * - place-g
+     - placement
+     - 64
+     - -1.3 (functional), -223.6 (flow)
+     - -0.001 (functional)
+     - not judged
+     - not routed
+     - not routed
+     - 12,567
+     - retimed loop, quantizer, packer, reorder buffer and grant table; setup repaired in functional mode; commit of the retimed RTL
    * - cts-trial
      - clock tree
      - 64
@@ -89,5 +99,5 @@ No run has reached global routing yet, so overflow and DRC counts are not availa
      - not recorded
      - trunk with SRAM clock pins fed early: ``clk_core`` 406 to 482 ps (76 ps spread), ``clk_cfg`` 440 to 448 ps, ``clk_fe`` 21 ps, ``clk_mac`` 52 ps spread
 
-The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count) and ``place.rst`` (placed timing from place-b to place-f).
-``place.png`` is the picture of run place-f.
+The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count) and ``place.rst`` (placed timing from place-b to place-g).
+``place.png`` is the picture of run place-g.
