@@ -6,32 +6,33 @@ The block `argent_cmp` is SystemVerilog RTL taken through the project's own Yosy
 
 ![placed block](runs/place.png)
 
-The picture is the placed block of run `place-f` (see `runs/README.rst`): the regfile column on the west edge, the grant-pool SRAM south of centre, the four reorder-buffer banks along the south edge in the east, and the uplink regfile on the east edge, with the cells coloured by unit.
+The picture is the placed block of run `place-g` (see `runs/README.rst`): the regfile column on the west edge, the grant-pool SRAM south of centre, the four reorder-buffer banks along the south edge in the east, and the uplink regfile on the east edge, with the cells coloured by unit.
 
 **Status: not signed off.** The block is placed on its designed floorplan with 16 scan chains. Its clock tree, routing, GDS and hand-off views are not finished, and no whole sign-off run has been made. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit `933a89c` (run `place-f` and the bench of that commit) unless the row says otherwise; the bench and mutant figures come from commit `902d83e`.
+Figures come from commit `5c81e04` (run `place-g`, and the bench, coverage and mutants of that commit's RTL) unless the row says otherwise.
 
 | target | limit | result | source |
 |---|---|---|---|
-| `clk_core` setup at SS, func | 0 ps slack | WNS -257.8 ps, TNS -113.5 ns (placed, ideal clocks, flow constraints) | run `place-f` |
+| `clk_core` setup at SS, func | 0 ps slack | placed: WNS -1.3 ps, TNS -1.3 ps (ideal clocks, `test_mode` and `scan_en` at 0) | run `place-g` |
 | hold in both modes, SS and FF | 0 ps slack | not measured: no clock tree | |
 | skew per domain | 80 ps | trial tree at placement: `clk_core` 76.0, `clk_cfg` 7.9, `clk_fe` 20.8, `clk_mac` 52.3 ps; not measured on a routed block | run `cts-trial-2` |
 | insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | not met: 482.1 / 448.1 ps in the trial tree | run `cts-trial-2` |
 | hold buffers | under 9% of cell area | not measured | |
-| SLVT share | 25% of cells | 0% (0 of 75,963 placed cells) | `make check_vt` on run `place-f` |
-| starting utilization, aspect | 53%, 1.4:1 | 52.94%, 1.4000:1 (die 235.5 x 168.2 um) | `make check_area` on run `place-f` |
+| SLVT share | 25% of cells | 0% (0 of 74,539 placed cells) | `make check_vt` on run `place-g` |
+| starting utilization, aspect | 53%, 1.4:1 | 53.06%, 1.4000:1 (die 235.494 x 168.210 um, core 231.174 x 163.890 um) | `make check_area` on run `place-g` |
 | signal layers | M1 to M7 | M2 to M7 set for routing | `scripts/check_floorplan.tcl` |
 | static IR drop per rail at SS | 3% | not measured | |
 | `core_cycles_per_block` | at most 5.5 | 5.493 | bench `+test=workload` |
 | `uplink_rate_pct` | at most 100 | 99.974 | bench `+test=workload` |
 | `overflow_blocks` | 0 | 0 | bench `+test=workload` |
 | `accept_interval_cycles` | at most 4 | 4.000 | bench `+test=backlog` |
-| size | ceiling 100,000 cells (plan 50,000) | 75,088 synthesized at `FRAME_SLOTS` = 64 | run `place-f`, `runs/synth-size.rst` |
+| size | ceiling 100,000 cells (plan 50,000) | 75,289 synthesized at `FRAME_SLOTS` = 64 | run `place-g`, `runs/synth-size.rst` |
 | mutants, all / control | 85% / 70% | 93% (28 of 30) / 85% (17 of 20) | `signoff run --only lock,design,bench,mutants` |
-| scan shift | every chain | 16 chains of 641 to 1,317 flops pass (run `place-f`) | `make check_scan SCAN_NETLIST=build/flow/place.v` |
+| coverage, lines / branches | 90% / 90% | 98.9% / 98.2% | `signoff run --only coverage` |
+| scan shift | every chain | 16 chains of 641 to 1,326 flops pass (run `place-g`) | `make check_scan SCAN_NETLIST=build/flow/place.v` |
 | four-state run | no unknown control output | pass | `make check_fourstate` |
 
 ## Using the repository
