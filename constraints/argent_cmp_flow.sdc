@@ -17,6 +17,14 @@ if {$mux_clocks} {
     -group {clk_core clk_cfg clk_cfg_out clk_fe clk_mac}
 }
 
+# Leave the lockup latches to the test clock
+# scan_en rises only with test_mode, so the functional clocks never move data through a lockup latch.
+# Left timed, the latches between clk_cfg and clk_core registers borrow time on the functional clocks
+# and show misses of about 250 ps that no mode has.
+if {$mux_clocks} {
+  set_false_path -from [get_clocks {clk_core_func clk_cfg clk_cfg_func}] -through [get_pins scan_lockup_*/Q]
+}
+
 # Derate for on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

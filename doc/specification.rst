@@ -505,3 +505,10 @@ The self-checking testbench decodes the uplink stream, rebuilds each channel's b
      - at most 4
 
 The block monitor registers give t_first, t_last and n directly.
+
+RTL freeze
+----------
+
+The RTL is frozen.
+The testbench covers 98.9% of its lines and 98.2% of its branches in the sign-off coverage check, which runs in continuous integration against a bar of 90%, and it catches 28 of 30 mutants over all modules and 17 of 20 in control logic.
+From here on a change to the RTL needs a reason from a timing or sign-off report, a review finding or a failing test, and that reason goes into the change's description.

@@ -10,8 +10,12 @@ VIEWS := $(FLOW)/views
 KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
 FAST_LIB_NAMES := $(foreach vt,RVT LVT,asap7sc7p5t_AO_$(vt)_FF_nldm_211120 asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122 \
   asap7sc7p5t_OA_$(vt)_FF_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120 asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123)
+SLVT_LIB_NAMES := $(foreach corner,SS FF,asap7sc7p5t_AO_SLVT_$(corner)_nldm_211120 asap7sc7p5t_INVBUF_SLVT_$(corner)_nldm_220122 \
+  asap7sc7p5t_OA_SLVT_$(corner)_nldm_211120 asap7sc7p5t_SIMPLE_SLVT_$(corner)_nldm_211120 \
+  asap7sc7p5t_SEQ_SLVT_$(corner)_nldm_220123)
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
-CORNER_LIBS := $(LIBS) $(FAST_LIB_NAMES:%=$(FLOW)/lib/%.lib) $(MACROS:%=$(FLOW)/lib/%_ff.lib)
+CORNER_LIBS := $(LIBS) $(FAST_LIB_NAMES:%=$(FLOW)/lib/%.lib) $(SLVT_LIB_NAMES:%=$(FLOW)/lib/%.lib) \
+  $(MACROS:%=$(FLOW)/lib/%_ff.lib)
 CORNER_SCRIPTS := flow/corners.tcl flow/clock_utils.tcl
 
 .PHONY: cts route finish views
@@ -33,7 +37,7 @@ $(FLOW)/cts_tree.inputs: FORCE $(FLOW)/place.odb $(CORNER_LIBS)
 	  $(CORNER_LIBS),"FLOW_SDC=$(FLOW_SDC)" FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/cts.inputs: FORCE $(FLOW)/cts_tree.odb
-	$(call stamp,$(FLOW)/cts_tree.odb flow/cts_repair.tcl $(CORNER_SCRIPTS) $(FLOW_SDC) $(wildcard constraints/*.tcl) \
+	$(call stamp,$(FLOW)/cts_tree.odb flow/repair.tcl $(CORNER_SCRIPTS) $(FLOW_SDC) $(wildcard constraints/*.tcl) \
 	  $(CORNER_LIBS),"FLOW_SDC=$(FLOW_SDC)" FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/route.inputs: FORCE $(FLOW)/cts.odb
@@ -54,10 +58,11 @@ $(FLOW)/cts_tree.odb: $(FLOW)/cts_tree.inputs
 	openroad -no_init -exit flow/cts.tcl 2>&1 | tee $(FLOW)/logs/cts.log | grep -E '^(cts|\[ERROR)'
 
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs
-	openroad -no_init -exit flow/cts_repair.tcl 2>&1 | tee $(FLOW)/logs/cts_repair.log | grep -E '^(cts|\[ERROR)'
+	FLOW_CORNERS=ss openroad -no_init -exit flow/repair.tcl 2>&1 | tee $(FLOW)/logs/repair_ss.log | grep -E '^(repair|\[ERROR)'
+	FLOW_CORNERS=ff openroad -no_init -exit flow/repair.tcl 2>&1 | tee $(FLOW)/logs/repair_ff.log | grep -E '^(repair|\[ERROR)'
 
 $(FLOW)/route.odb: $(FLOW)/route.inputs
-	openroad -no_init -exit flow/route.tcl 2>&1 | tee $(FLOW)/logs/route.log | grep -E '^(route|\[ERROR|\[INFO GRT-0096)'
+	FLOW_CORNERS=ss openroad -no_init -exit flow/route.tcl 2>&1 | tee $(FLOW)/logs/route.log | grep -E '^(route|\[ERROR|\[INFO GRT-0096)'
 
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(FLOW)/finish.inputs
 	openroad -no_init -exit flow/finish.tcl 2>&1 | tee $(FLOW)/logs/finish.log | grep -E '^(finish|\[ERROR)'

@@ -121,6 +121,19 @@ proc iterm_arrival {iterm} {
   return [expr {[$path arrival] * 1e12}]
 }
 
+# Latest rising arrival at a top-level port in ps
+proc port_arrival {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "port_arrival: no port $name"
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "port_arrival: no arrival at $name"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
 proc refresh_timing {} {
   sta::find_timing_cmd 0
 }

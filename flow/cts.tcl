@@ -4,6 +4,11 @@ set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 set_thread_count $::env(FLOW_THREADS)
 read_db $flow_dir/place.odb
+
+# Load the slow corner alone
+# Every arrival that the tree is balanced on is the latest one at SS, and a forwarded clock is judged
+# with one corner loaded, since with two its latency mixes them.
+set ::env(FLOW_CORNERS) ss
 source flow/corners.tcl
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
@@ -15,8 +20,8 @@ set start_time [clock seconds]
 # The kit's clock estimate (51 ohm/um) is the thin lower layers; M5 has 19.
 set_wire_rc -clock -layer M5
 
-# Keep repair to the kit's usable cells
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}]
+# Keep repair to the kit's usable RVT and LVT cells
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* *_ASAP7_75t_SL}]
 
 source flow/clock_utils.tcl
 
@@ -143,6 +148,30 @@ set cfg_mean [mean_arrival [registers_only [tree_sinks $cfg_root]]]
 pad_branch clk_core_divider [expr {$core_mean - $cfg_mean}] 1
 estimate_parasitics -placement
 
+# Feed the clk_cfg_out port from the clk_cfg tree at the mean clk_cfg register arrival
+# The AXI budgets count from this pin, so an early port costs the AXI inputs their hold margin. The
+# output buffer is fed from the tree net that brings the pin nearest the registers' mean, then padded.
+set port_buffer [net_driver [[$block findBTerm clk_cfg_out] getNet]]
+set port_input [[$port_buffer getInst] findITerm A]
+set cfg_mean [mean_arrival [registers_only [tree_sinks $cfg_root]]]
+set port_delay [expr {[port_arrival clk_cfg_out] - [iterm_arrival $port_input]}]
+set cfg_nets [lsearch -all -inline -not -exact [repeater_nets $cfg_root] [$port_buffer getNet]]
+candidate_arrivals $cfg_nets
+feed_group clk_cfg_out_feed [list $port_input] [expr {$cfg_mean - $port_delay}] $cfg_nets 1000.0 1
+foreach round {1 2} {
+  estimate_parasitics -placement
+  refresh_timing
+  set late [expr {[port_arrival clk_cfg_out] - $cfg_mean}]
+  puts [format "cts: clk_cfg_out at %.1f ps, clk_cfg registers %.1f ps" [port_arrival clk_cfg_out] $cfg_mean]
+  if {$late > 10.0} {
+    refeed clk_cfg_out_feed $late $cfg_nets
+  }
+}
+estimate_parasitics -placement
+refresh_timing
+pad_branch clk_cfg_out_feed [expr {$cfg_mean - [port_arrival clk_cfg_out]}] 1
+estimate_parasitics -placement
+
 # Feed each SRAM clock pin from its tree about 60 ps before the registers that feed it
 # That covers the macros' 50 ps hold requirement without hold buffers.
 set sram_lead 60.0
@@ -238,6 +267,15 @@ report_arrival_group $handle clk_core $core_registers
 report_arrival_group $handle clk_cfg [registers_only [tree_sinks $cfg_root]]
 report_arrival_group $handle clk_fe [registers_only [tree_sinks $fe_root]]
 report_arrival_group $handle clk_mac [registers_only [tree_sinks $mac_root]]
+set cfg_mean [mean_arrival [registers_only [tree_sinks $cfg_root]]]
+set port_offset [expr {[port_arrival clk_cfg_out] - $cfg_mean}]
+set line [format "clk_cfg_out port at %.1f ps, %+.1f ps from the mean clk_cfg register arrival" \
+  [port_arrival clk_cfg_out] $port_offset]
+puts $handle $line
+puts "cts: $line"
+if {abs($port_offset) > 20.0} {
+  puts "cts: clk_cfg_out misses the clk_cfg registers by more than 20 ps"
+}
 foreach record $sram_feed {
   lassign $record iterm feeders
   set arrival [iterm_arrival $iterm]

@@ -4,8 +4,18 @@ set_thread_count $::env(FLOW_THREADS)
 read_db $flow_dir/route.odb
 
 # Fill every row
-# Plain fillers only: decap cells added after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only: decap cells added after routing can break spacing to the wires. Each Vt's
+# implant takes the fillers of its own flavour, so every loaded flavour's fillers are given.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^FILLER(xp5)?_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+puts "finish: fillers $fillers"
+filler_placement $fillers
 check_placement -verbose
 
 # Connect the fillers and every other cell to the grid

@@ -8,7 +8,8 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 cell_gds = [os.path.join(platform, "gds", name) for name in
-            ("asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_L_220121a.gds")]
+            ("asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_L_220121a.gds",
+             "asap7sc7p5t_28_SL_220121a.gds")]
 
 # Cells that the kit ships without layout
 # The SRAMs and regfiles are abstracts only, so their instances stay empty in the GDS.

@@ -9,6 +9,7 @@ import sys
 output, def_folder = sys.argv[1], sys.argv[2]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lef_names = ["asap7_tech_1x_201209", "asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a",
+             "asap7sc7p5t_28_SL_1x_220121a",
              "fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64"]
 
 with open(os.path.join(platform, "KLayout", "asap7.lyt")) as template:

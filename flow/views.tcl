@@ -22,6 +22,7 @@ set_propagated_clock [all_clocks]
 
 # Extract the routed wires
 # The kit has one set of extraction rules, so each corner's SPEF holds the same wires.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $view_dir/argent_cmp_$corner.spef
 read_spef -corner $corner $view_dir/argent_cmp_$corner.spef

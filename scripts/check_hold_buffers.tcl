@@ -17,7 +17,8 @@ set area_limit 9.0
 set classes {scan-chain SRAM-pin clk_core-to-clk_cfg other}
 
 # Sum the standard cells and find the hold buffers
-# Timing repair names every buffer that it adds for hold hold<N>; no other step uses that name.
+# The repair stage names its delay pads hold_pad_<corner>_<N>, and the resizer names its hold buffers
+# hold<N>; no other step uses those names.
 set cell_area 0.0
 set hold_buffers {}
 foreach inst [$block getInsts] {
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold[0-9]+|hold_pad_(ss|ff)_[0-9]+)$} [$inst getName]]} {
     lappend hold_buffers [list [$inst getName] $area]
   }
 }
