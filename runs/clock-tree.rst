@@ -1,5 +1,5 @@
-Clock tree: designed trunk against the tree builder's own tree
-==============================================================
+Clock tree: designed trunk, the tree builder's own tree, and repair
+===================================================================
 
 Every run below built the clock trees on a full placement (``FRAME_SLOTS`` 64) with the flow constraints, ``set_wire_rc -clock -layer M5`` and LVT clock cells, and measured clock arrivals at SS with placement parasitics, ``test_mode`` at 0.
 Arrivals are the latest rising arrival at each register clock pin, counted from the clock port.
@@ -53,3 +53,61 @@ Three changes brought its ``clk_core`` arrivals from 491 to 588 ps down to 406 t
 * The SRAM clock pins are taken off before it runs and fed afterwards from a buffer on the tree net that gives them their lead, and the divider is fed from the ``clk_core`` tree net that brings the ``clk_cfg`` registers to the mean ``clk_core`` arrival.
 
 The figures of the tree that the routed block carries are in ``build/flow/reports/cts_tree.rpt``.
+
+Tree and repair on place-g (run cts-g)
+--------------------------------------
+
+The same stage on place-g gave these arrivals at SS with placement parasitics, functional clocks::
+
+    cts: clk_core                  16990 sinks, arrival 403.7 to 492.3 ps, mean 456.9, spread 88.5
+    cts: clk_cfg                     251 sinks, arrival 437.4 to 451.0 ps, mean 447.1, spread 13.7
+    cts: clk_fe                     2120 sinks, arrival 244.9 to 285.4 ps, mean 263.0, spread 40.5
+    cts: clk_mac                     645 sinks, arrival 295.7 to 337.7 ps, mean 314.5, spread 42.0
+    cts: clk_cfg_out port at 441.4 ps, -5.7 ps from the mean clk_cfg register arrival
+
+The tree builder puts the 119 clock gates on a tree of their own (184 sinks) and the 7,036 free registers on another, and delays the free tree by six BUFx12f (about 120 ps) to meet the gated registers, which sit behind the gate and its own subtree.
+That chain is most of the distance to the 350 ps limit, which the tree misses by 107 to 142 ps.
+Two SRAM clock pins (ingress lane 2 read, uplink write) found no tree net early enough and are clocked 83 and 90 ps after the registers that feed them.
+
+After the tree, repair ran with each corner alone.
+Loaded together, the corners mixed the divided clock's latency, so ``clk_cfg`` and ``clk_cfg_out`` paths showed hold misses of -225 ps at FF and setup misses of -260 ps at FF, where each corner alone has none of that size::
+
+    both corners:  hold WNS -198.8 ps (SS), -224.8 ps (FF); setup WNS -260.6 ps at FF
+    SS alone:      hold WNS  -86.9 ps, 1,604 endpoints below 10 ps
+    FF alone:      hold WNS  -55.8 ps, 6,732 endpoints below 10 ps, 4,700 of them scan inputs
+
+The resizer's hold repair took about 4 s an endpoint, so ``flow/repair.tcl`` pads each failing endpoint with HB1 delay cells in front of its own pin, every endpoint of a round at once, and times once a round.
+A pad goes in only where the pin's SS setup slack covers it, and the FF session reads the SS setup slack that the SS session wrote.
+Setup is repaired at SS first, with ``test_mode`` at 0 and SLVT allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - SS setup WNS (ps)
+     - SS hold WNS (ps)
+     - FF hold WNS (ps)
+     - pads
+     - time (s)
+   * - tree, before repair
+     - -268.4
+     - -86.9
+     - -55.8
+     - 0
+     -
+   * - SS session: setup repair, SS pads
+     - 0.0
+     - 0.0
+     - not loaded
+     - 3,956
+     - 430
+   * - FF session: FF pads
+     - not loaded
+     - not loaded
+     - -33.6
+     - 14,899
+     - 174
+
+The worst setup misses before repair were the lockup latches between ``clk_cfg`` and ``clk_core`` registers, timed on the functional clocks (-255 ps), which the flow constraints now leave to the test clock, and the burst gate's clock-gate enables (-138 ps), which meet a gate clocked about 160 ps ahead of the registers.
+The FF session left 54 endpoints unpadded, in the framer's token bucket, the loop's depth clamp and the counter read, whose SS setup slack (6 to 119 ps) cannot take a pad; they stand at -33.6 ps and 329 ps of TNS at FF with placement parasitics.
+

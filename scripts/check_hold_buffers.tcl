@@ -59,40 +59,96 @@ foreach class $classes {
   set class_area($class) 0.0
   set class_worst($class) ""
 }
+# Follow a buffer's chain of hold buffers to the pin it pads and to the driver in front of it
+# Classing each buffer by a timed search through it took over an hour for some 19,000 buffers, so the
+# class comes from the netlist and the slack from the padded pin.
+set hold_names [dict create]
+foreach entry $hold_buffers {
+  dict set hold_names [lindex $entry 0] 1
+}
+
+proc chain_load {inst} {
+  global hold_names
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[dict exists $hold_names [$load getName]]} {
+      return [chain_load $load]
+    }
+    return "[$load getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  return ""
+}
+
+proc chain_driver {inst} {
+  global hold_names
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[dict exists $hold_names [$driver getName]]} {
+      return [chain_driver $driver]
+    }
+    return "[$driver getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  return ""
+}
+
 set untimed 0
 foreach entry $hold_buffers {
   lassign $entry name buffer_area
-  set input [get_pins -quiet $name/A]
-  if {![llength $input]} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm A] eq "NULL"} {
     check_abort "hold buffer $name has no pin A"
   }
-  set paths [find_timing_paths -through $input -path_delay min -group_path_count 1]
-  if {![llength $paths]} {
+  set end_name [chain_load $inst]
+  set start_name [chain_driver $inst]
+  if {$end_name eq "" || $start_name eq ""} {
+    check_abort "hold buffer $name pads no pin"
+  }
+  set end [expr {[string match */* $end_name] ? [get_pins -quiet $end_name] : [get_ports -quiet $end_name]}]
+  set start [expr {[string match */* $start_name] ? [get_pins -quiet $start_name] : [get_ports -quiet $start_name]}]
+  if {![llength $end] || ![llength $start]} {
+    check_abort "hold buffer $name: $start_name or $end_name not found in the timing graph"
+  }
+  set slack [get_property $end slack_min]
+  if {$slack eq "" || $slack > 1e29} {
     incr untimed
-    set class other
     set slack ""
+  }
+  set start_cell [get_cells -quiet -of_objects $start]
+  set end_cell [get_cells -quiet -of_objects $end]
+  set start_master [expr {[llength $start_cell] ? [get_property $start_cell ref_name] : ""}]
+  set end_master [expr {[llength $end_cell] ? [get_property $end_cell ref_name] : ""}]
+  set end_name [get_full_name $end]
+  set start_name [get_full_name $start]
+  set domain_pair [lsort [list [end_domain $start] [end_domain $end]]]
+  if {[string match */SI $end_name] || [string match scan_lockup_* $end_name] || [string match scan_* $start_name]
+      || [string match scan_* $end_name]} {
+    set class scan-chain
+  } elseif {[string match fake* $start_master] || [string match fake* $end_master]} {
+    set class SRAM-pin
+  } elseif {$domain_pair eq {clk_cfg clk_core}} {
+    set class clk_core-to-clk_cfg
   } else {
-    set path [lindex $paths 0]
-    set slack [get_property $path slack]
-    set start [get_property $path startpoint]
-    set end [get_property $path endpoint]
-    set start_cell [get_cells -quiet -of_objects $start]
-    set end_cell [get_cells -quiet -of_objects $end]
-    set start_master [expr {[llength $start_cell] ? [get_property $start_cell ref_name] : ""}]
-    set end_master [expr {[llength $end_cell] ? [get_property $end_cell ref_name] : ""}]
-    set start_name [get_full_name $start]
-    set end_name [get_full_name $end]
-    set domain_pair [lsort [list [end_domain $start] [end_domain $end]]]
-    if {[string match */SI $end_name] || [string match scan_lockup_* $end_name] || [string match scan_* $start_name]
-        || [string match scan_* $end_name]} {
-      set class scan-chain
-    } elseif {[string match fake* $start_master] || [string match fake* $end_master]} {
-      set class SRAM-pin
-    } elseif {$domain_pair eq {clk_cfg clk_core}} {
-      set class clk_core-to-clk_cfg
-    } else {
-      set class other
-    }
+    set class other
   }
   incr class_count($class)
   set class_area($class) [expr {$class_area($class) + $buffer_area}]
@@ -109,7 +165,7 @@ set detail [format "%d buffers, %.2f um2, %.2f%% of %.1f um2 standard-cell area,
 puts "$check_name: $verdict hold_buffer_area: $detail"
 set report [open $report_file w]
 puts $report "Hold buffers of $check_odb, mode $check_mode, corner $check_corner, written by scripts/check_hold_buffers.tcl"
-puts $report "Parasitics $parasitics; each buffer is classed by the worst hold path through it here"
+puts $report "Parasitics $parasitics; each buffer is classed by the pin that its chain pads and the driver in front of it"
 puts $report [format "%-20s %8s %10s %14s" class buffers area_um2 worst_slack_ps]
 foreach class $classes {
   set line [format "%-20s %8d %10.2f %14s" $class $class_count($class) $class_area($class) \
@@ -117,7 +173,7 @@ foreach class $classes {
   puts $report $line
   puts "$check_name: $line"
 }
-puts $report "$untimed buffers have no hold path in this mode and are counted as other"
+puts $report "$untimed buffers pad a pin with no hold check in this mode"
 puts $report "$verdict hold_buffer_area: $detail"
 puts $report $verdict
 close $report
