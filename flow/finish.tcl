@@ -21,6 +21,23 @@ check_placement -verbose
 # Connect the fillers and every other cell to the grid
 global_connect
 
+# Give every net a name that no instance has
+# The tree stage names each feed buffer and its output net alike, which Verilog readers refuse.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 # Save the database, the DEF and the netlist
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def

@@ -3,7 +3,7 @@ Argent-CMP runs
 
 Each row is one run of the flow on the full design, at SS with placement parasitics and ideal clocks unless it says otherwise.
 Setup figures are from the flow constraints, in which ``test_mode`` and ``scan_en`` are free.
-No run has reached global routing yet, so overflow and DRC counts are not available.
+Rows from cts-g on carry propagated clocks, and route-g's figures are from extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +98,26 @@ No run has reached global routing yet, so overflow and DRC counts are not availa
      - not routed
      - not recorded
      - trunk with SRAM clock pins fed early: ``clk_core`` 406 to 482 ps (76 ps spread), ``clk_cfg`` 440 to 448 ps, ``clk_fe`` 21 ps, ``clk_mac`` 52 ps spread
+   * - cts-g
+     - clock tree and repair
+     - 64
+     - 0.0 (SS alone, after repair)
+     - 0.0
+     - SS 0.0, FF -33.6 (placement parasitics)
+     - not routed
+     - not routed
+     - 14,181 (7.75% hold pads)
+     - tree builder's tree on place-g; setup and hold repaired one corner a session (``flow/repair.tcl``); record ``clock-tree.rst``
+   * - route-g
+     - detailed route
+     - 64
+     - -17.2 (SS, extracted, flow constraints)
+     - -0.049
+     - SS -38.5 (extracted)
+     - 0
+     - 0 (router)
+     - 21,872 with macros (58%)
+     - global route 37 s with 19% of the tracks used, detailed route 6,144 s to 0 violations
 
 The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count) and ``place.rst`` (placed timing from place-b to place-g).
 ``place.png`` is the picture of run place-g.

@@ -39,12 +39,13 @@ if {$largest > 200} {
 }
 
 # Collect the arrivals at the register clock pins, by domain
-# Clock gates are part of the tree and macros are clocked early on purpose, so neither is a register here.
+# Clock gates are part of the tree, and macros and the clock divider's flop, which makes clk_cfg, are
+# clocked early on purpose, so none of them is a register here.
 set registers 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
-  if {[regexp {^ICG} $master] || [regexp {^fake} $master]} {
+  if {[regexp {^ICG} $master] || [regexp {^fake} $master] || [string match u_clk_divider.* [get_full_name $cell]]} {
     continue
   }
   set domain [domain_of $pin]
