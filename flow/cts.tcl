@@ -289,7 +289,7 @@ close $handle
 unset_case_analysis [get_ports test_mode]
 
 # Save the tree
-# Repair runs in a session of its own (flow/cts_repair.tcl): reading the constraints a second time
+# Repair runs in sessions of its own (flow/repair.tcl): reading the constraints a second time
 # over the untreed ones left them at -6.2 ns of setup slack, against -0.28 ns when read once.
 write_db $flow_dir/cts_tree.odb
 puts "cts: wrote $flow_dir/cts_tree.odb in [expr {[clock seconds] - $start_time}] s"

@@ -41,7 +41,7 @@ done
   echo "write_verilog -noattr $out/cells.v"
 } > "$out/cells.ys"
 yosys -q "$out/cells.ys" > "$out/cells.log" 2>&1 || fail "yosys could not read the Liberty (log $out/cells.log)"
-models=("$out/cells.v" "$platform/verilog/stdcell/empty.v" tests/models/clock_gate_cells.sv tb/models/*.sv)
+models=("$out/cells.v" "$platform/verilog/stdcell/empty.v" tests/models/clock_gate_cells.sv tests/models/physical_cells.sv tb/models/*.sv)
 
 # Trace the chains in the netlist
 # A chain that cannot be traced is still shifted, so that the run shows where its pattern goes.
