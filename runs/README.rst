@@ -118,6 +118,17 @@ Rows from cts-g on carry propagated clocks, and route-g's figures are from extra
      - 0 (router)
      - 21,872 with macros (58%)
      - global route 37 s with 19% of the tracks used, detailed route 6,144 s to 0 violations
+   * - signoff-g
+     - whole sign-off
+     - 64
+     - -15.8 (func, SS, extracted)
+     - -0.040
+     - -35.8 (shift, FF, ``clk_cfg_out`` output)
+     - 0
+     - 0 (deck, 82 of 408 windows)
+     - 14,181
+     - ``signoff run`` on route-g in both modes at SS, TT and FF; record ``signoff.rst``, figures ``signoff.csv``
 
-The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count) and ``place.rst`` (placed timing from place-b to place-g).
-``place.png`` is the picture of run place-g.
+The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count), ``place.rst`` (placed timing from place-b to place-g), ``clock-tree.rst`` (the trunk, the tree builder's tree and repair one corner a session), ``backend-trial.rst`` (the first tree, repair and routing trial on the earlier placement), ``route.rst`` (route-g) and ``signoff.rst`` (signoff-g).
+``place.png`` is the picture of run place-g and ``final.png`` that of route-g.
+``signoff.csv`` holds the main figures of signoff-g, written by ``signoff run --record``.
