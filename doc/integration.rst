@@ -4,11 +4,12 @@ Argent-CMP integration notes
 ``argent_cmp`` is delivered as a hard block for the chip top.
 This document tells you what the top must provide and what the block's views assume.
 The block is not signed off yet: the README lists what is closed and open, and from which run each figure comes.
+The die is 235.494 x 168.210 um and the core 231.174 x 163.890 um.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the routed database.
+``make views`` writes the hand-off views into ``build/flow/views/`` from the routed database, and ``make finish`` writes the GDS as ``build/flow/final.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -16,11 +17,11 @@ Views
    * - view
      - contents
    * - GDS
-     - the routed block with the kit's cells merged; the regfile macros are abstracts without layout
+     - the routed block with the kit's cells merged; the SRAM and regfile macros are abstracts without layout
    * - LEF
      - abstract with pins on their layers and obstructions on M1 to M7
    * - Liberty
-     - one timing model per corner (SS, FF), each written in a session with only that corner loaded
+     - one timing model per corner (SS, FF), each written in a session with only that corner loaded and from constraints without input drivers, so that the top adds its own
    * - netlist
      - the final Verilog netlist, scan included
    * - SPEF
