@@ -48,7 +48,7 @@ Figures come from commit `af0d710` (runs `place-g`, `cts-g`, `route-g` and the w
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls.
-It compares the locked limits, runs the testbench and its mutants under `signoff`, runs the RTL in four states, builds the flow through placement, holds the constraints to their limits with `signoff run --early` on the placed database, checks the floorplan and scan targets, shows the floorplan check failing on bad copies, and shifts a pattern through every chain.
+It compares the locked limits, runs the testbench, its mutants and its coverage under `signoff`, runs the RTL in four states, builds the flow through placement, holds the constraints to their limits with `signoff run --early` on the placed database, checks the floorplan and scan targets, shows the floorplan check failing on bad copies, and shifts a pattern through every chain.
 
 | target | what it builds |
 |---|---|
@@ -58,6 +58,8 @@ It compares the locked limits, runs the testbench and its mutants under `signoff
 | `make checks` | the project's own sign-off scripts |
 | `make signoff` | everything to GDS and views, then the whole `signoff` run with `--record` and `make checks` |
 
+`make signoff` takes about four hours from a clean checkout on 6 threads, most of it in detailed routing, and exits with an error while any own check misses or the verdict is neither PASS nor OPEN.
+The backend stages take their thread count from `FLOW_THREADS` (6 unless set), which is part of each stage's inputs.
 A stage is rerun when the content of one of its inputs changes, never for a date alone.
 Keep `build/` as a link to a folder outside the checkout if you want results to survive a fresh clone.
 
