@@ -6,7 +6,9 @@ The first pass stopped at once on the final netlist, which held 47 nets with an 
 The second pass took 37 minutes with 14 cores.
 
 Its verdict was FAIL, and every check that failed did so only on a stale row of ``signoff/pending``, a row under which nothing failed any more (``nothing fails under the pending row ... remove the row``).
-Those rows were removed, and the whole command was run again on the same database to show the verdict with the list as it now stands.
+Those rows were removed, and the whole command was run again on the same database (46 minutes), which ended::
+
+    SIGNOFF OPEN argent_cmp (not signed off): 24 passed; open: rtl, ir, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +18,7 @@ Those rows were removed, and the whole command was run again on the same databas
    * - lock, design, bench, coverage, mutants, size, goals, sdc, constrained, exceptions
      - pass
    * - gatesim, equiv, structure, crossings, placement, macros, grid, routing, power, drc, lvs, corners, parasitics, electrical
-     - pass (each failed only on its stale pending row)
+     - pass (in the first pass each failed only on its stale pending row)
    * - rtl, ir, slack, clocks
      - open, listed in ``signoff/pending``
    * - antenna, frozen, rebuilt, levels, faults

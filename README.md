@@ -10,7 +10,7 @@ The picture is the routed block of run `route-g` (see `runs/README.rst`), with M
 The regfile column stands on the west edge, the grant-pool SRAM south of centre, the four reorder-buffer banks along the south edge in the east, and the uplink regfile on the east edge.
 `runs/place.png` shows the placed block with its cells coloured by unit.
 
-**Status: not signed off.** The full block is routed to GDS with no router violation, and a whole `signoff` run has been made on it in both modes at SS, TT and FF (run `signoff-g`, record `runs/signoff.rst`).
+**Status: not signed off.** The full block is routed to GDS with no router violation, and a whole `signoff` run has been made on it in both modes at SS, TT and FF (run `signoff-g`, record `runs/signoff.rst`), which ends SIGNOFF OPEN with 24 checks passed.
 Gate-level simulation of every bench run, equivalence of the final netlist to synthesis, structure, crossings, placement, macros, grid, routing, power, DRC, LVS, corners, parasitics, electrical, SDC, constraint and exception checks pass.
 Four checks stay open, each in `signoff/pending` with its figure: slack (setup -15.8 ps and hold up to -35.8 ps on a few hundred endpoints, with no ECO run yet), clocks (127 ps of slew at the divider's clock pin), IR drop (4.42% against 3%) and the RTL comparison of the final netlist, which pairs registers by name and finds 17 unnamed ones.
 The project's own scripts miss on `clk_core` skew (97.2 ps against 80) and insertion delay (470.8 ps against 350), which stand in `signoff/pending` too.
