@@ -230,6 +230,75 @@ if {$step eq "repair"} {
     puts "eco: slew and capacitance repaired in [expr {[clock seconds] - $start_time}] s"
   }
 
+  # Split the loads of a wide net whose routed slew comes near the limit among buffers at their clusters
+  # repair_design times the nets that it makes with lumped loads, and left the test-enable net of 88 gate
+  # clones at 350 ps on the far pins with 36 ps at its BUFx24 driver: the wire over 46 x 26 um was at
+  # fault, not the driver. Each 20 um square with two or more loads gets a buffer at the centre of its
+  # loads (16 at most a buffer), driven from the old net; a lone load stays on it. The threshold keeps
+  # a tenth of the 320 ps limit in reserve for the fast corner, where the routed test-enable pins showed
+  # about 6% more slew than at SS (370.6 against 349.7 ps).
+  if {$corner eq "ss" && $mode eq "func"} {
+    set slew_limit 320.0
+    set split_threshold [expr {0.9 * $slew_limit}]
+    set split_cell BUFx4f_ASAP7_75t_R
+    set split_square 20.0
+    set split_group 16
+    set wide {}
+    foreach net [get_nets *] {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $loads] < 8} {
+        continue
+      }
+      set worst 0.0
+      foreach pin $loads {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst >= $split_threshold} {
+        lappend wide [list [get_full_name $net] $loads $worst]
+      }
+    }
+    set split 0
+    foreach entry $wide {
+      lassign $entry net_name loads worst
+      set squares [dict create]
+      foreach pin $loads {
+        set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+          error "eco: load [get_full_name $pin] of $net_name has no instance pin"
+        }
+        lassign [iterm_xy $iterm] x y
+        dict lappend squares [list [expr {int($x / $split_square)}] [expr {int($y / $split_square)}]] \
+          [list $pin $x $y]
+      }
+      set buffers 0
+      dict for {square members} $squares {
+        if {[llength $members] < 2} {
+          continue
+        }
+        for {set first 0} {$first < [llength $members]} {incr first $split_group} {
+          set group [lrange $members $first [expr {$first + $split_group - 1}]]
+          set pins {}
+          set sum_x 0.0
+          set sum_y 0.0
+          foreach member $group {
+            lassign $member pin x y
+            lappend pins $pin
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+          }
+          set location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+          insert_buffer -buffer_cell $split_cell -load_pins $pins -location $location \
+            -buffer_name eco_split_$split -net_name eco_split_net_$split
+          incr split
+          incr buffers
+        }
+      }
+      report_line [format "ss func: net %s, %d loads, worst slew %.1f ps, split among %d buffers" \
+        $net_name [llength $loads] $worst $buffers]
+    }
+    report_line "ss func: [llength $wide] nets over [format %.0f $split_threshold] ps split among $split buffers of $split_cell"
+  }
+
   # Repair setup at SS in functional mode by sizing alone
   # New buffers would cross routed wires, so only cells are resized and Vt-swapped in place.
   if {$corner eq "ss" && $mode eq "func"} {
@@ -298,10 +367,21 @@ if {$step eq "repair"} {
   set skipped [dict create]
 
   # Take every failing endpoint before timing again, which frees the paths found
-  set endpoints {}
+  # An endpoint can come back once for a rising and once for a falling path, and is padded once, for the
+  # worse of the two.
+  set worst_of [dict create]
   foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend endpoints [get_property $path endpoint] [get_property $path slack]
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set name [get_full_name $pin]
+    if {![dict exists $worst_of $name] || $slack < [lindex [dict get $worst_of $name] 1]} {
+      dict set worst_of $name [list $pin $slack]
+    }
+  }
+  set endpoints {}
+  dict for {name entry} $worst_of {
+    lappend endpoints {*}$entry
   }
   foreach {pin slack} $endpoints {
     set name [get_full_name $pin]
@@ -481,7 +561,7 @@ if {$step eq "route"} {
       odb::dbWire_destroy $wire
     }
   }
-  report_line "route: $pads pads and $resized resized cells, $touched nets on them and $extra listed nets unrouted"
+  report_line "route: $pads pads and $resized other added or resized cells, $touched nets on them and $extra listed nets unrouted"
 
   # Route the open nets in detail along their new guides, with the routing stage's settings
   # Where some nets keep their wires, the router's first three passes route only the others, and the
@@ -489,10 +569,12 @@ if {$step eq "route"} {
   set route_start [clock seconds]
   set drc_file $report_dir/eco_drc.rpt
   set route_log $report_dir/eco_detailed_route.log
+  set in_session_tries 2
+  set tries 0
   file delete -force $drc_file
-  if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_file -droute_end_iter 30 -verbose 1]} message]} {
+  while {[catch {tee -file $route_log [list detailed_route -output_drc $drc_file -droute_end_iter 30 -verbose 1]} message]} {
 
-    # List the nets of pins left without access point for the next route session, and stop
+    # List the nets of pins left without access point for the next route session
     set handle [open $route_log]
     set text [read $handle]
     close $handle
@@ -503,15 +585,30 @@ if {$step eq "route"} {
         lappend listed [[$iterm getNet] getName]
       }
     }
-    if {[llength $listed] > 0} {
-      set handle [open $reroute_file a]
-      foreach name $listed {
-        puts $handle $name
-      }
-      close $handle
-      report_line "route: stopped with DRT-1231 on net [join $listed {, }], listed in $reroute_file for the next try"
+    if {[llength $listed] == 0} {
+      error "eco: detailed routing stopped: $message"
     }
-    error "eco: detailed routing stopped: $message"
+    set handle [open $reroute_file a]
+    foreach name $listed {
+      puts $handle $name
+    }
+    close $handle
+    report_line "route: stopped with DRT-1231 on net [join $listed {, }], listed in $reroute_file for the next try"
+
+    # Route again in this session with those nets open too, twice at most, then leave it to a new session
+    # Each call of the router finds the pin access again, which takes about a third of a routing.
+    incr tries
+    if {$tries > $in_session_tries} {
+      error "eco: detailed routing stopped: $message"
+    }
+    foreach name $listed {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    report_line "route: routing again in this session, try [expr {$tries + 1}]"
+    file delete -force $drc_file
   }
   set router_count [detailed_route_num_drvs]
 
@@ -563,6 +660,31 @@ if {$step eq "route"} {
 
 if {$step eq "check"} {
   check_summary after
+
+  # Count the pins over their slew, capacitance and fanout limits
+  # Every line of the report is a title, a heading, a rule or a violating pin; any other line stops the session.
+  set limits_file $report_dir/eco_limits_${corner}_$mode.rpt
+  tee -file $limits_file -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3}
+  set missed [dict create {max slew} 0 {max capacitance} 0 {max fanout} 0]
+  set section ""
+  set handle [open $limits_file]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line]} {
+      continue
+    }
+    if {[dict exists $missed $line]} {
+      set section $line
+    } elseif {$section ne "" && [regexp {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line]} {
+      dict incr missed $section
+    } else {
+      close $handle
+      error "eco: unparsed line in $limits_file: $line"
+    }
+  }
+  close $handle
+  report_line [format "after   %s %-5s %d slew, %d capacitance and %d fanout limits missed" $corner $mode \
+    [dict get $missed {max slew}] [dict get $missed {max capacitance}] [dict get $missed {max fanout}]]
 
   # Report the mean clock arrivals that the port budgets count from
   if {$mode eq "func"} {
