@@ -198,6 +198,16 @@ Rows from cts-g on carry propagated clocks, and route-g's figures are from extra
      - 0 (deck)
      - 13,383
      - ``make signoff`` on eco-i: 26 passed, electrical open (test-enable pins of gate clones), rtl failed only on its stale pending row; own scripts not finished; record ``signoff.rst``, figures ``signoff.csv``
+   * - eco-j
+     - post-route ECO with wide nets split
+     - 64
+     - 0.0 (every corner and mode, extracted, mode constraints)
+     - 0.0
+     - 0.0 (every corner and mode)
+     - 0
+     - 0 (router)
+     - 90 split buffers, 47 repair buffers, 26 pads, 1 cell resized
+     - ECO of the flow of commit 47a4384 (split threshold 256 ps) on route-h, outside make at 4 threads; 0 slew, capacitance and fanout misses at SS and FF in both modes; routing stopped twice on DRT-1231 and ended clean in the third session; record ``closure.rst``
 
 The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count), ``place.rst`` (placed timing from place-b to place-g), ``clock-tree.rst`` (the trunk, the tree builder's tree and repair one corner a session), ``backend-trial.rst`` (the first tree, repair and routing trial on the earlier placement), ``route.rst`` (route-g), ``closure.rst`` (place-h to eco-h) and ``signoff.rst`` (signoff-g to signoff-i).
 ``place.png`` is the picture of run place-h and ``final.png`` that of eco-h.

@@ -102,13 +102,39 @@ The stage's own timing sessions, on the extracted ECO database with each mode's 
 The cause of DRT-1231 on an untouched pin of a routed database was not found, and each such stop costs a routing session of about 25 minutes.
 Like repair before its fix, the ECO lists a failing endpoint once for its rising and once for its falling data and pads both, so it can place twice the pads it needs; its setup reserve covered them here.
 
+Slew of wide nets (eco-j)
+-------------------------
+
+signoff-i left 55 test-enable (SE) pins of clock-gate clones over the 320 ps slew limit at SS, all on three nets of the ``scan_en`` distribution.
+A session on eco-i's database with its extracted parasitics found the worst of them on one net of 88 clone SE pins over 46 x 26 um, driven by a BUFx24 from the repair after the tree::
+
+    wire10087/A slew 141.0 ps, wire10087/Y slew 35.7 ps
+    net10069: 88 loads, pin capacitance 29.5 to 36.5 fF, wire capacitance 35.5 fF
+    u_reorder.g_slot[15].u_open_gate.u_icg_clone_8/SE  320.000  349.746  -29.746 (VIOLATED)
+
+The driver's own slew was 36 ps, so the wire tree was at fault, not the drive.
+The case analysis of ``scan_en`` had not hidden it: the same session found the 55 pins in functional mode too, and the ECO's ``repair_design``, which times the nets that it makes with lumped loads, had left these nets as they were.
+The ECO (commit 47a4384) now splits the loads of each net of eight or more loads whose routed slew reaches 90% of the limit among BUFx4f buffers, one at the centre of the loads of each 20 um square that holds two or more (16 at most a buffer), driven from the old net.
+
+eco-j ran that ECO on route-h, with a threshold of 80% (256 ps) in its repair sessions, outside make at 4 threads: 15 nets were split among 90 buffers, the pads stayed at 26 (so the padding of rising and falling paths apart, fixed in the same commit, had cost no pads on route-h), and its timing sessions on the rerouted and extracted database found::
+
+    after   ss func  0 slew, 0 capacitance and 0 fanout limits missed
+    after   ss shift 0 slew, 0 capacitance and 0 fanout limits missed
+    after   ff func  0 slew, 0 capacitance and 0 fanout limits missed
+    after   ff shift 0 slew, 0 capacitance and 0 fanout limits missed
+
+with setup and hold at 0 misses in every corner and mode.
+The same count on route-h's extraction, before the ECO, read 132 slew misses at SS, the figure of signoff-h's electrical check.
+Its routing stopped twice on DRT-1231 (on ``u_packer.channel_partial[1353]/D``, as in eco-h and eco-i, and on ``u_burst_gate.next_valid[6]/SI``) and ended with 0 violations on the third session, 3,314 s of detailed routing at 4 threads.
+Since then the route session routes again within itself, twice at most, with each newly listed net opened, before it leaves the net to a new session.
+
 Known weaknesses
 ----------------
 
 * The ECO stage's routing can stop with DRT-1231 on a pin that it did not touch; it then reroutes once more with that pin's net opened, which costs a routing session. The cause was not found.
-* The ECO lists an endpoint once for its rising and once for its falling data and can pad it twice.
 * The scan reorder's late-link penalty (10 um per ps beyond 5 ps) was chosen among four settings on the tree of cts-g and not tuned again on cts-h.
 * signoff-h's ``rtl`` check found ``u_packer.merge_offset[2:0]`` dropped by synthesis and 51 next states different, while signoff-i's check of a netlist from the same synthesis passed every item; the cause of that difference was not looked into.
-* The ECO's new buffers on the enable nets of the clock-gate clones (commit 6007d4a) fix a slew miss that the tree and repair stages should not leave: the clones of a gate share one enable net, which placement parasitics showed within limit.
+* The ECO's buffers on the enable and test-enable nets of the clock-gate clones (commits 6007d4a and 47a4384) fix a slew miss that the tree and repair stages should not leave: repair after the tree judges these wide nets with placement parasitics, which showed them within the limit.
+* The ECO counts slew, capacitance and fanout misses at SS and FF only; TT is judged by the signoff command alone. The count's parser was tried on route-h's report (132 misses) and on eco-j's empty ones, not on a line that it cannot read.
 * Small duplicates remain between the session set-up of the ECO, repair, route and scan-order stages, between the net renaming of the ECO and finish stages, and between the clock-gate cell models.
 * The placement picture reads the kit's RVT and LVT LEFs only, so the SLVT cells that placement's setup repair now uses are drawn as empty boxes.
