@@ -59,7 +59,7 @@ Bench runs are named by their ``+test=`` argument.
      - IR drop judged at the typical corner reads about 20% low against the slow corner that the requirements set.
      - high
      - IR drop is judged at SS, 0.63 V, 100 C.
-     - signoff ir; run signoff-h gave 1.50% on VDD and 1.77% on VSS at SS with the SRAM straps and the 2 um M8 mesh (4.42% in signoff-g)
+     - signoff ir; runs signoff-h and signoff-j gave 1.50% on VDD and 1.77% on VSS at SS with the SRAM straps and the 2 um M8 mesh (4.42% in signoff-g)
    * - 10
      - Rounded clock figures break the limits (888.9 ps is longer than the period, 53.3 ps is under 3%).
      - high
@@ -84,7 +84,7 @@ Bench runs are named by their ``+test=`` argument.
      - A clock spine at mid-height runs over the bank row, where no buffer can go.
      - medium
      - No clock wire of the tree is buffered over the bank row. The designed spine north of the row was built and set aside for the tree builder's own tree, whose buffers stand in rows clear of the macros (runs record "Clock tree").
-     - insertion and skew scripts (``make check_clocks``) on the routed block; in run signoff-h ``clk_core`` misses with 85.1 ps of skew and 385.6 ps of insertion (runs records "Clock tree" and "Closure")
+     - insertion and skew scripts (``make check_clocks``) on the routed block; in run signoff-j ``clk_core`` misses with 87.2 ps of skew and 386.4 ps of insertion (85.1 and 385.6 ps in signoff-h) (runs records "Clock tree" and "Closure")
    * - 15
      - Hold buffers may exceed 9% of cell area at SRAM inputs and in shift mode.
      - medium
@@ -104,7 +104,7 @@ Bench runs are named by their ``+test=`` argument.
      - The SRAM Liberty already carries clock power, so adding the estimate doubles the SRAM power in the IR analysis.
      - medium
      - The analysis keeps that margin; the integration notes say so.
-     - signoff power and ir; run signoff-h put 55.2 of 75.4 mW in the macros and still met the drop limit with that margin
+     - signoff power and ir; runs signoff-h and signoff-j put 55.2 of 75.4 mW in the macros and still met the drop limit with that margin
    * - R1
      - A Gray pointer leaving ``clk_core`` may skew by several source cycles under a bound of one destination period, so the reader sees a pointer far ahead of the writer.
      - high

@@ -212,7 +212,7 @@ The static drop limit of 3% per rail at SS is shared with the top, whose own dro
      - y = 6.16, then every 7.2
      - y = 9.76, then every 7.2
      - 132 VDD, 138 VSS
-     - signoff-h
+     - signoff-j
 
 Timing model
 ------------
@@ -261,7 +261,7 @@ With the ``BUFx4_ASAP7_75t_R`` driver of the budgets, the block's own timing dif
 Figures and estimates
 ---------------------
 
-The figures below come from run signoff-h, which is ``make signoff`` on the ECO database of run eco-h: the whole sign-off command, the project's own scripts, ``make views_check`` and ``make hold_report`` on one finished database.
+The figures below come from run signoff-j, one ``make signoff`` from an empty build folder: the whole sign-off command, and the project's own scripts, ``make views_check`` and ``make hold_report`` on the same finished database. A row that names another run says so.
 
 .. list-table::
    :header-rows: 1
@@ -272,27 +272,27 @@ The figures below come from run signoff-h, which is ``make signoff`` on the ECO 
      - estimate
    * - static IR drop at SS with the feed points above
      - 1.50% on VDD (9.5 mV), 1.77% on VSS (11.1 mV), limit 3%
-     - signoff-h
+     - signoff-j
      - yes, it rests on the SRAM power estimates of the specification (3.0, 2.0, 1.5 and 1.2 mW per instance) on top of the kit's SRAM clock-pin power, which is kept as margin
    * - worst setup slack, functional mode
-     - +6.0 ps at SS, +240.1 ps at TT, +374.8 ps at FF
-     - signoff-h
+     - +3.8 ps at SS, +246.0 ps at TT, +381.3 ps at FF
+     - signoff-j
      - yes where a path ends on an SRAM or regfile
    * - worst hold slack
-     - functional +4.9 ps at FF, shift +1.9 ps at FF
-     - signoff-h
+     - functional +4.6 ps at FF, shift +3.0 ps at SS
+     - signoff-j
      - no
    * - ``clk_core`` insertion delay at SS
-     - 385.6 ps latest, 352.8 ps mean (limit 350 ps)
-     - signoff-h
+     - 386.4 ps latest, 352.7 ps mean (limit 350 ps)
+     - signoff-j
      - no
    * - ``clk_core`` skew at SS
-     - 85.1 ps (limit 80 ps)
-     - signoff-h
+     - 87.2 ps (limit 80 ps)
+     - signoff-j
      - no
    * - hold-buffer area
-     - 0.84% of the standard-cell area (1,938 repair pads), 0.86% with the ECO's 26 pads
-     - signoff-h, in the document Hold buffers with its split by path
+     - 0.85% of the standard-cell area (1,960 buffers: 1,937 repair pads and the ECO's 23)
+     - signoff-j, in the document Hold buffers with its split by path
      - no
    * - ``clk_cfg_out`` delay from ``clk_core`` in the model
      - 419.7 ps at SS, 232.7 ps at FF
@@ -300,13 +300,13 @@ The figures below come from run signoff-h, which is ``make signoff`` on the ECO 
      - no
    * - SRAM and regfile arcs in the Liberty, and every port arc through them
      - as written
-     - signoff-h
+     - signoff-j
      - yes, typical-only abstract models with a 10% derate in the block's sign-off
    * - feed points with an M9 via in the views check
      - 132 of 132 VDD and 138 of 138 VSS
-     - signoff-h
+     - signoff-j
      - no
    * - largest port slack difference, model against block
-     - 0.002 ps at inputs, 1.82 ps at outputs (``up_data[49]`` at SS), over 872 functional and 50 scan checks per corner
-     - signoff-h
+     - 0.003 ps at inputs, 1.77 ps at outputs (``up_data[49]`` at SS), over 872 functional and 50 scan checks per corner
+     - signoff-j
      - no

@@ -1,9 +1,10 @@
-Argent-CMP 1.0 release note (draft)
-===================================
+Argent-CMP 1.0 release note
+===========================
 
-Release 1.0 will hand ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, to chip integration as a routed hard block on ASAP7 at 1,125 MHz.
-This draft gives what the release contains, what has been run for it and what is open.
-The block is not signed off and the release run has not been made. The open items are listed below with their figures, and the integration notes say how the top should treat them.
+Release 1.0 hands ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, to chip integration as a routed hard block on ASAP7 at 1,125 MHz.
+This note gives what the release contains, what was run for it and what is open.
+The ``signoff`` command signs the block off (SIGNOFF PASS, run signoff-j), but two clock-tree targets of the project's own scripts miss, so 1.0 is not released and ``signoff run --release`` was not run.
+The open items are listed below with their figures, and the integration notes say how the top should treat them.
 
 Contents
 --------
@@ -38,8 +39,8 @@ No GDS, LEF, Liberty, netlist, SPEF or written SDC is committed.
 What was run
 ------------
 
-The figures of this note come from runs place-h to signoff-h, built stage by stage in one build folder from synthesis with the flow of commit 33c7292.
-A ``make signoff`` of a clean checkout of a release commit has not been run, so 1.0 is not released, and ``signoff run --release`` has not been run.
+The figures of this note come from run signoff-j, one ``make signoff`` from a fresh clone with an empty build folder at 10 threads.
+It started at commit a8e6918; commit 47a4384, which changes the ECO script alone, was taken in before the ECO stage, and commit f0466a5, which changes the pending list alone, before the command run; no input of an earlier stage differs between them.
 
 .. list-table::
    :header-rows: 1
@@ -47,27 +48,24 @@ A ``make signoff`` of a clean checkout of a release commit has not been run, so 
    * - run
      - what
      - result
-   * - signoff-h
-     - ``make signoff`` on eco-h's database: ``signoff run`` in both modes at SS, TT and FF
-     - SIGNOFF FAIL, 23 checks passed; rtl and electrical fail on the design, and ir, slack and clocks failed only on pending rows that had nothing left under them, which are removed
-   * - signoff-i
-     - ``make signoff`` on eco-i's database (the ECO with slew repair): ``signoff run`` in both modes at SS, TT and FF
-     - SIGNOFF FAIL, 26 checks passed; electrical open, and rtl failed only on its pending row, which is removed; the own scripts had not finished when this was written
-   * - signoff-h
+   * - signoff-j
+     - ``make signoff``: synthesis to routing, the ECO, finish, views and ``signoff run --record`` in both modes at SS, TT and FF
+     - SIGNOFF PASS, 27 passed; not applicable: lock (the clone stood apart from the locked files; ``signoff lock`` on the project's checkout passes), frozen, antenna, rebuilt, levels, faults, record
+   * - signoff-j
      - bench on RTL and on the final netlist, coverage, mutants
      - every run passes, with 98.9% line and 98.2% branch coverage, and 93% of all mutants (28 of 30) and 85% of control mutants (17 of 20) killed
-   * - signoff-h
-     - ``make checks`` on the final database
-     - four-state run, utilization and shape, SLVT share and hold-buffer area pass; scan shift passes all 16 chains once the ICGx4 LVT model was added; ``clk_core`` skew and insertion delay miss
-   * - signoff-h
-     - ``make views_check``
-     - 566 signal and 2 supply pins agree in every view, the block places in a top floorplan, all 270 feed points reach the top's M9 mesh, and the model's port slacks agree with the block's own within 0.002 ps at inputs and 1.82 ps at outputs in both modes at both corners
+   * - signoff-j
+     - ``make checks`` on the final database, beside the command run
+     - four-state run, scan shift (16 chains), utilization and shape, SLVT share and hold-buffer area pass; ``clk_core`` skew and insertion delay miss
+   * - signoff-j
+     - ``make views_check``, beside the command run
+     - 566 signal and 2 supply pins agree in every view, the block places in a top floorplan, all 270 feed points reach the top's M9 mesh, and the model's port slacks agree with the block's own within 0.003 ps at inputs and 1.77 ps at outputs in both modes at both corners
    * - views-g
      - ``make bad_views``
      - the check fails as expected on a renamed pin, a moved pin and a setup arc changed by 40 ps
-   * - signoff-h
-     - ``make hold_report``
-     - the document Hold buffers, written from signoff-h's database
+   * - signoff-j
+     - ``make hold_report``, beside the command run
+     - the document Hold buffers, written from signoff-j's database
 
 Open items
 ----------
@@ -79,23 +77,20 @@ Open items
      - figure
      - limit
      - run
-   * - signal slew
-     - 55 test-enable pins of clock-gate clones at SS, worst 349.7 ps, after the ECO buffered their enable pins (132 pins, 394.9 ps in signoff-h)
-     - 320 ps
-     - signoff-i
    * - ``clk_core`` skew at SS
-     - 85.1 ps
+     - 87.2 ps
      - 80 ps
-     - signoff-h
+     - signoff-j
    * - ``clk_core`` insertion delay at SS
-     - 385.6 ps latest, 352.8 ps mean
+     - 386.4 ps latest, 352.7 ps mean
      - 350 ps
-     - signoff-h
+     - signoff-j
 
 Not run or not judged
 ---------------------
 
-* No clean-checkout ``make signoff`` of a release commit, and no ``signoff run --release``.
+* No ``signoff run --release``, since the own scripts miss on the two clock-tree targets.
+* The own scripts, the views check and the hold-buffer report of signoff-j ran beside its command run, on its database, and not as the last steps of the same ``make signoff`` invocation.
 * The SRAMs and regfiles have no layout in the kit, so DRC and LVS took them as their LEF pins, and every figure that rests on their typical-only models or on their power estimates is an estimate.
 * The views check times the block in a generated top, not in the chip's own top, and it compares port slacks only where the block's constraints give a clocked budget.
 * The Liberty models carry no on-chip-variation derate and one delay per output arc, so output hold in the top is optimistic.

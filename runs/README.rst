@@ -208,7 +208,18 @@ Rows from cts-g on carry propagated clocks, and route-g's figures are from extra
      - 0 (router)
      - 90 split buffers, 47 repair buffers, 26 pads, 1 cell resized
      - ECO of the flow of commit 47a4384 (split threshold 256 ps) on route-h, outside make at 4 threads; 0 slew, capacitance and fanout misses at SS and FF in both modes; routing stopped twice on DRT-1231 and ended clean in the third session; record ``closure.rst``
+   * - signoff-j
+     - whole sign-off from an empty build
+     - 64
+     - +3.8 (func, SS, extracted)
+     - 0.0
+     - +3.0 (shift, SS)
+     - 0
+     - 0 (deck)
+     - 13,387
+     - ``make signoff`` from a fresh clone (commits a8e6918, 47a4384 before the ECO, f0466a5 before the command run): SIGNOFF PASS, 27 passed; own scripts miss on ``clk_core`` skew 87.2 ps and insertion 386.4 ps; record ``signoff.rst``, excerpts ``signoff-j/``, figures ``signoff.csv``
 
-The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count), ``place.rst`` (placed timing from place-b to place-g), ``clock-tree.rst`` (the trunk, the tree builder's tree and repair one corner a session), ``backend-trial.rst`` (the first tree, repair and routing trial on the earlier placement), ``route.rst`` (route-g), ``closure.rst`` (place-h to eco-h) and ``signoff.rst`` (signoff-g to signoff-i).
-``place.png`` is the picture of run place-h and ``final.png`` that of eco-h.
-``signoff.csv`` holds the main figures of signoff-i, written by ``signoff run --record``.
+The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count), ``place.rst`` (placed timing from place-b to place-g), ``clock-tree.rst`` (the trunk, the tree builder's tree and repair one corner a session), ``backend-trial.rst`` (the first tree, repair and routing trial on the earlier placement), ``route.rst`` (route-g), ``closure.rst`` (place-h to eco-j) and ``signoff.rst`` (signoff-g to signoff-j).
+``place.png`` is the picture of run place-h and ``final.png`` that of signoff-j.
+``signoff.csv`` holds the main figures of signoff-j, written by ``signoff run --record``.
+``signoff-j/`` holds excerpts copied from signoff-j's logs: the check lines of the command run (``verdict.txt``, the lock line left out since it names a path outside the project), the own scripts' result lines (``own_checks.txt``), the views check's (``views_check.txt``) and the ECO's timing sessions (``eco_timing.txt``).

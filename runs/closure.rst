@@ -128,10 +128,14 @@ The same count on route-h's extraction, before the ECO, read 132 slew misses at 
 Its routing stopped twice on DRT-1231 (on ``u_packer.channel_partial[1353]/D``, as in eco-h and eco-i, and on ``u_burst_gate.next_valid[6]/SI``) and ended with 0 violations on the third session, 3,314 s of detailed routing at 4 threads.
 Since then the route session routes again within itself, twice at most, with each newly listed net opened, before it leaves the net to a new session.
 
+In the whole run signoff-j (threshold 288 ps) the ECO split 5 nets among 36 buffers, next to 49 buffers of ``repair_design`` and 23 pads, and its timing sessions found 0 slew, capacitance and fanout misses and no setup or hold miss at SS and FF in both modes.
+Its first route session stopped on DRT-1231 at ``u_reorder.g_slot[55].entry_frame_seq[3]/SE`` and then at ``u_burst_gate.next_valid[6]/SI``, the same pin as in eco-j, and its third routing in the same session, with both nets open, ended with 542 violations after 3,553 s; the stage then ran a new session with both nets open from the start, which ended with 0 violations after 1,675 s.
+So a second call of the router in one session after DRT-1231 does not route clean, and the routing within the session cost about an hour in signoff-j for nothing.
+
 Known weaknesses
 ----------------
 
-* The ECO stage's routing can stop with DRT-1231 on a pin that it did not touch; it then reroutes once more with that pin's net opened, which costs a routing session. The cause was not found.
+* The ECO stage's routing can stop with DRT-1231 on a pin that it did not touch; it then reroutes with that pin's net opened, which costs a routing session each time. The cause was not found. The stage's routing again within the same session (commit 47a4384) ended with 542 violations in signoff-j and only the next session routed clean; the in-session tries should be dropped (two tries cost about an hour), but the release flow still has them.
 * The scan reorder's late-link penalty (10 um per ps beyond 5 ps) was chosen among four settings on the tree of cts-g and not tuned again on cts-h.
 * signoff-h's ``rtl`` check found ``u_packer.merge_offset[2:0]`` dropped by synthesis and 51 next states different, while signoff-i's check of a netlist from the same synthesis passed every item; the cause of that difference was not looked into.
 * The ECO's buffers on the enable and test-enable nets of the clock-gate clones (commits 6007d4a and 47a4384) fix a slew miss that the tree and repair stages should not leave: repair after the tree judges these wide nets with placement parasitics, which showed them within the limit.

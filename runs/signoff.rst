@@ -1,5 +1,51 @@
-Whole sign-off of the routed block (runs signoff-g, signoff-h and signoff-i)
-============================================================================
+Whole sign-off of the routed block (runs signoff-g to signoff-j)
+================================================================
+
+Run signoff-j
+-------------
+
+``make signoff RUN_NAME=signoff-j`` ran once from a fresh clone with an empty build folder, at 10 threads, from 18:00 to about 22:50 for the build and the command run.
+It started at commit a8e6918; commit 47a4384 (the ECO's split of wide nets, ``flow/eco.tcl`` alone) was taken into the clone before the ECO stage began, and commit f0466a5 (the electrical row taken out of ``signoff/pending``) before the command run began.
+No input of synthesis, floorplan, grid, placement, tree, repair or routing differs between those commits, and each stage ran once, from empty.
+The build's figures: 76,109 cells from synthesis, the ``clk_core`` tree at 325.3 to 391.8 ps with placement parasitics (as in cts-h), 1,087 pads at SS and 850 at FF after the tree, detailed routing 3,552 s to 0 violations.
+The ECO split 5 nets among 36 buffers, added 49 buffers of ``repair_design`` and 23 pads, and ended clean in every corner and mode (``signoff-j/eco_timing.txt``); its routing is described in the closure record.
+
+The command run ended::
+
+    SIGNOFF PASS argent_cmp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` was not applicable only because the clone stood apart from the locked files; ``signoff lock`` on the project's checkout passes.
+The check lines are in ``signoff-j/verdict.txt``. The worst figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, func
+     - SS +3.8 ps, TT +246.0 ps, FF +381.3 ps
+   * - hold, func
+     - SS +24.0 ps, TT +16.2 ps, FF +4.6 ps
+   * - hold, shift
+     - SS +3.0 ps, TT +10.9 ps, FF +3.2 ps; output hold +5.6 ps and removal +22.4 ps at FF
+   * - slew, capacitance
+     - 0 pins over at every corner in both modes; worst slew 284.7 ps at SS on a clone's SE pin (limit 320)
+   * - clock-pin slew
+     - 56.2 ps at TT (limit 60)
+   * - static IR drop at SS
+     - 1.50% VDD (9.5 mV), 1.77% VSS (11.1 mV)
+   * - power at the workload
+     - 75.4 mW, 55.2 mW of it in the macros
+   * - rtl
+     - every port, clock, reset and macro input proved, 20,127 of 20,401 next states proved, 0 differences in 64 random runs
+   * - DRC, LVS, routing
+     - 0 violations, 0 opens, 0 shorts
+
+The project's own scripts, the views check and the hold-buffer report were run on this run's final database in the same clone beside the command run, with output folders of their own (``signoff-j/own_checks.txt``, ``signoff-j/views_check.txt``, the document Hold buffers).
+Four-state run, scan shift (16 chains), utilization and shape (53.20%), SLVT share (0.51%) and hold-buffer area (1,960 buffers, 0.85%) pass; ``clk_core`` skew (87.2 ps against 80) and insertion delay (386.4 ps latest against 350) miss, so ``make checks`` fails as written, and both stay in ``signoff/pending`` with their cause.
+The views check passes: 566 signal and 2 supply pins agree in every view, all 270 feed points reach the top's M9, and the port slacks of the models agree with the block's own within 0.003 ps at inputs and 1.77 ps at outputs.
+``signoff run --release`` was not run: the own scripts miss, and the release bars allow nothing open.
+After the run, the reasons of the two own-script rows in ``signoff/pending`` were given signoff-j's figures; their names are unchanged.
 
 Run signoff-i
 -------------
