@@ -90,7 +90,7 @@ Not run or not judged
 ---------------------
 
 * No ``signoff run --release``, since the own scripts miss on the two clock-tree targets.
-* The own scripts, the views check and the hold-buffer report of signoff-j ran beside its command run, on its database, and not as the last steps of the same ``make signoff`` invocation.
+* The own scripts, the views check and the hold-buffer report of signoff-j ran beside its command run on its database, and again as the last steps of the same ``make signoff``, with the same results; ``make signoff`` exited with an error because ``check_clocks`` misses.
 * The SRAMs and regfiles have no layout in the kit, so DRC and LVS took them as their LEF pins, and every figure that rests on their typical-only models or on their power estimates is an estimate.
 * The views check times the block in a generated top, not in the chip's own top, and it compares port slacks only where the block's constraints give a clocked budget.
 * The Liberty models carry no on-chip-variation derate and one delay per output arc, so output hold in the top is optimistic.

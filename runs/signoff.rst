@@ -45,6 +45,7 @@ The project's own scripts, the views check and the hold-buffer report were run o
 Four-state run, scan shift (16 chains), utilization and shape (53.20%), SLVT share (0.51%) and hold-buffer area (1,960 buffers, 0.85%) pass; ``clk_core`` skew (87.2 ps against 80) and insertion delay (386.4 ps latest against 350) miss, so ``make checks`` fails as written, and both stay in ``signoff/pending`` with their cause.
 The views check passes: 566 signal and 2 supply pins agree in every view, all 270 feed points reach the top's M9, and the port slacks of the models agree with the block's own within 0.003 ps at inputs and 1.77 ps at outputs.
 ``signoff run --release`` was not run: the own scripts miss, and the release bars allow nothing open.
+``make signoff`` then ran the same scripts as its own last steps, on the same database: ``make checks`` with 1 of 6 checks failed (``check_clocks``, with the figures above), ``make views_check`` passing and ``make hold_report`` writing the same figures (the committed document is that of the run beside it), and it exited with an error, as written, because an own check misses.
 After the run, the reasons of the two own-script rows in ``signoff/pending`` were given signoff-j's figures; their names are unchanged.
 
 Run signoff-i
