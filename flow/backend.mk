@@ -80,7 +80,7 @@ ECO_SESSIONS := "ss func" "ss shift" "ff func" "ff shift"
 eco: $(FLOW)/reports/eco_timing.txt
 
 $(FLOW)/eco.inputs: FORCE $(FLOW)/route.odb
-	$(call stamp,$(FLOW)/route.odb flow/eco.tcl $(CORNER_SCRIPTS) constraints/argent_cmp_func.sdc \
+	$(call stamp,$(FLOW)/route.odb flow/eco.tcl flow/eco_limits.tcl $(CORNER_SCRIPTS) constraints/argent_cmp_func.sdc \
 	  constraints/argent_cmp_shift.sdc $(wildcard constraints/*.tcl) $(CORNER_LIBS),FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/eco.odb $(FLOW)/eco.spef &: $(FLOW)/eco.inputs

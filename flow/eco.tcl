@@ -152,6 +152,7 @@ if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
 }
 source flow/corners.tcl
 source flow/clock_utils.tcl
+source flow/eco_limits.tcl
 source $platform/setRC.tcl
 
 # Give every net a name that no instance has
@@ -569,12 +570,12 @@ if {$step eq "route"} {
   set route_start [clock seconds]
   set drc_file $report_dir/eco_drc.rpt
   set route_log $report_dir/eco_detailed_route.log
-  set in_session_tries 2
-  set tries 0
   file delete -force $drc_file
-  while {[catch {tee -file $route_log [list detailed_route -output_drc $drc_file -droute_end_iter 30 -verbose 1]} message]} {
+  if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_file -droute_end_iter 30 -verbose 1]} message]} {
 
     # List the nets of pins left without access point for the next route session
+    # A second router call in the same session ended with hundreds of violations, so a new session
+    # routes again with these nets open too.
     set handle [open $route_log]
     set text [read $handle]
     close $handle
@@ -594,21 +595,7 @@ if {$step eq "route"} {
     }
     close $handle
     report_line "route: stopped with DRT-1231 on net [join $listed {, }], listed in $reroute_file for the next try"
-
-    # Route again in this session with those nets open too, twice at most, then leave it to a new session
-    # Each call of the router finds the pin access again, which takes about a third of a routing.
-    incr tries
-    if {$tries > $in_session_tries} {
-      error "eco: detailed routing stopped: $message"
-    }
-    foreach name $listed {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    report_line "route: routing again in this session, try [expr {$tries + 1}]"
-    file delete -force $drc_file
+    error "eco: detailed routing stopped: $message"
   }
   set router_count [detailed_route_num_drvs]
 
@@ -662,27 +649,9 @@ if {$step eq "check"} {
   check_summary after
 
   # Count the pins over their slew, capacitance and fanout limits
-  # Every line of the report is a title, a heading, a rule or a violating pin; any other line stops the session.
   set limits_file $report_dir/eco_limits_${corner}_$mode.rpt
   tee -file $limits_file -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3}
-  set missed [dict create {max slew} 0 {max capacitance} 0 {max fanout} 0]
-  set section ""
-  set handle [open $limits_file]
-  foreach line [split [read $handle] "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line]} {
-      continue
-    }
-    if {[dict exists $missed $line]} {
-      set section $line
-    } elseif {$section ne "" && [regexp {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line]} {
-      dict incr missed $section
-    } else {
-      close $handle
-      error "eco: unparsed line in $limits_file: $line"
-    }
-  }
-  close $handle
+  set missed [count_limit_misses $limits_file]
   report_line [format "after   %s %-5s %d slew, %d capacitance and %d fanout limits missed" $corner $mode \
     [dict get $missed {max slew}] [dict get $missed {max capacitance}] [dict get $missed {max fanout}]]
 
