@@ -84,7 +84,7 @@ $(FLOW)/reports/place.png: $(FLOW)/place_image.inputs
 # Whole sign-off
 # Builds the block to GDS and its views, runs every check of the signoff command in both modes and at every
 # corner, records the figures in runs/signoff.csv, then runs the project's own scripts, the views check and
-# the hold-buffer report on the final database. Open items of the signoff command are listed in
+# the hold-buffer report on the final database, the last two beside the checks. Open items of the signoff command are listed in
 # signoff/pending, so its open run ends with SIGNOFF OPEN; a miss of the project's own scripts fails the target.
 SIGNOFF_JOBS ?= 8
 RUN_NAME ?= signoff-h
@@ -93,9 +93,14 @@ signoff: eco finish views
 	@status=0; \
 	signoff run signoff/argent_cmp.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(FLOW)/logs/signoff.log || status=1; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(FLOW)/logs/signoff.log || { echo "signoff: no passing or open verdict"; status=1; }; \
+	mkdir -p $(CHECKS_DIR); \
+	$(MAKE) --no-print-directory views_check > $(CHECKS_DIR)/views_check.out 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory hold_report > $(CHECKS_DIR)/hold_report.out 2>&1 & hold=$$!; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory views_check || status=1; \
-	$(MAKE) --no-print-directory hold_report || status=1; \
+	wait $$views || status=1; \
+	cat $(CHECKS_DIR)/views_check.out; \
+	wait $$hold || status=1; \
+	cat $(CHECKS_DIR)/hold_report.out; \
 	exit $$status
 
 # Continuous integration

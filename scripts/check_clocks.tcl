@@ -17,10 +17,15 @@ set skew_limit 80.0
 set insertion_limits {clk_core 350.0 clk_cfg 420.0}
 set results {}
 
+# Record an item as PASS, FAIL or N/A
+# Each printed line names its mode and corner, since the four sessions print the same items.
+proc verdict_of {ok} {
+  return [expr {$ok eq "na" ? "N/A" : ($ok ? "PASS" : "FAIL")}]
+}
 proc result {item ok detail} {
-  global results check_name
+  global results check_name check_mode check_corner
   lappend results [list $item $ok $detail]
-  puts "$check_name: [expr {$ok ? "PASS" : "FAIL"}] $item: $detail"
+  puts "$check_name: $check_mode [string toupper $check_corner]: [verdict_of $ok] $item: $detail"
 }
 
 # Check that a tree is built
@@ -98,7 +103,7 @@ if {$check_mode eq "func" && $check_corner eq "ss"} {
 }
 
 # Find the clock-path slew limit in the constraints
-# Only a set_max_transition with -clock_path limits the tree; without one the item is reported as not set.
+# Only a set_max_transition with -clock_path limits the tree; without one the item is not applicable.
 set limit_lines {}
 foreach file [lsort [glob -nocomplain $sdc_dir/*.sdc $sdc_dir/*.tcl]] {
   set handle [open $file]
@@ -110,7 +115,7 @@ foreach file [lsort [glob -nocomplain $sdc_dir/*.sdc $sdc_dir/*.tcl]] {
   close $handle
 }
 if {[llength $limit_lines] == 0} {
-  result clock_slew 1 "no set_max_transition -clock_path in $sdc_dir/*.sdc or *.tcl, so no clock slew limit applies"
+  result clock_slew na "not applicable, because no set_max_transition -clock_path in $sdc_dir/*.sdc or *.tcl sets a limit"
 } else {
   set limit_line [lindex $limit_lines 0]
   if {![regexp {set_max_transition\s+(?:-clock_path\s+)?(?:-\S+\s+)*([^\s-][^\s]*)} $limit_line unused value]} {
@@ -186,10 +191,10 @@ puts $report "Parasitics $parasitics"
 set failures 0
 foreach entry $results {
   lassign $entry item ok detail
-  if {!$ok} {
+  if {$ok ne "na" && !$ok} {
     incr failures
   }
-  puts $report "[expr {$ok ? "PASS" : "FAIL"}] $item: $detail"
+  puts $report "[verdict_of $ok] $item: $detail"
 }
 puts $report [expr {$failures ? "FAIL" : "PASS"}]
 close $report

@@ -34,8 +34,8 @@ foreach inst [$block getInsts] {
 }
 set hold_area [tcl::mathop::+ 0.0 {*}[lmap entry $hold_buffers {lindex $entry 1}]]
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts [format "%s: %d hold buffers, %.2f um2 of %.1f um2 standard cells (%.2f%%)" \
-  $check_name [llength $hold_buffers] $hold_area $cell_area $share]
+puts [format "%s: %s %s: %d hold buffers, %.2f um2 of %.1f um2 standard cells (%.2f%%)" \
+  $check_name $check_mode [string toupper $check_corner] [llength $hold_buffers] $hold_area $cell_area $share]
 
 # Give a path end's register its domain
 proc end_domain {pin} {
@@ -162,7 +162,7 @@ set ok [expr {$share < $area_limit}]
 set verdict [expr {$ok ? "PASS" : "FAIL"}]
 set detail [format "%d buffers, %.2f um2, %.2f%% of %.1f um2 standard-cell area, limit under %.0f%%" \
   [llength $hold_buffers] $hold_area $share $cell_area $area_limit]
-puts "$check_name: $verdict hold_buffer_area: $detail"
+puts "$check_name: $check_mode [string toupper $check_corner]: $verdict hold_buffer_area: $detail"
 set report [open $report_file w]
 puts $report "Hold buffers of $check_odb, mode $check_mode, corner $check_corner, written by scripts/check_hold_buffers.tcl"
 puts $report "Parasitics $parasitics; each buffer is classed by the pin that its chain pads and the driver in front of it"
@@ -171,7 +171,7 @@ foreach class $classes {
   set line [format "%-20s %8d %10.2f %14s" $class $class_count($class) $class_area($class) \
     [expr {$class_worst($class) eq "" ? "-" : [format %.1f $class_worst($class)]}]]
   puts $report $line
-  puts "$check_name: $line"
+  puts "$check_name: $check_mode [string toupper $check_corner]: $line"
 }
 puts $report "$untimed buffers pad a pin with no hold check in this mode"
 puts $report "$verdict hold_buffer_area: $detail"

@@ -17,20 +17,30 @@ case $check in
 esac
 [[ -f scripts/check_$check.tcl ]] || { echo "check_modes: FAIL scripts/check_$check.tcl does not exist"; exit 1; }
 
-# Run one session for each mode and corner
+# Run the four sessions of the modes and corners side by side
 failed=0
 {
   echo "$check of $odb in every mode and corner, written by scripts/check_modes.sh"
 } > "$summary"
+declare -A pids
 for mode in func shift; do
   for corner in ss ff; do
+    rm -f "$checks/${prefix}_${mode}_$corner.rpt"
+    echo "check_modes: $check, mode $mode, corner $corner started"
+    CHECK_ODB=$odb CHECK_MODE=$mode CHECK_CORNER=$corner CHECKS_DIR=$checks \
+      timeout 3600 openroad -no_init -no_splash -exit scripts/check_$check.tcl > "$checks/logs/${check}_${mode}_$corner.log" 2>&1 &
+    pids[$mode,$corner]=$!
+  done
+done
+
+# Print each session's lines under its mode and corner
+for mode in func shift; do
+  for corner in ss ff; do
+    wait "${pids[$mode,$corner]}"
+    status=$?
     section=$checks/${prefix}_${mode}_$corner.rpt
     log=$checks/logs/${check}_${mode}_$corner.log
-    rm -f "$section"
     echo "check_modes: $check, mode $mode, corner $corner"
-    CHECK_ODB=$odb CHECK_MODE=$mode CHECK_CORNER=$corner CHECKS_DIR=$checks \
-      timeout 3600 openroad -no_init -no_splash -exit scripts/check_$check.tcl > "$log" 2>&1
-    status=$?
     grep -E "^check_$check: " "$log" | grep -v 'report in'
     if grep -qE '^\[ERROR|^Error' "$log"; then
       grep -m 3 -E '^\[ERROR|^Error' "$log"

@@ -14,8 +14,8 @@ HOLD_RUN ?= $(RUN_NAME)
 export CHECKS_DIR
 
 CHECKS := check_fourstate check_scan check_area check_vt check_clocks check_hold
-CHECKS_BAD := bad_fourstate bad_scan bad_area bad_vt bad_clocks bad_hold bad_views
-.PHONY: checks checks_bad $(CHECKS) $(CHECKS_BAD) views_check bad_views hold_report
+CHECKS_BAD := bad_fourstate bad_scan bad_area bad_vt bad_clocks bad_hold bad_views bad_eco_limits
+.PHONY: checks checks_bad $(CHECKS) $(CHECKS_BAD) views_check hold_report
 
 # Four-state run of the RTL
 check_fourstate:
@@ -81,6 +81,9 @@ bad_hold:
 
 bad_views:
 	VIEWS_GDS=$(VIEWS_GDS) tests/views_check_bad.sh $(VIEWS_DIR)
+
+bad_eco_limits:
+	tests/eco_limits_bad.sh
 
 checks_bad:
 	@failed=0; for target in $(CHECKS_BAD); do \

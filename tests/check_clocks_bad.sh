@@ -14,7 +14,7 @@ failed=0
 
 # Copy the constraints and limit the clock-path slew to 5 ps
 cp -r constraints "$out/constraints"
-echo 'set_max_transition 5.0 -clock_path [all_clocks]' >> "$out/constraints/argent_cmp_func.sdc"
+cat tests/cases/clock_slew_limit.sdc >> "$out/constraints/argent_cmp_func.sdc"
 echo "check_clocks_bad: $out/constraints/argent_cmp_func.sdc limits the clock-path slew to 5 ps"
 
 # Expect a failure on each
@@ -32,4 +32,15 @@ for case in missing:$out/none.odb:constraints:"does not exist" slew:$good:$out/c
     failed=1
   fi
 done
+
+# Expect the slew item to be not applicable with the project's own constraints
+# The session's verdict depends on the other items, so only its slew line is read.
+CHECK_ODB=$good CHECK_MODE=func CHECK_CORNER=ss CHECKS_DIR=$out/unset \
+  openroad -no_init -no_splash -exit scripts/check_clocks.tcl > "$out/unset.log" 2>&1
+if grep -q 'N/A clock_slew: not applicable' "$out/unset.log"; then
+  echo "check_clocks_bad: unset: clock_slew is not applicable without a limit, as expected"
+else
+  echo "check_clocks_bad: unset: clock_slew was not reported as not applicable (log $out/unset.log)"
+  failed=1
+fi
 exit $failed
