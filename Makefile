@@ -62,7 +62,7 @@ $(FLOW)/place.inputs: FORCE $(FLOW)/pdn.odb $(SLVT_LIBS)
 	  $(FLOW_SDC) $(wildcard constraints/*.tcl) $(LIBS) $(SLVT_LIBS),"FLOW_SDC=$(FLOW_SDC)")
 
 $(FLOW)/place_image.inputs: FORCE $(FLOW)/place.odb
-	$(call stamp,$(FLOW)/place.def flow/place_image.py,)
+	$(call stamp,$(FLOW)/place.def flow/place_image.py flow/picture_legend.py,)
 
 # Stages
 $(FLOW)/synth.v: $(FLOW)/synth.inputs

@@ -49,7 +49,7 @@ $(FLOW)/route.inputs: FORCE $(FLOW)/cts.odb
 	  $(CORNER_LIBS),"FLOW_SDC=$(FLOW_SDC)" FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/finish.inputs: FORCE $(FLOW)/eco.odb
-	$(call stamp,$(FLOW)/eco.odb flow/finish.tcl flow/klayout_tech.py flow/gds_merge.py flow/final_image.py,\
+	$(call stamp,$(FLOW)/eco.odb flow/finish.tcl flow/klayout_tech.py flow/gds_merge.py flow/final_image.py flow/picture_legend.py,\
 	  FLOW_THREADS=$(FLOW_THREADS))
 
 $(VIEWS)/views.inputs: FORCE $(FLOW)/final.odb
@@ -117,7 +117,7 @@ $(FLOW)/final.gds: $(FLOW)/final.def $(FLOW)/klayout.lyt flow/gds_merge.py
 	klayout -zz -rd tech_file=$(FLOW)/klayout.lyt -rd in_def=$(FLOW)/final.def -rd out_file=$@ \
 	  -r flow/gds_merge.py 2>&1 | tee $(FLOW)/logs/gds.log | grep -E '^gds_merge'
 
-$(FLOW)/reports/final.png: $(FLOW)/final.def $(FLOW)/klayout.lyt flow/final_image.py
+$(FLOW)/reports/final.png: $(FLOW)/final.def $(FLOW)/klayout.lyt flow/final_image.py flow/picture_legend.py
 	klayout -zz -rd tech_file=$(FLOW)/klayout.lyt -rd in_def=$(FLOW)/final.def -rd out_file=$@ \
 	  -r flow/final_image.py 2>&1 | tee $(FLOW)/logs/final_image.log | grep -E '^final_image'
 

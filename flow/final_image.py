@@ -2,8 +2,12 @@
 # Run as: klayout -zz -r flow/final_image.py -rd tech_file=LYT -rd in_def=DEF -rd out_file=PNG
 import os
 import re
+import sys
 
 import pya
+
+sys.path.insert(0, "flow")
+from picture_legend import add_legend  # noqa: E402
 
 # Read the routed DEF
 technology = pya.Technology()
@@ -49,6 +53,15 @@ for instance in top.each_inst():
         macros += 1
 print("final_image: %d macros" % macros)
 
+# Build the legend right of the die
+# Each wire swatch sits on a layer of its own one above the wire layer, so that it can be drawn solid
+# while the wires stay half-tone.
+die = top.bbox()
+entries = [(picture.layer(number + 1, 0), "M%d signals" % (number // 10)) for number in wire_colours]
+entries += [(macro_layer, "macros"), (die_layer, "die outline")]
+scene, image_width = add_legend(picture, picture_top, die, entries, picture.layer(240, 0))
+print("final_image: legend of %d entries" % len(entries))
+
 # Draw the wires half-tone over white, the macros dark
 view = pya.LayoutView()
 view.show_layout(picture, True)
@@ -56,17 +69,20 @@ view.add_missing_layers()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 colour_of = dict(wire_colours)
-colour_of.update({200: 0x303030, 235: 0x000000})
+colour_of.update({number + 1: colour for number, colour in wire_colours.items()})
+colour_of.update({200: 0x303030, 235: 0x000000, 240: 0x000000})
+dither_of = {number + 1: 0 for number in wire_colours}
+dither_of.update({200: 0, 235: 1, 240: 0})
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current().dup()
     colour = colour_of[node.source_layer]
     node.fill_color = colour
     node.frame_color = colour
-    node.dither_pattern = {200: 0, 235: 1}.get(node.source_layer, 2)
+    node.dither_pattern = dither_of.get(node.source_layer, 2)
     view.set_layer_properties(layers, node)
     layers.next()
 view.max_hier()
-view.zoom_fit()
-view.save_image(out_file, 1120, 820)  # noqa: F821, set by -rd
+view.zoom_box(scene)
+view.save_image(out_file, image_width, 820)  # noqa: F821, set by -rd
 print("final_image: wrote " + out_file)  # noqa: F821

@@ -1,7 +1,11 @@
 # Picture of the placed block
 import os
+import sys
 
 import pya
+
+sys.path.insert(0, "flow")
+from picture_legend import add_legend  # noqa: E402
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 flow_dir = os.environ["FLOW_DIR"]
@@ -11,7 +15,8 @@ picture = os.path.join(flow_dir, "reports", "place.png")
 # The cells' LEF names a FOREIGN layout, so the reader is told to draw their LEF geometry instead.
 options = pya.LoadLayoutOptions()
 lef_names = ["asap7_tech_1x_201209", "asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a",
-             "fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64"]
+             "asap7sc7p5t_28_SL_1x_220121a", "fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64",
+             "fakeregfile_128x64"]
 config = options.lefdef_config
 config.lef_files = [os.path.join(platform, "lef", name + ".lef") for name in lef_names]
 config.read_lef_with_def = False
@@ -37,7 +42,12 @@ unit_layers = [picture_layout.layer(index + 1, 0) for index in range(len(units))
 other_layer = picture_layout.layer(50, 0)
 macro_layer = picture_layout.layer(60, 0)
 die_layer = picture_layout.layer(70, 0)
-picture_top.shapes(die_layer).insert(top.bbox())
+die = top.bbox()
+picture_top.shapes(die_layer).insert(die)
+cells = 0
+slvt_cells = 0
+slvt_drawn = 0
+macros = 0
 for instance in top.each_inst():
     master = instance.cell.name
     if master.startswith("VIA"):
@@ -45,7 +55,12 @@ for instance in top.each_inst():
     box = instance.bbox()
     if master.startswith("fake"):
         picture_top.shapes(macro_layer).insert(box)
+        macros += 1
         continue
+    cells += 1
+    if master.endswith("_SL"):
+        slvt_cells += 1
+        slvt_drawn += 0 if box.empty() else 1
     name = dict(placed.properties(instance.prop_id)).get(1, "") if instance.prop_id else ""
     layer = other_layer
     for index, unit in enumerate(units):
@@ -53,6 +68,14 @@ for instance in top.each_inst():
             layer = unit_layers[index]
             break
     picture_top.shapes(layer).insert(box)
+print("place_image: %d cells, %d macros" % (cells, macros))
+print("place_image: %d SLVT cells, %d of them drawn" % (slvt_cells, slvt_drawn))
+
+# Build the legend right of the die
+entries = list(zip(unit_layers, units))
+entries += [(other_layer, "other logic"), (macro_layer, "macros"), (die_layer, "die outline")]
+scene, image_width = add_legend(picture_layout, picture_top, die, entries, picture_layout.layer(80, 0))
+print("place_image: legend of %d entries" % len(entries))
 
 # Draw solid boxes, macros dark, on white
 view = pya.LayoutView()
@@ -61,7 +84,7 @@ view.add_missing_layers()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 colour_of = {picture_layout.get_info(layer).layer: colour for layer, colour in zip(unit_layers, colours)}
-colour_of.update({50: 0xc7c7c7, 60: 0x303030, 70: 0x000000})
+colour_of.update({50: 0xc7c7c7, 60: 0x303030, 70: 0x000000, 80: 0x000000})
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current().dup()
@@ -72,6 +95,6 @@ while not layers.at_end():
     view.set_layer_properties(layers, node)
     layers.next()
 view.max_hier()
-view.zoom_fit()
-view.save_image(picture, 1120, 820)
+view.zoom_box(scene)
+view.save_image(picture, image_width, 820)
 print("place_image: wrote " + picture)
