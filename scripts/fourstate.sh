@@ -39,7 +39,7 @@ echo "fourstate: ${#sources[@]} RTL files from $rtl_root, ${#models[@]} macro mo
 # The kit models give 'sorry' notes on their specify blocks; those are ignored, since the run is zero-delay.
 echo "fourstate: compiling"
 if ! iverilog -g2012 -gno-assertions -s fourstate_tb -o "$out/fourstate.vvp" \
-     tests/fourstate_tb.sv "${sources[@]}" "${models[@]}" "${cells[@]}" > "$out/compile.log" 2>&1; then
+     tests/cases/fourstate_tb.sv "${sources[@]}" "${models[@]}" "${cells[@]}" > "$out/compile.log" 2>&1; then
   grep -v 'sorry:' "$out/compile.log" | head -n 20
   fail "compile errors (log $out/compile.log)"
 fi

@@ -24,7 +24,7 @@ for tool in yosys verilator python3; do
 done
 
 # Build cell models from the kit's slow-corner Liberty
-# Yosys gives every combinational cell, flop and latch its Liberty function; the clock gate has none, so tests/models holds its own.
+# Yosys gives every combinational cell, flop and latch its Liberty function; the clock gate has none, so tests/cases/models holds its own.
 echo "scan_shift: building cell models"
 liberty=()
 for vt in RVT LVT SLVT; do
@@ -41,7 +41,7 @@ done
   echo "write_verilog -noattr $out/cells.v"
 } > "$out/cells.ys"
 yosys -q "$out/cells.ys" > "$out/cells.log" 2>&1 || fail "yosys could not read the Liberty (log $out/cells.log)"
-models=("$out/cells.v" "$platform/verilog/stdcell/empty.v" tests/models/clock_gate_cells.sv tests/models/physical_cells.sv tb/models/*.sv)
+models=("$out/cells.v" "$platform/verilog/stdcell/empty.v" tests/cases/models/clock_gate_cells.sv tests/cases/models/physical_cells.sv tb/models/*.sv)
 
 # Trace the chains in the netlist
 # A chain that cannot be traced is still shifted, so that the run shows where its pattern goes.
@@ -57,10 +57,10 @@ cycles=$((longest + 8 + 112 + 64))
 # Compile the netlist with the bench
 echo "scan_shift: compiling with verilator"
 start=$(date +%s)
-if ! verilator --binary --timing -j 2 --top-module scan_shift_tb -Mdir "$out/obj" \
+if ! verilator --binary --timing -j "${SCAN_JOBS:-8}" --top-module scan_shift_tb -Mdir "$out/obj" \
      -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-assign unique --x-initial unique \
      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-     tests/scan_shift_tb.sv "$netlist" "${models[@]}" > "$out/compile.log" 2>&1; then
+     tests/cases/scan_shift_tb.sv "$netlist" "${models[@]}" > "$out/compile.log" 2>&1; then
   grep -m 10 '%Error' "$out/compile.log"
   fail "verilator could not build the netlist (log $out/compile.log)"
 fi

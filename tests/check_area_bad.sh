@@ -28,21 +28,7 @@ expect_failure() {
 }
 
 # Shrink the core by a tenth of its height and widen the die by a tenth
-cat > "$out/make_bad.tcl" <<TCL
-read_db $good
-set block [ord::get_db_block]
-set core [\$block getCoreArea]
-set smaller [odb::Rect]
-\$smaller init [\$core xMin] [\$core yMin] [\$core xMax] [expr {[\$core yMax] - [\$core dy] / 10}]
-\$block setCoreArea \$smaller
-set die [\$block getDieArea]
-set wider [odb::Rect]
-\$wider init [\$die xMin] [\$die yMin] [expr {[\$die xMax] + [\$die dx] / 10}] [\$die yMax]
-\$block setDieArea \$wider
-puts "make_bad: cut the core by a tenth of its height and widened the die by a tenth"
-write_db $out/bad.odb
-TCL
-openroad -no_init -no_splash -exit "$out/make_bad.tcl" > "$out/make_bad.log" 2>&1
+GOOD_ODB=$good BAD_ODB=$out/bad.odb openroad -no_init -no_splash -exit tests/cases/area_shrunk_core.tcl > "$out/make_bad.log" 2>&1
 grep '^make_bad:' "$out/make_bad.log" | sed 's/^/check_area_bad: /'
 [[ -f $out/bad.odb ]] || { echo "check_area_bad: could not write the bad database (log $out/make_bad.log)"; exit 1; }
 

@@ -32,40 +32,9 @@ if [[ ! -f $good ]]; then
   echo "0 passed, 1 failed"
   exit 1
 fi
-cat >"$out/moved_bank.tcl" <<TCL
-read_db $good
-set block [ord::get_db_block]
-foreach inst [\$block getInsts] {
-  if {[[\$inst getMaster] getName] eq "fakeram_256x128"} {
-    lassign [\$inst getLocation] x y
-    \$inst setPlacementStatus PLACED
-    \$inst setLocation \$x [expr {\$y + 10 * [\$block getDbUnitsPerMicron]}]
-    puts "make_bad: moved [\$inst getName] up by 10 um"
-    break
-  }
-}
-write_db $out/moved_bank.odb
-TCL
-cat >"$out/cut_chain.tcl" <<TCL
-read_db $good
-set block [ord::get_db_block]
-set first NULL
-foreach iterm [[[\$block findBTerm {scan_in[5]}] getNet] getITerms] {
-  if {[[\$iterm getMTerm] getName] eq "A"} {
-    set first [[[\$iterm getInst] findITerm Y] getNet]
-  }
-}
-foreach iterm [\$first getITerms] {
-  if {[[\$iterm getMTerm] getName] eq "SI"} {
-    \$iterm disconnect
-    puts "make_bad: cut scan_in\\[5\\] from [[\$iterm getInst] getName]"
-    break
-  }
-}
-write_db $out/cut_chain.odb
-TCL
 for bad in moved_bank cut_chain; do
-  if ! openroad -no_init -no_splash -exit "$out/$bad.tcl" >"$out/make_$bad.log" 2>&1; then
+  if ! GOOD_ODB=$good BAD_ODB=$out/$bad.odb \
+       openroad -no_init -no_splash -exit "tests/cases/floorplan_$bad.tcl" >"$out/make_$bad.log" 2>&1; then
     echo "check_floorplan_bad: could not write $bad.odb (log $out/make_$bad.log)"
     echo "0 passed, 1 failed"
     exit 1

@@ -13,28 +13,7 @@ mkdir -p "$out"
 failed=0
 
 # Swap every third logic cell for its SLVT twin
-cat > "$out/make_bad.tcl" <<TCL
-read_db $good
-read_lef \$::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-set block [ord::get_db_block]
-set swapped 0
-set index 0
-foreach inst [\$block getInsts] {
-  set name [[\$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_[RL]\$} \$name unused base] || [regexp {^(TAPCELL|FILLER|DECAP)} \$name]} {
-    continue
-  }
-  if {[incr index] % 3 == 0} {
-    set twin [[ord::get_db] findMaster \${base}_ASAP7_75t_SL]
-    if {\$twin ne "NULL" && [\$inst swapMaster \$twin]} {
-      incr swapped
-    }
-  }
-}
-puts "make_bad: swapped \$swapped cells to SLVT"
-write_db $out/bad.odb
-TCL
-openroad -no_init -no_splash -exit "$out/make_bad.tcl" > "$out/make_bad.log" 2>&1
+GOOD_ODB=$good BAD_ODB=$out/bad.odb openroad -no_init -no_splash -exit tests/cases/vt_slvt_swap.tcl > "$out/make_bad.log" 2>&1
 grep '^make_bad:' "$out/make_bad.log" | sed 's/^/check_vt_bad: /'
 [[ -f $out/bad.odb ]] || { echo "check_vt_bad: could not write the bad database (log $out/make_bad.log)"; exit 1; }
 
