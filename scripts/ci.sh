@@ -61,17 +61,22 @@ rm -f "$log_dir"/*.result
 # Compare the locked files
 step lock signoff lock
 
-# Run the testbench, its mutants and its coverage and the four-state run beside the flow through placement
+# Synthesize alone, so that the compiles of the bench do not slow it
+step synth make synth
+
+# Run the testbench, its mutants and its coverage, the four-state run and the ECO's limit count beside placement
+# Placement runs on eight threads.
 bench_jobs=$(( jobs > 8 ? jobs - 8 : 1 ))
 {
   step bench signoff_run -j "$bench_jobs" signoff/argent_cmp.toml --only lock,design,bench,mutants,coverage
   step fourstate make --no-print-directory check_fourstate
+  step eco_limits bash tests/eco_limits_bad.sh
 } &
 step place make place
 wait
 
 # Hold the constraints, the floorplan and the scan chains to the placed database, side by side
-step early signoff_run -j 4 signoff/argent_cmp.toml --early build/flow/place.odb &
+step early signoff_run -j 6 signoff/argent_cmp.toml --early build/flow/place.odb &
 {
   step floorplan openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
   step floorplan_faults bash tests/check_floorplan_bad.sh
@@ -79,7 +84,7 @@ step early signoff_run -j 4 signoff/argent_cmp.toml --early build/flow/place.odb
 step scan make --no-print-directory check_scan SCAN_NETLIST=build/flow/place.v
 wait
 
-count lock bench fourstate place early floorplan floorplan_faults scan
+count lock synth bench fourstate eco_limits place early floorplan floorplan_faults scan
 echo "ci: logs in $log_dir"
 echo "$passed passed, $failed failed" | tee "$log_dir/summary.txt"
 [[ $failed -eq 0 ]]
