@@ -86,7 +86,7 @@ $(FLOW)/reports/place.png: $(FLOW)/place_image.inputs
 # corner, records the figures in runs/signoff.csv, then runs the project's own scripts, the views check and
 # the hold-buffer report on the final database, the last two beside the checks. Open items of the signoff command are listed in
 # signoff/pending, so its open run ends with SIGNOFF OPEN; a miss of the project's own scripts fails the target.
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 RUN_NAME ?= signoff-h
 .PHONY: signoff
 signoff: eco finish views

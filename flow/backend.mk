@@ -3,7 +3,7 @@
 
 # Threads
 # Runs repeat exactly only at a fixed thread count, so the count is part of every stage's stamp.
-FLOW_THREADS ?= 10
+FLOW_THREADS ?= 12
 export FLOW_THREADS
 
 VIEWS := $(FLOW)/views
