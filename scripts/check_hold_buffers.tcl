@@ -59,6 +59,18 @@ foreach class $classes {
   set class_area($class) 0.0
   set class_worst($class) ""
 }
+# Give the domains of the worst hold path to a padded pin
+# The driver in front of a chain is mostly a gate, not the launching register, so the domains come from
+# the path's start and end. Only pins that are neither scan nor SRAM pins are searched, one path each.
+proc path_domains {end} {
+  set paths [find_timing_paths -to $end -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return {}
+  }
+  set start [get_property [lindex $paths 0] startpoint]
+  return [lsort [list [end_domain $start] [end_domain $end]]]
+}
+
 # Follow a buffer's chain of hold buffers to the pin it pads and to the driver in front of it
 # Classing each buffer by a timed search through it took over an hour for some 19,000 buffers, so the
 # class comes from the netlist and the slack from the padded pin.
@@ -139,13 +151,12 @@ foreach entry $hold_buffers {
   set end_master [expr {[llength $end_cell] ? [get_property $end_cell ref_name] : ""}]
   set end_name [get_full_name $end]
   set start_name [get_full_name $start]
-  set domain_pair [lsort [list [end_domain $start] [end_domain $end]]]
   if {[string match */SI $end_name] || [string match scan_lockup_* $end_name] || [string match scan_* $start_name]
       || [string match scan_* $end_name]} {
     set class scan-chain
   } elseif {[string match fake* $start_master] || [string match fake* $end_master]} {
     set class SRAM-pin
-  } elseif {$domain_pair eq {clk_cfg clk_core}} {
+  } elseif {[path_domains $end] eq {clk_cfg clk_core}} {
     set class clk_core-to-clk_cfg
   } else {
     set class other

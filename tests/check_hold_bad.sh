@@ -34,3 +34,12 @@ else
   echo "check_hold_bad: failed, but not on the area (log $out/check.log)"
   exit 1
 fi
+
+# Expect the 20 buffers on clk_core to clk_cfg paths in their class
+cfg_count=$(grep -oE 'clk_core-to-clk_cfg +[0-9]+' "$out/check.log" | awk '{print $2}')
+if [[ -n $cfg_count && $cfg_count -ge 20 ]]; then
+  echo "check_hold_bad: $cfg_count buffers classed clk_core-to-clk_cfg, as planted"
+else
+  echo "check_hold_bad: ${cfg_count:-no} buffers classed clk_core-to-clk_cfg, 20 planted (log $out/check.log)"
+  exit 1
+fi
