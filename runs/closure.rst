@@ -135,10 +135,12 @@ So a second call of the router in one session after DRT-1231 does not route clea
 Known weaknesses
 ----------------
 
-* The ECO stage's routing can stop with DRT-1231 on a pin that it did not touch; it then reroutes with that pin's net opened, which costs a routing session each time. The cause was not found. The stage's routing again within the same session (commit 47a4384) ended with 542 violations in signoff-j and only the next session routed clean; the in-session tries should be dropped (two tries cost about an hour), but the release flow still has them.
+* The ECO stage's routing can stop with DRT-1231 on a pin that it did not touch; it then reroutes with that pin's net opened, which costs a routing session each time. The cause was not found. Routing again within the same session (commit 47a4384) ended with 542 violations in signoff-j, so it was dropped before the release run (commit 63ee719).
 * The scan reorder's late-link penalty (10 um per ps beyond 5 ps) was chosen among four settings on the tree of cts-g and not tuned again on cts-h.
 * signoff-h's ``rtl`` check found ``u_packer.merge_offset[2:0]`` dropped by synthesis and 51 next states different, while signoff-i's check of a netlist from the same synthesis passed every item; the cause of that difference was not looked into.
 * The ECO's buffers on the enable and test-enable nets of the clock-gate clones (commits 6007d4a and 47a4384) fix a slew miss that the tree and repair stages should not leave: repair after the tree judges these wide nets with placement parasitics, which showed them within the limit.
-* The ECO counts slew, capacitance and fanout misses at SS and FF only; TT is judged by the signoff command alone. The count's parser was tried on route-h's report (132 misses) and on eco-j's empty ones, not on a line that it cannot read.
+* The ECO counts slew, capacitance and fanout misses at SS and FF only; TT is judged by the signoff command alone. Up to commit 63ee719 its parser stopped on a real fanout miss line, which carries no slack figure; no run had a fanout miss, and ``tests/eco_limits_bad.sh`` now covers that form and a line that it cannot read.
 * Small duplicates remain between the session set-up of the ECO, repair, route and scan-order stages, between the net renaming of the ECO and finish stages, and between the clock-gate cell models.
-* The placement picture reads the kit's RVT and LVT LEFs only, so the SLVT cells that placement's setup repair now uses are drawn as empty boxes.
+* The placement picture read the kit's RVT and LVT LEFs only, so it drew SLVT cells as empty boxes, up to commit ca61737.
+* Up to commit 6c74d1a, which came after the release commit, the hold-buffer check classed a buffer as core-to-cfg only when a register drove its chain directly, and the chain's driver is mostly a gate, so it classed none: its bad-input test planted 20 buffers on ``clk_core`` to ``clk_cfg`` paths and found 0 in that class, and looked only for the area failure. The check now takes the domains from the worst hold path to the padded pin, and the test expects the 20 (41 found on cts.odb of signoff-j, 21 of them from repair).
+* The scan-shift compile of CI is mostly Verilator's serial conversion of the 76,000-cell netlist (about 130 to 165 s), so more compile jobs saved little.
