@@ -176,7 +176,7 @@ set detail [format "%d buffers, %.2f um2, %.2f%% of %.1f um2 standard-cell area,
 puts "$check_name: $check_mode [string toupper $check_corner]: $verdict hold_buffer_area: $detail"
 set report [open $report_file w]
 puts $report "Hold buffers of $check_odb, mode $check_mode, corner $check_corner, written by scripts/check_hold_buffers.tcl"
-puts $report "Parasitics $parasitics; each buffer is classed by the pin that its chain pads and the driver in front of it"
+puts $report "Parasitics $parasitics; each buffer is classed by the pin that its chain pads, the driver in front of it and the worst hold path to that pin"
 puts $report [format "%-20s %8s %10s %14s" class buffers area_um2 worst_slack_ps]
 foreach class $classes {
   set line [format "%-20s %8d %10.2f %14s" $class $class_count($class) $class_area($class) \
