@@ -212,7 +212,7 @@ The static drop limit of 3% per rail at SS is shared with the top, whose own dro
      - y = 6.16, then every 7.2
      - y = 9.76, then every 7.2
      - 132 VDD, 138 VSS
-     - signoff-j
+     - release-1.0
 
 Timing model
 ------------
@@ -258,10 +258,28 @@ The model takes every arc with an ideal edge at the pin.
 With the ``BUFx4_ASAP7_75t_R`` driver of the budgets, the block's own timing differed from the model by up to 7.9 ps (setup of an ``fe_data`` input) in a trial on the views of route-g (run views-g, functional mode, SS), so keep that much margin in the top, or time the block flat from its netlist and SPEF.
 ``tests/views_check_bad.sh`` (``make bad_views``) shows the check failing on a pin renamed in the LEF, a pin moved along its edge in the LEF, and a setup arc changed by 40 ps in the SS Liberty.
 
+Open clock-tree figures
+-----------------------
+
+Release 1.0 misses two targets of the ``clk_core`` tree at SS in the release run: its insertion delay is 386.4 ps latest and 352.7 ps mean from the pin (target 350 ps), and its skew is 87.2 ps (target 80 ps).
+Every other domain meets both targets, and ``clk_cfg`` reaches its registers 364.4 ps after the ``clk_core`` pin (target 420 ps).
+
+Insertion delay.
+Plan the top's ``clk_core`` tree for 386.4 ps of insertion behind the block's ``clk_core`` pin at SS, not 350 ps, and for 244.0 ps at FF.
+No data port of the block is timed against ``clk_core``, so the miss moves no port budget.
+It does move ``clk_cfg_out``, which follows the ``clk_core`` tree to the divider, and the Liberty model carries that delay in its ``clk_core`` to ``clk_cfg_out`` arc, so a top that clocks its AXI4-Lite master from ``clk_cfg_out``, as it must, needs no allowance of its own.
+If the top balances other ``clk_core`` loads against the block, balance them to the model's latency, not to the target.
+
+Skew.
+The skew is inside the block, between its own ``clk_core`` registers.
+Every path between them was timed with the routed tree's own arrivals, with 5% on-chip variation and the clock uncertainty of the constraints, and closes at SS, TT and FF in both modes, so the miss leaves no negative slack and asks nothing of the top.
+The ports are timed in the ``clk_fe``, ``clk_mac``, ``clk_cfg_out`` and ``test_clk`` domains, whose register skews are within the target (``clk_cfg`` 7.4 ps, ``clk_fe`` 59.4 ps, ``clk_mac`` 75.4 ps at SS).
+What the miss takes away is margin: a variation of the tree beyond the modelled derate and uncertainty comes first out of the paths between the earliest and the latest ``clk_core`` registers.
+
 Figures and estimates
 ---------------------
 
-The figures below come from run signoff-j, one ``make signoff`` from an empty build folder: the whole sign-off command, and the project's own scripts, ``make views_check`` and ``make hold_report`` on the same finished database. A row that names another run says so.
+The figures below come from the release run, release-1.0, one ``make signoff`` from an empty build folder: the whole sign-off command, and the project's own scripts, ``make views_check`` and ``make hold_report`` on the same finished database. A row that names another run says so.
 
 .. list-table::
    :header-rows: 1
@@ -272,27 +290,27 @@ The figures below come from run signoff-j, one ``make signoff`` from an empty bu
      - estimate
    * - static IR drop at SS with the feed points above
      - 1.50% on VDD (9.5 mV), 1.77% on VSS (11.1 mV), limit 3%
-     - signoff-j
+     - release-1.0
      - yes, it rests on the SRAM power estimates of the specification (3.0, 2.0, 1.5 and 1.2 mW per instance) on top of the kit's SRAM clock-pin power, which is kept as margin
    * - worst setup slack, functional mode
      - +3.8 ps at SS, +246.0 ps at TT, +381.3 ps at FF
-     - signoff-j
+     - release-1.0
      - yes where a path ends on an SRAM or regfile
    * - worst hold slack
      - functional +4.6 ps at FF, shift +3.0 ps at SS
-     - signoff-j
+     - release-1.0
      - no
    * - ``clk_core`` insertion delay at SS
      - 386.4 ps latest, 352.7 ps mean (limit 350 ps)
-     - signoff-j
+     - release-1.0
      - no
    * - ``clk_core`` skew at SS
      - 87.2 ps (limit 80 ps)
-     - signoff-j
+     - release-1.0
      - no
    * - hold-buffer area
      - 0.85% of the standard-cell area (1,960 buffers: 1,937 repair pads and the ECO's 23)
-     - signoff-j, in the document Hold buffers with its split by path
+     - release-1.0, in the document Hold buffers with its split by path
      - no
    * - ``clk_cfg_out`` delay from ``clk_core`` in the model
      - 419.7 ps at SS, 232.7 ps at FF
@@ -300,13 +318,13 @@ The figures below come from run signoff-j, one ``make signoff`` from an empty bu
      - no
    * - SRAM and regfile arcs in the Liberty, and every port arc through them
      - as written
-     - signoff-j
+     - release-1.0
      - yes, typical-only abstract models with a 10% derate in the block's sign-off
    * - feed points with an M9 via in the views check
      - 132 of 132 VDD and 138 of 138 VSS
-     - signoff-j
+     - release-1.0
      - no
    * - largest port slack difference, model against block
      - 0.003 ps at inputs, 1.77 ps at outputs (``up_data[49]`` at SS), over 872 functional and 50 scan checks per corner
-     - signoff-j
+     - release-1.0
      - no

@@ -560,6 +560,8 @@ The self-checking testbench decodes the uplink stream, rebuilds each channel's b
 
 The block monitor registers give t_first, t_last and n directly.
 
+The block is signed off when the ``signoff`` command ends with SIGNOFF PASS and every one of the project's own scripts (``make checks``) passes.
+
 RTL freeze
 ----------
 

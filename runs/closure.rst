@@ -142,5 +142,5 @@ Known weaknesses
 * The ECO counts slew, capacitance and fanout misses at SS and FF only; TT is judged by the signoff command alone. Up to commit 63ee719 its parser stopped on a real fanout miss line, which carries no slack figure; no run had a fanout miss, and ``tests/eco_limits_bad.sh`` now covers that form and a line that it cannot read.
 * Small duplicates remain between the session set-up of the ECO, repair, route and scan-order stages, between the net renaming of the ECO and finish stages, and between the clock-gate cell models.
 * The placement picture read the kit's RVT and LVT LEFs only, so it drew SLVT cells as empty boxes, up to commit ca61737.
-* Up to commit 6c74d1a, which came after the release commit, the hold-buffer check classed a buffer as core-to-cfg only when a register drove its chain directly, and the chain's driver is mostly a gate, so it classed none: its bad-input test planted 20 buffers on ``clk_core`` to ``clk_cfg`` paths and found 0 in that class, and looked only for the area failure. The check now takes the domains from the worst hold path to the padded pin, and the test expects the 20 (41 found on cts.odb of signoff-j, 21 of them from repair).
+* Up to commit 6c74d1a the hold-buffer check classed a buffer as core-to-cfg only when a register drove its chain directly, and the chain's driver is mostly a gate, so it classed none: its bad-input test planted 20 buffers on ``clk_core`` to ``clk_cfg`` paths and found 0 in that class, and looked only for the area failure. The check now takes the domains from the worst hold path to the padded pin, and the test expects the 20 (41 found on cts.odb of signoff-j, 21 of them from repair).
 * The scan-shift compile of CI is mostly Verilator's serial conversion of the 76,000-cell netlist (about 130 to 165 s), so more compile jobs saved little.
