@@ -218,8 +218,19 @@ Rows from cts-g on carry propagated clocks, and route-g's figures are from extra
      - 0 (deck)
      - 13,387
      - ``make signoff`` from a fresh clone (commits a8e6918, 47a4384 before the ECO, f0466a5 before the command run): SIGNOFF PASS, 27 passed; own scripts miss on ``clk_core`` skew 87.2 ps and insertion 386.4 ps; record ``signoff.rst``, excerpts ``signoff-j/``, figures ``signoff.csv``
+   * - release-1.0
+     - release run from an empty build
+     - 64
+     - +3.8 (func, SS, extracted)
+     - 0.0
+     - +3.0 (shift, SS)
+     - 0
+     - 0 (deck)
+     - 13,387
+     - ``make signoff`` of commit 129c31b from a fresh clone beside the locked files, at 12 threads: SIGNOFF PASS, 28 passed, the same routed database and figures as signoff-j; own scripts miss on ``clk_core`` skew 87.2 ps and insertion 386.4 ps; then ``signoff run --release``: SIGNOFF PASS, 29 passed; record ``release-1.0.rst``, excerpts ``release-1.0/``, figures ``signoff.csv``
 
-The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count), ``place.rst`` (placed timing from place-b to place-g), ``clock-tree.rst`` (the trunk, the tree builder's tree and repair one corner a session), ``backend-trial.rst`` (the first tree, repair and routing trial on the earlier placement), ``route.rst`` (route-g), ``closure.rst`` (place-h to eco-j) and ``signoff.rst`` (signoff-g to signoff-j).
-``place.png`` is the picture of run place-h and ``final.png`` that of signoff-j.
-``signoff.csv`` holds the main figures of signoff-j, written by ``signoff run --record``.
+The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count), ``place.rst`` (placed timing from place-b to place-g), ``clock-tree.rst`` (the trunk, the tree builder's tree and repair one corner a session), ``backend-trial.rst`` (the first tree, repair and routing trial on the earlier placement), ``route.rst`` (route-g), ``closure.rst`` (place-h to eco-j), ``signoff.rst`` (signoff-g to signoff-j) and ``release-1.0.rst`` (the changes before the release run, the release run and its release verdict).
+``place.png`` and ``final.png`` are the placed and routed pictures of release-1.0, each with its legend.
+``signoff.csv`` holds the main figures of release-1.0, written by its ``signoff run --record``; they equal signoff-j's.
 ``signoff-j/`` holds excerpts copied from signoff-j's logs: the check lines of the command run (``verdict.txt``, the lock line left out since it names a path outside the project), the own scripts' result lines (``own_checks.txt``), the views check's (``views_check.txt``) and the ECO's timing sessions (``eco_timing.txt``).
+``release-1.0/`` holds the same excerpts of the release run, and the release verdict's check lines (``release_verdict.txt``).

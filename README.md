@@ -6,29 +6,32 @@ The block `argent_cmp` is SystemVerilog RTL taken through the project's own Yosy
 
 ![routed block](runs/final.png)
 
-The picture is the routed block of run `signoff-j` (see `runs/README.rst`), drawn from its wiring: M3 in red, M4 in blue, M5 in green and M6 in yellow, which also carries the supply straps, with the macros in dark grey.
+The picture is the routed block of run `release-1.0` (see `runs/README.rst`), drawn from its signal wiring on M3 to M6, with the macros in dark grey and its colour legend on the right. M6 also carries the supply straps.
 The regfile column stands on the west edge, the grant-pool SRAM south of centre, the four reorder-buffer banks along the south edge in the east, and the uplink regfile on the east edge.
-`runs/place.png` shows the placed block of run `place-h` with its cells coloured by unit.
+`runs/place.png` shows the placed block of the same run with its cells coloured by unit.
 
-**Status: the `signoff` command signs the block off; two clock-tree targets of the project's own scripts are open.**
-Run `signoff-j` is one `make signoff` from a fresh clone with an empty build folder (record `runs/signoff.rst`, excerpts in `runs/signoff-j/`).
-It ended `SIGNOFF PASS argent_cmp: 27 passed` in both modes at SS, TT and FF: slack is closed (setup +3.8 ps, hold +3.0 ps worst), no pin misses its slew or capacitance limit, the static IR drop is 1.77% against 3%, clock-pin slew 56.2 ps against 60, and the RTL comparison, gate-level simulation, equivalence, crossings, routing, DRC, LVS, power and the constraint checks pass.
-The project's own scripts on the same database pass for the four-state run, scan shift, utilization, SLVT share and hold-buffer area, and miss on `clk_core` skew (87.2 ps against 80) and insertion delay (386.4 ps against 350), which stand in `signoff/pending` with their cause after three tree structures.
-Release 1.0 is therefore not made, and `signoff run --release` was not run (see `doc/release.rst`).
+**Status: release 1.0, with two clock-tree targets open. The block is not signed off while they miss.**
+Release run `release-1.0` is one `make signoff` of commit `129c31b` from a fresh clone with an empty build folder, followed by `signoff run --release` on the same build (record in the run records, Release run of 1.0, excerpts in `runs/release-1.0/`).
+The command run ended `SIGNOFF PASS argent_cmp: 28 passed` in both modes at SS, TT and FF, lock included: slack is closed (setup +3.8 ps, hold +3.0 ps worst), no pin misses its slew or capacitance limit, the static IR drop is 1.77% against 3%, clock-pin slew 56.2 ps against 60, and the RTL comparison, gate-level simulation, equivalence, crossings, routing, DRC, LVS, power and the constraint checks pass.
+`signoff run --release` on the same build ended `SIGNOFF PASS argent_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, under the release bars.
+The project's own scripts pass for the four-state run, scan shift, utilization, SLVT share and hold-buffer area, and miss on `clk_core` skew (87.2 ps against 80) and insertion delay (386.4 ps against 350).
+These two stay open in `signoff/pending` with their best figures and cause after three tree structures, and the integration notes (section Open clock-tree figures) say how the top should treat them.
+The block is signed off only with SIGNOFF PASS and every own script passing (see the specification, section Verification), so it is not signed off while they miss.
+The release run repeated run `signoff-j` exactly: the routed database is the same byte for byte, and so is every figure.
 The RTL is frozen (see the specification, section "RTL freeze").
 
 ## Targets and results
 
-Figures come from run `signoff-j`: `make signoff RUN_NAME=signoff-j` at 10 threads from an empty build folder, started at commit `a8e6918`, with commit `47a4384` (the ECO script alone) taken in before the ECO stage and commit `f0466a5` (the pending list alone) before the command run; no input of an earlier stage differs between them.
-The own scripts, the views check and the hold-buffer report were run on that run's database beside the command run.
+Figures come from the release run `release-1.0`: `make signoff RUN_NAME=release-1.0` of commit `129c31b` at 12 threads and 12 jobs from an empty build folder, in a fresh clone.
+The own scripts, the views check and the hold-buffer report ran as the last steps of the same `make signoff`.
 
 | target | limit | result | source |
 |---|---|---|---|
 | setup, func | 0 ps slack | SS +3.8 ps, TT +246.0 ps, FF +381.3 ps | `signoff` slack |
 | hold, func | 0 ps slack | SS +24.0 ps, TT +16.2 ps, FF +4.6 ps | `signoff` slack |
 | hold, shift | 0 ps slack | SS +3.0 ps, TT +10.9 ps, FF +3.2 ps; output hold and removal pass | `signoff` slack |
-| skew per domain | 80 ps | not met on `clk_core`: 87.2 ps; `clk_cfg` 7.4, `clk_fe` 59.4, `clk_mac` 75.4 ps (SS, func, extracted) | `make check_clocks` |
-| insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | `clk_core` not met: 386.4 ps latest, 352.7 ps mean; `clk_cfg` 364.4 ps | `make check_clocks` |
+| skew per domain | 80 ps | not met on `clk_core`: 87.2 ps (best 85.1 ps, run `signoff-h`); `clk_cfg` 7.4, `clk_fe` 59.4, `clk_mac` 75.4 ps (SS, func, extracted) | `make check_clocks` |
+| insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | `clk_core` not met: 386.4 ps latest, 352.7 ps mean (best 385.6 ps, run `signoff-h`); `clk_cfg` 364.4 ps | `make check_clocks` |
 | `clk_cfg` against the `clk_core` mean | within 40 ps | +8.2 ps (360.9 against 352.7 ps mean) | `make check_clocks` |
 | clock-pin slew | 60 ps | 56.2 ps at TT | `signoff` clocks |
 | signal slew and capacitance | cells' limits | 0 pins over at SS, TT and FF in both modes; worst slew 284.7 ps against 320 | `signoff` electrical |
@@ -54,8 +57,10 @@ The own scripts, the views check and the hold-buffer report were run on that run
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls.
-It compares the locked limits, runs the testbench, its mutants and its coverage under `signoff`, runs the RTL in four states, builds the flow through placement, holds the constraints to their limits with `signoff run --early` on the placed database, checks the floorplan and scan targets, shows the floorplan check failing on bad copies, and shifts a pattern through every chain.
-It took 1,544 s (about 26 minutes) in the CI run of commit `a8e6918`, most of it in synthesis and placement, beside which the bench and four-state steps run.
+It compares the locked limits, synthesizes, then builds the flow through placement while the testbench, its mutants and its coverage run under `signoff`, beside the four-state run and the ECO's limit-count test.
+On the placed database it holds the constraints to their limits with `signoff run --early`, checks the floorplan and scan targets, shows the floorplan check failing on bad copies, and shifts a pattern through every chain.
+Its aim is under 30 minutes. It took 1,956 s at the landing of commit `971e544`, and it now synthesizes alone before the bench starts, since synthesis beside the bench's compiles took about 7 minutes against 2 alone.
+A fresh-clone run of `.ci/run` with an empty home on commit `d10b911`, at low priority beside the release run, gave 10 passed, 0 failed in 33 minutes, so its time there says little.
 
 | target | what it builds |
 |---|---|
@@ -67,9 +72,9 @@ It took 1,544 s (about 26 minutes) in the CI run of commit `a8e6918`, most of it
 | `make checks`, `make views_check`, `make hold_report` | the project's own sign-off scripts, the chip top's reading of the views, and the hold-buffer report `doc/hold_buffers.rst` |
 | `make signoff` | everything to GDS and views, then the whole `signoff` run with `--record`, `make checks`, `make views_check` and `make hold_report` |
 
-`make signoff` took about 4 hours 50 minutes to the command's verdict in run `signoff-j` at 10 threads: synthesis to placement about 25 minutes, tree, scan order and repair about 30, routing about 60, the ECO about 100 (its first routing session stopped twice on pins without access point and ended its third try with violations, and a second session routed clean), finish and views 15, and the command run 56; the own scripts, the views check and the hold-buffer report take about 50 minutes more.
+`make signoff` took about 4 hours 25 minutes to the command's verdict in the release run at 12 threads: synthesis to placement about 28 minutes, tree, scan order and repair 28, routing 69, the ECO 75 (three route sessions, the first two stopped by a pin without access point), finish and views 15, and the command run 50; the own scripts, the views check and the hold-buffer report take 14 minutes more, side by side.
 It exits with an error while any own check misses or the verdict is neither PASS nor OPEN.
-The backend stages take their thread count from `FLOW_THREADS` (10 unless set), which is part of each stage's inputs.
+The backend stages take their thread count from `FLOW_THREADS` (12 unless set), which is part of each stage's inputs; placement runs at 8 threads always.
 A stage is rerun when the content of one of its inputs changes, never for a date alone.
 Keep `build/` as a link to a folder outside the checkout if you want results to survive a fresh clone.
 
@@ -86,5 +91,5 @@ No kit file is copied into the repository; the flow makes its run-time copies un
 - `doc/design_review.rst`: the review's failing cases, their fixes and covering tests
 - `doc/integration.rst`: what the chip top must provide and how its acceptance check reads the views
 - `doc/hold_buffers.rst`: the hold-buffer report, generated by `scripts/hold_report.tcl`
-- `doc/release.rst`: the release note of 1.0, which is not released while the clock-tree targets are open
+- `doc/release.rst`: the release note of 1.0, with its two open clock-tree targets
 - `runs/`: the run table and the records of runs that decided something
