@@ -294,6 +294,54 @@ proc net_driver {net} {
   return NULL
 }
 
+# Buffers and clock gates below a net
+proc tree_cells {net} {
+  set cells {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set following {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_repeater $master]} {
+          set output [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set output [[$inst findITerm GCLK] getNet]
+        } else {
+          continue
+        }
+        lappend cells $inst
+        if {$output ne "NULL"} {
+          lappend following $output
+        }
+      }
+    }
+    set nets $following
+  }
+  return $cells
+}
+
+# Swap instances to the SLVT twin of their master, where the kit has one
+proc swap_to_slvt {insts} {
+  set swapped 0
+  foreach inst $insts {
+    set name [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(L|R)$} $name]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster [regsub {_(L|R)$} $name _SL]]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 # Nets driven by buffers below a net, the net included
 proc repeater_nets {net} {
   set found [list $net]
@@ -521,10 +569,10 @@ proc split_root {root name master_name x y} {
   return [list $free_net $gated_net]
 }
 
-# Delay one clock pin by a chain of small buffers in front of it, each taken to cost pad_step ps
+# Delay one clock pin by at least a delay, with a chain of small buffers in front of it, each taken to cost pad_step ps
 proc pad_pin {name iterm delay} {
   global pad_step
-  set count [expr {int(round($delay / $pad_step))}]
+  set count [expr {int(ceil($delay / $pad_step))}]
   for {set index 0} {$index < $count} {incr index} {
     buffer_at_pin ${name}_pad_$index BUFx2_ASAP7_75t_R $iterm
   }

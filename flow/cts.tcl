@@ -186,17 +186,32 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
+# Swap the clk_core and clk_cfg clock paths to SLVT
+# At SS an SLVT stage is about 17% faster than its LVT twin (BUFx12f 24.6 against 29.5 ps at 23 fF
+# and 20 ps of input slew), which takes about 60 ps off the latest clk_core register. The builder
+# works in LVT, so that the tree keeps the structure that earlier releases routed, and the cells are
+# swapped before the leaves are balanced. The pads and feeds added below stay RVT and LVT. The clk_fe
+# and clk_mac trees stay LVT, since with SLVT the uplink FIFO's read clock found no tree net early
+# enough for its lead.
+set slvt_cells [list $core_mux $cfg_mux $divider_flop [$block findInst u_clk_divider.u_out] \
+  [$block findInst u_clk_divider.u_next]]
+foreach root [list $core_root $cfg_root] {
+  lappend slvt_cells {*}[tree_cells $root]
+}
+puts "cts: [swap_to_slvt $slvt_cells] clock path cells swapped to SLVT"
+estimate_parasitics -placement
+
 # Measure with the functional clocks only
 set_case_analysis 0 [get_ports test_mode]
 refresh_timing
 
 # Lift the early leaves of each domain into the window below its latest register
-# Every leaf driver (buffer or clock gate) whose registers arrive more than 60 ps before the latest
+# Every leaf driver (buffer or clock gate) whose registers arrive more than 40 ps before the latest
 # register of the domain gets small buffers in front of its input. Registers that share a net with
 # other tree cells get a leaf buffer of their own first, so that the pads delay nothing else. Two
 # measured rounds are run, since a pad's delay depends on its load.
 set pad_step 25.0
-set window 60.0
+set window 40.0
 set pad_roots [list $core_root $fe_root $mac_root]
 set lifted 0
 foreach round {1 2} {
@@ -215,7 +230,7 @@ foreach round {1 2} {
     set early_groups {}
     dict for {net members} $groups {
       lassign [arrival_spread $members] count low mean high
-      if {$floor - $low > 0.5 * $pad_step} {
+      if {$floor - $low > 1.0} {
         lappend early_groups $net $members [expr {$floor - $low}]
       }
     }
@@ -316,6 +331,7 @@ set sram_lead 60.0
 set sram_reach 80.0
 set sram_wide_reach 200.0
 set sram_feed {}
+set sram_leads {}
 set index 0
 foreach root [list $core_root $fe_root $mac_root] {
   set tree_nets([$root getName]) [repeater_nets $root]
@@ -443,10 +459,63 @@ foreach record $sram_feed {
     "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $arrival $feeder_mean [expr {$feeder_mean - $arrival}]]
   puts $handle $line
   puts "cts: $line"
+  lappend sram_leads [expr {$feeder_mean - $arrival}]
+}
+puts [format "cts: divider clock pin slew %.1f ps" [iterm_slew $divider_clock]]
+
+# Judge the tree before it is routed
+# This estimate missed release 1.0's routed tree at SS by the spread and latest-arrival errors below
+# (routed less estimated, run records, Clock tree). Each gate is the target less that error less 5 ps,
+# and a tree that misses any of them is saved apart and never routed.
+set gate_errors {clk_core {21.0 -5.4} clk_cfg {0.2 -20.6} clk_fe {-1.0 -1.6} clk_mac {15.5 -7.0}}
+set domain_registers [dict create clk_core $core_registers clk_cfg [registers_only [tree_sinks $cfg_root]] \
+  clk_fe [registers_only [tree_sinks $fe_root]] clk_mac [registers_only [tree_sinks $mac_root]]]
+set gate_misses 0
+proc gate_line {handle ok text} {
+  global gate_misses
+  set line "gate: [expr {$ok ? "PASS" : "FAIL"}] $text"
+  puts $handle $line
+  puts "cts: $line"
+  if {!$ok} {
+    incr gate_misses
+  }
+}
+foreach domain {clk_core clk_cfg clk_fe clk_mac} {
+  lassign [dict get $gate_errors $domain] spread_error latest_error
+  lassign [arrival_spread [dict get $domain_registers $domain]] count low mean high
+  set limit [expr {80.0 - $spread_error - 5.0}]
+  gate_line $handle [expr {$high - $low <= $limit}] [format "%s spread %.1f ps, gate %.1f ps (80 less %.1f less 5)" \
+    $domain [expr {$high - $low}] $limit $spread_error]
+  if {$domain eq "clk_core"} {
+    set limit [expr {350.0 - $latest_error - 5.0}]
+    gate_line $handle [expr {$high <= $limit}] [format "clk_core latest %.1f ps, gate %.1f ps (350 less %.1f less 5)" \
+      $high $limit $latest_error]
+    set core_mean $mean
+  }
+  if {$domain eq "clk_cfg"} {
+    gate_line $handle [expr {$high <= 420.0 && abs($mean - $core_mean) <= 40.0}] [format \
+      "clk_cfg latest %.1f ps (at most 420), mean %+.1f ps from the clk_core mean (within 40)" $high [expr {$mean - $core_mean}]]
+  }
+}
+gate_line $handle [expr {[tcl::mathfunc::min {*}$sram_leads] >= 0.0}] [format \
+  "SRAM clock leads %.1f to %.1f ps, none after its feeding registers" [tcl::mathfunc::min {*}$sram_leads] \
+  [tcl::mathfunc::max {*}$sram_leads]]
+foreach domain {clk_core clk_cfg clk_fe clk_mac} {
+  set worst 0.0
+  foreach iterm [dict get $domain_registers $domain] {
+    set worst [expr {max($worst, [iterm_slew $iterm])}]
+  }
+  set line [format "%s register clock pins: worst slew %.1f ps" $domain $worst]
+  puts $handle $line
+  puts "cts: $line"
 }
 close $handle
-puts [format "cts: divider clock pin slew %.1f ps" [iterm_slew $divider_clock]]
 unset_case_analysis [get_ports test_mode]
+if {$gate_misses > 0} {
+  write_db $flow_dir/cts_tree_rejected.odb
+  puts "cts: the tree misses $gate_misses gate items, saved as $flow_dir/cts_tree_rejected.odb and not routed"
+  exit 1
+}
 
 # Save the tree
 # Repair runs in sessions of its own (flow/repair.tcl): reading the constraints a second time

@@ -16,13 +16,13 @@ routed = pya.Layout()
 routed.read(in_def, technology.load_layout_options)  # noqa: F821, set by -rd
 top = routed.top_cell()
 
-# Copy the signal wiring of M3 to M6, the macros and the die into a layout of their own
+# Copy the wiring of M3 to M7, the macros and the die into a layout of their own
 # The routed layout's cells draw their outlines and names, which would cover the block in black, and
-# M1, M2, M7 and M8 carry mostly the rails and the supply grid.
+# M1, M2 and M8 carry mostly the rails and the supply grid.
 picture = pya.Layout()
 picture.dbu = routed.dbu
 picture_top = picture.create_cell(top.name)
-wire_colours = {30: 0xd95f4a, 40: 0x4a90d9, 50: 0x5aa05a, 60: 0xc9a227}
+wire_colours = {30: 0xd95f4a, 40: 0x4a90d9, 50: 0x5aa05a, 60: 0xc9a227, 70: 0x8e5bb5}
 for number in wire_colours:
     source = routed.find_layer(number, 0)
     if source is None:
@@ -57,7 +57,9 @@ print("final_image: %d macros" % macros)
 # Each wire swatch sits on a layer of its own one above the wire layer, so that it can be drawn solid
 # while the wires stay half-tone.
 die = top.bbox()
-entries = [(picture.layer(number + 1, 0), "M%d signals" % (number // 10)) for number in wire_colours]
+labels = {30: "M3 signals", 40: "M4 signals, clock", 50: "M5 signals, clock", 60: "M6 signals, clock, straps",
+          70: "M7 signals, clock, straps"}
+entries = [(picture.layer(number + 1, 0), labels[number]) for number in wire_colours]
 entries += [(macro_layer, "macros"), (die_layer, "die outline")]
 scene, image_width = add_legend(picture, picture_top, die, entries, picture.layer(240, 0))
 print("final_image: legend of %d entries" % len(entries))

@@ -173,6 +173,23 @@ timing_summary "repair $corner" $timing_report
 tee -file $timing_report -append -quiet \
   {report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1}
 
+# Hold the tree to its pad gate
+# A tree that needs more than one and a half times the 1,960 hold buffers of release 1.0 is not routed.
+if {$corner ne "ss"} {
+  set hold_pads 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold_pad_* [$inst getName]]} {
+      incr hold_pads
+    }
+  }
+  set pad_gate 2940
+  puts "repair: gate: [expr {$hold_pads <= $pad_gate ? "PASS" : "FAIL"}] $hold_pads hold pads after both corners, gate $pad_gate"
+  if {$hold_pads > $pad_gate} {
+    write_db $flow_dir/cts_rejected.odb
+    exit 1
+  }
+}
+
 if {$corner eq "ss"} {
   write_db $flow_dir/repair_ss.odb
 } else {
