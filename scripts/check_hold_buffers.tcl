@@ -161,6 +161,7 @@ foreach entry $hold_buffers {
   } else {
     set class other
   }
+  dict set class_of $name $class
   incr class_count($class)
   set class_area($class) [expr {$class_area($class) + $buffer_area}]
   if {$slack ne "" && ($class_worst($class) eq "" || $slack < $class_worst($class))} {
@@ -168,25 +169,141 @@ foreach entry $hold_buffers {
   }
 }
 
-# Judge the area and write the split
-set ok [expr {$share < $area_limit}]
-set verdict [expr {$ok ? "PASS" : "FAIL"}]
+# Walk a chain back from its last buffer to its first
+proc chain_buffers {inst} {
+  global hold_names
+  set chain [list $inst]
+  while {1} {
+    set driver ""
+    foreach iterm [[[[lindex $chain 0] findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![dict exists $hold_names [$driver getName]]} {
+      return $chain
+    }
+    set chain [linsert $chain 0 $driver]
+  }
+}
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e29}]
+}
+
+# Find the chains that this mode and corner needs
+# A chain is needed where its padded pin would miss hold without it, that is where the pin's hold slack
+# less the chain's delay from its first buffer's input to its last buffer's output is negative at either
+# edge. The delay is taken as timed with the chain in place, so the lighter load and faster slew that
+# its driver would see without the chain are left out.
+puts "$check_name: $check_mode [string toupper $check_corner]: timing the chains without their delay"
+set needed [dict create]
+set chain_count 0
+set chain_needed 0
+set chain_untimed 0
+foreach entry $hold_buffers {
+  set name [lindex $entry 0]
+  set inst [$block findInst $name]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    check_abort "hold buffer $name is a [[$inst getMaster] getName], not a buffer"
+  }
+  set net [[$inst findITerm Y] getNet]
+  set pads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $hold_names [[$iterm getInst] getName]]} {
+      lappend pads [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pads [get_ports -quiet [$bterm getName]]
+  }
+  if {![llength $pads]} {
+    continue
+  }
+  set chain [chain_buffers $inst]
+  set first [get_pins -quiet "[[lindex $chain 0] getName]/A"]
+  set last [get_pins -quiet $name/Y]
+  foreach pad $pads {
+    if {![llength $pad] || ![llength $first] || ![llength $last]} {
+      check_abort "the chain ending at $name has a pin that is not in the timing graph"
+    }
+    incr chain_count
+    set margins {}
+    foreach edge {rise fall} {
+      set slack [get_property $pad slack_min_$edge]
+      if {[string is double -strict $slack] && $slack > 1e29} {
+        continue
+      }
+      set start_arrival [get_property $first arrival_min_$edge]
+      set end_arrival [get_property $last arrival_min_$edge]
+      if {![finite $slack] || ![finite $start_arrival] || ![finite $end_arrival]} {
+        check_abort "no $edge hold slack or arrival for the chain from [get_full_name $first] to\
+          [get_full_name $pad] (slack $slack, arrivals $start_arrival and $end_arrival)"
+      }
+      lappend margins [expr {$slack - ($end_arrival - $start_arrival)}]
+    }
+    if {![llength $margins]} {
+      incr chain_untimed
+      continue
+    }
+    if {[tcl::mathfunc::min {*}$margins] < 0.0} {
+      incr chain_needed
+      foreach buffer $chain {
+        dict set needed [$buffer getName] 1
+      }
+    }
+  }
+}
+
+# Sum the needed buffers by class
+foreach class $classes {
+  set needed_count($class) 0
+  set needed_area($class) 0.0
+}
+foreach entry $hold_buffers {
+  lassign $entry name buffer_area
+  if {[dict exists $needed $name]} {
+    set class [dict get $class_of $name]
+    incr needed_count($class)
+    set needed_area($class) [expr {$needed_area($class) + $buffer_area}]
+  }
+}
+set needed_total [dict size $needed]
+set needed_sum [tcl::mathop::+ 0.0 {*}[lmap class $classes {set needed_area($class)}]]
+set needed_share [expr {100.0 * $needed_sum / $cell_area}]
+
+# Judge the area of all and of the needed buffers and write the split
+set tag "$check_name: $check_mode [string toupper $check_corner]:"
+set all_ok [expr {$share < $area_limit}]
+set verdict [expr {$all_ok ? "PASS" : "FAIL"}]
 set detail [format "%d buffers, %.2f um2, %.2f%% of %.1f um2 standard-cell area, limit under %.0f%%" \
   [llength $hold_buffers] $hold_area $share $cell_area $area_limit]
-puts "$check_name: $check_mode [string toupper $check_corner]: $verdict hold_buffer_area: $detail"
+puts "$tag $verdict hold_buffer_area: $detail"
+set needed_ok [expr {$needed_share < $area_limit}]
+set needed_verdict [expr {$needed_ok ? "PASS" : "FAIL"}]
+set needed_detail [format "%d buffers, %.2f um2, %.2f%% of %.1f um2 standard-cell area, limit under %.0f%%" \
+  $needed_total $needed_sum $needed_share $cell_area $area_limit]
+puts "$tag $needed_verdict needed_hold_buffer_area: $needed_detail"
+set ok [expr {$all_ok && $needed_ok}]
 set report [open $report_file w]
 puts $report "Hold buffers of $check_odb, mode $check_mode, corner $check_corner, written by scripts/check_hold_buffers.tcl"
 puts $report "Parasitics $parasitics; each buffer is classed by the pin that its chain pads, the driver in front of it and the worst hold path to that pin"
-puts $report [format "%-20s %8s %10s %14s" class buffers area_um2 worst_slack_ps]
+puts $report "A chain is needed where the hold slack at its padded pin less its own delay, first buffer input to last buffer output, is negative at either edge."
+puts $report "The delay is the one timed with the chain in place, so the driver's lighter load and faster slew without the chain are left out."
+puts $report [format "%-20s %8s %10s %8s %10s %14s" class buffers area_um2 needed needed_um2 worst_slack_ps]
 foreach class $classes {
-  set line [format "%-20s %8d %10.2f %14s" $class $class_count($class) $class_area($class) \
+  set line [format "%-20s %8d %10.2f %8d %10.2f %14s" $class $class_count($class) $class_area($class) \
+    $needed_count($class) $needed_area($class) \
     [expr {$class_worst($class) eq "" ? "-" : [format %.1f $class_worst($class)]}]]
   puts $report $line
-  puts "$check_name: $check_mode [string toupper $check_corner]: $line"
+  puts "$tag $line"
 }
+puts $report "$chain_count chains, $chain_needed needed, $chain_untimed on a pin with no hold check"
 puts $report "$untimed buffers pad a pin with no hold check in this mode"
 puts $report "$verdict hold_buffer_area: $detail"
-puts $report $verdict
+puts $report "$needed_verdict needed_hold_buffer_area: $needed_detail"
+puts $report [expr {$ok ? "PASS" : "FAIL"}]
 close $report
+puts "$tag $chain_count chains, $chain_needed needed, $chain_untimed on a pin with no hold check"
 puts "$check_name: report in $report_file"
 exit [expr {!$ok}]

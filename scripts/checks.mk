@@ -37,7 +37,7 @@ check_vt:
 check_clocks:
 	scripts/check_modes.sh clocks $(CHECK_DB)
 
-# Hold-buffer area and its split by mode, corner and path
+# Hold-buffer area, all and needed, split by mode, corner and path
 check_hold:
 	scripts/check_modes.sh hold_buffers $(CHECK_DB)
 
@@ -76,6 +76,7 @@ bad_vt:
 bad_clocks:
 	tests/check_clocks_bad.sh $(BAD_CTS_ODB)
 
+# Planted hold buffers: all and needed area, and the core-to-cfg class
 bad_hold:
 	tests/check_hold_bad.sh $(BAD_CTS_ODB)
 

@@ -21,7 +21,8 @@ if ! GOOD_ODB=$good BAD_ODB=$out/planted.odb CASE_DIR=$out \
 fi
 grep '^check_hold_bad:' "$out/plant.log"
 
-# Expect the area to fail and the split to show each kind of path
+# Expect the area of all buffers to fail and the split to show each kind of path
+echo "check_hold_bad: checking the planted database in func mode at SS"
 if CHECK_ODB=$out/planted.odb CHECK_MODE=func CHECK_CORNER=ss CHECKS_DIR=$out \
      openroad -no_init -no_splash -exit scripts/check_hold_buffers.tcl > "$out/check.log" 2>&1; then
   echo "check_hold_bad: the check passed on the planted database"
@@ -41,5 +42,37 @@ if [[ -n $cfg_count && $cfg_count -ge 20 ]]; then
   echo "check_hold_bad: $cfg_count buffers classed clk_core-to-clk_cfg, as planted"
 else
   echo "check_hold_bad: ${cfg_count:-no} buffers classed clk_core-to-clk_cfg, 20 planted (log $out/check.log)"
+  exit 1
+fi
+
+# Expect the planted buffers, on pins with hold slack to spare, not to count as needed
+planted=$(grep -oE 'planted [0-9]+ buffers in all' "$out/plant.log" | awk '{print $2}')
+total=$(grep -oE ' hold_buffer_area: [0-9]+ buffers' "$out/check.log" | awk '{print $2}')
+needed=$(grep -oE 'needed_hold_buffer_area: [0-9]+ buffers' "$out/check.log" | awk '{print $2}')
+if [[ -z $planted || -z $total || -z $needed ]]; then
+  echo "check_hold_bad: no planted, total or needed count (logs $out/plant.log, $out/check.log)"
+  exit 1
+fi
+if (( total - needed >= planted )); then
+  echo "check_hold_bad: $needed of $total buffers needed, $((total - needed)) fewer than all, against $planted planted"
+else
+  echo "check_hold_bad: $needed of $total buffers needed, more than the $((total - planted)) buffers not planted (log $out/check.log)"
+  exit 1
+fi
+
+# Expect the needed area to fail once a large hold uncertainty makes the planted chains needed
+echo "check_hold_bad: checking the planted database with 1,000 ps of hold uncertainty"
+mkdir -p "$out/sdc"
+cp tests/cases/hold_needed_func.sdc "$out/sdc/argent_cmp_func.sdc"
+if CHECK_ODB=$out/planted.odb CHECK_MODE=func CHECK_CORNER=ss CHECKS_DIR=$out/uncertainty CHECK_SDC_DIR=$out/sdc \
+     openroad -no_init -no_splash -exit scripts/check_hold_buffers.tcl > "$out/uncertainty.log" 2>&1; then
+  echo "check_hold_bad: the check passed with the large hold uncertainty"
+  exit 1
+fi
+grep '^check_hold_buffers:' "$out/uncertainty.log" | sed 's/^/check_hold_bad:   /'
+if grep -q 'FAIL needed_hold_buffer_area' "$out/uncertainty.log"; then
+  echo "check_hold_bad: the needed area failed as expected"
+else
+  echo "check_hold_bad: failed, but not on the needed area (log $out/uncertainty.log)"
   exit 1
 fi
