@@ -540,9 +540,74 @@ if {$step eq "route"} {
   close $handle
   set touched [dict size $nets]
 
+  # Unroute as well every net whose wire was cut on one of its own pins at a gcell line
+  # The router cuts wires at the edges of its work boxes, which lie on gcell lines, and leaves the cut
+  # ends in route.odb. On a routed database its first three passes read every net in every box again, take
+  # such an end for a connection to the pin, and stop with DRT-1231 when none of the pin's access points
+  # lies in that box. Every gcell line is checked, since the later passes shift their boxes by one to six
+  # gcells.
+  set grid [$block getGCellGrid]
+  foreach x [$grid getGridX] {
+    set grid_x($x) 1
+  }
+  foreach y [$grid getGridY] {
+    set grid_y($y) 1
+  }
+  set decoder [odb::dbWireDecoder]
+  set cut_nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $nets [$net getName]] || [$net isSpecial] ||
+        [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+
+    # Collect the cut ends and the vias on gcell lines
+    set points {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+      } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y extension
+        if {$extension == 0 && ([info exists grid_x($x)] || [info exists grid_y($y)])} {
+          lappend points [[$decoder getLayer] getName] $x $y
+        }
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        if {[info exists grid_x($x)] || [info exists grid_y($y)]} {
+          set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+          lappend points [[$via getBottomLayer] getName] $x $y [[$via getTopLayer] getName] $x $y
+        }
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+
+    # Keep the net if one of them lies on its own pin
+    set on_pin 0
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        set layer_name [$layer getName]
+        foreach {point_layer x y} $points {
+          if {$point_layer eq $layer_name && $x >= [$rect xMin] && $x <= [$rect xMax] &&
+              $y >= [$rect yMin] && $y <= [$rect yMax]} {
+            set on_pin 1
+          }
+        }
+      }
+    }
+    if {$on_pin} {
+      dict set nets [$net getName] $net
+      lappend cut_nets [$net getName]
+    }
+  }
+  puts "eco: nets cut on their own pins at gcell lines: [join $cut_nets { }]"
+
   # Unroute as well every net on which an earlier route session found a pin without access point
-  # The router can stop with DRT-1231 on a net that the ECO did not touch, and routes clean once that
-  # net is open too.
+  # This covers a DRT-1231 stop of a cause other than the cut ends above, for example a new cell that
+  # takes a neighbour's last access point.
   set reroute_file $flow_dir/eco_reroute.txt
   set extra 0
   if {[file exists $reroute_file]} {
@@ -562,7 +627,9 @@ if {$step eq "route"} {
       odb::dbWire_destroy $wire
     }
   }
-  report_line "route: $pads pads and $resized other added or resized cells, $touched nets on them and $extra listed nets unrouted"
+  set cut [llength $cut_nets]
+  report_line "route: $pads pads and $resized other added or resized cells, $touched nets on them,\
+    $cut nets cut on their own pins and $extra listed nets unrouted"
 
   # Route the open nets in detail along their new guides, with the routing stage's settings
   # Where some nets keep their wires, the router's first three passes route only the others, and the
