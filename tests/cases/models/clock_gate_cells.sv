@@ -60,3 +60,23 @@ module ICGx4_ASAP7_75t_L (
   assign GCLK = CLK & open_latch;
 
 endmodule
+
+// The clock tree stage swaps the clk_core and clk_cfg gates to SLVT, which has the same function
+module ICGx4_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      open_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open_latch;
+
+endmodule
