@@ -3,6 +3,7 @@ Argent-CMP design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, and who reported only faults that they could show with a failing case.
 A second review of the plan added cases R1 to R6, and R7 and R8 were found while the RTL was written.
+Cases 19 to 22 come from the same kind of review of the clock-tree plan for release 1.1.
 Each row gives the case, its severity, the fix now in the specification, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -145,3 +146,23 @@ Bench runs are named by their ``+test=`` argument.
      - medium
      - The integrator holds while the depth sits at 4 or 12 and the error pushes further.
      - loop unit bench, whose model holds the integrator the same way; the ``workload`` run still enables the loop only after the bucket drains, so start-up with the loop on is not run at the top level
+   * - 19
+     - A tree-stage gate of 70 ps of spread passes the tree that failed: release 1.0's tree gave 66.4 ps at the tree stage and 87.2 ps routed, and a new estimate proven only on a tree that the gate admits would never be compared with a routed one.
+     - high
+     - The estimate is measured first on release 1.0's tree, which the flow repeats exactly, against its routed arrivals, and each gate is the target less the measured error less 5 ps.
+     - run records, Clock tree, section Estimate error on release 1.0's tree; gate lines of ``reports/cts_tree.rpt``
+   * - 20
+     - The gate judged ``clk_core`` alone, while the same tree call builds ``clk_fe`` and ``clk_mac``, and ``clk_mac`` went from 59.9 ps at the tree stage to 75.4 ps routed.
+     - high
+     - Every domain is held to a gate with its own measured error, or its tree is kept as in release 1.0.
+     - gate lines of ``reports/cts_tree.rpt`` per domain; own clock check of the release run
+   * - 21
+     - A clock-balance step inside the ECO's repair sessions cannot work, since those sessions stop when an older cell moves, reroute only added or resized cells' nets and time on the entry parasitics.
+     - medium
+     - Any balance pass runs apart on ``route.odb`` before repair, changes cells in place or adds them, lists them for the route session and is judged on its own extraction.
+     - not needed in release 1.1, whose tree passed the gate without it (run records, Clock tree)
+   * - 22
+     - The note on DRT-1231 named two pins as stopping every ECO, while three different pins stopped the ECO route sessions of the runs before release 1.0, one a functional D pin with no pad near it.
+     - medium
+     - The record states the pins as they stand, and the aim is one ECO route session, starting from a partial reroute of one stopped net with no ECO change.
+     - ECO route log of the release run of 1.1

@@ -276,6 +276,15 @@ Every path between them was timed with the routed tree's own arrivals, with 5% o
 The ports are timed in the ``clk_fe``, ``clk_mac``, ``clk_cfg_out`` and ``test_clk`` domains, whose register skews are within the target (``clk_cfg`` 7.4 ps, ``clk_fe`` 59.4 ps, ``clk_mac`` 75.4 ps at SS).
 What the miss takes away is margin: a variation of the tree beyond the modelled derate and uncertainty comes first out of the paths between the earliest and the latest ``clk_core`` registers.
 
+Release 1.1 clock tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1, in preparation, keeps every pin, view and budget of release 1.0 and changes only the clock tree.
+The ``clk_core`` and ``clk_cfg`` clock paths, from the clock muxes and the divider through every buffer and clock gate, use the kit's SLVT cells, and the ``clk_fe`` and ``clk_mac`` trees stay in LVT.
+In its release run (release-1.1) the ``clk_core`` insertion delay is 317.5 ps latest and 291.9 ps mean from the pin at SS, and 217.4 ps latest at FF, with 51.4 ps of skew, and ``clk_cfg`` reaches its registers at 312.8 ps.
+Plan the top's ``clk_core`` tree for those figures once 1.1 is released; the Liberty models are written from the routed tree, so their ``clk_core`` to ``clk_cfg_out`` arc follows it and the AXI4-Lite master still needs no allowance of its own.
+The SLVT clock cells leak more, and the block's power at the workload rises from 75.4 to 78.3 mW.
+
 Figures and estimates
 ---------------------
 

@@ -1,5 +1,61 @@
-Argent-CMP 1.0 release note
-===========================
+Argent-CMP release notes
+========================
+
+Release 1.0 is the release of ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, as a routed hard block on ASAP7 at 1,125 MHz.
+Release 1.1 is prepared: its release run met every target of the specification, the two ``clk_core`` tree targets that 1.0 misses included, but the run did not end clean, so it is not yet made.
+
+Release 1.1, in preparation
+---------------------------
+
+Against release 1.0 only the clock tree changes (commit 492939d): the ``clk_core`` and ``clk_cfg`` clock paths (tree buffers, gate clones, muxes and divider, about 2,180 cells) use the kit's SLVT cells, leaves more than 40 ps ahead of their domain's latest register are lifted, and the tree stage judges every domain against a gate before the tree is routed.
+The ``clk_fe`` and ``clk_mac`` trees stay in LVT.
+The RTL, constraints, floorplan, power grid, placement and routing scripts are those of release 1.0, and the placed database is the same byte for byte.
+
+The release run, release-1.1, is one ``make signoff RUN_NAME=release-1.1`` of commit 492939d, cloned afresh beside the project's checkout with an empty build folder, at 12 threads and 12 jobs (run records, Release run of 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - result
+   * - tree gate before routing
+     - passed: ``clk_core`` 46.5 ps of spread (gate 54.0) and 330.1 ps latest (gate 350.4) with placement parasitics, every other domain and the SRAM leads within their gates, 1,939 hold pads (gate 2,940)
+   * - ``make checks`` on the final database
+     - ``clk_core`` skew 51.4 ps (target 80) and insertion 317.5 ps latest (target 350), ``clk_cfg`` 312.8 ps and 17.9 ps after the ``clk_core`` mean, every domain within 80 ps at SS and FF in both modes, four-state run, utilization and shape (53.20%), SLVT share (3.19%) and hold-buffer area (0.86%) pass; the scan-shift check could not run, since its cell models had no SLVT clock gate
+   * - scan shift at commit ac277d3, with the SLVT gate's model, on the release run's final netlist
+     - 16 chains of 643 to 1,328 flops shift the pattern through
+   * - ``signoff run --record`` in both modes at SS, TT and FF
+     - SIGNOFF FAIL, 27 passed, failed ``rtl``: three ``u_packer.merge_offset`` registers that synthesis removed found no partner, and 51 next states behind them differed
+   * - ``signoff run --only rtl`` alone on the same build
+     - PASS, 7 of 7
+   * - ``signoff run --release`` beside the command run
+     - SIGNOFF FAIL, 28 passed, failed ``record``, which compared with 1.0's figures before the command run had written the new ones (power 78.3 against 75.4 mW); ``rtl`` passed
+   * - ``signoff run --release`` after the command run
+     - not finished when this note was written
+   * - ``make views_check``
+     - every pin and arc agrees, the block places in a top floorplan, all 270 feed points reach the top's M9 mesh, and the model's port slacks agree with the block's own within 0.002 ps at inputs and 1.80 ps at outputs
+   * - ``make hold_report``
+     - the document Hold buffers, written from the release run's database at commit ac277d3, with the buffers that each mode and corner needs
+
+Setup is +9.9 ps at SS, hold +1.7 ps (shift, FF), output hold +0.5 ps (``s_axi_rdata[27]`` at SS), the static IR drop 1.77%, the clock-pin slew 51.8 ps at TT, and the power 78.3 mW at the workload, 2.8 mW over release 1.0 for the SLVT clock cells.
+
+Release 1.1 is made by a release run of a commit with the scan model that ends SIGNOFF PASS, its ``--release`` run after the command run.
+The ``rtl`` check gave this design different verdicts on the same inputs (failed in signoff-h and in release-1.1, passed in signoff-i, signoff-j, release-1.0 and twice on release-1.1's build), so it can fail that run too.
+
+After the release commit, the ECO's route session (commit f8af35c) opens the nets whose wire is cut on their own pin at a gcell line, the cause of the DRT-1231 stops, so that it routes in one session (run records, Closure, section DRT-1231 on untouched pins), and the hold-buffer check (commit 638e5a1) also counts the buffers that each mode and corner needs.
+
+Known weaknesses of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The tree-stage estimate missed release 1.0's routed ``clk_core`` spread by 21 ps, and no estimate that treats every clock wire alike did better, so the gate before routing carries that error as margin. On 1.1's tree the routed spread stood only 4.6 ps above the estimate.
+* Register clock-pin slew at SS reaches 60.6 ps on ``clk_core`` and 63.5 ps on ``clk_fe`` with placement parasitics at the gate clones' clusters, above the tree's 45 ps goal, and no upper-layer trunk with a non-default rule was built.
+* The output hold of the AXI read data against ``clk_cfg_out`` has 0.5 ps of slack at SS.
+* The needed-buffer count of the hold-buffer check takes a chain's delay as timed with the chain in place, and its stop on a missing slack has not been seen failing.
+* The new ECO route session opens more nets than need it and has not run inside a whole ``make signoff``.
+* The clock helpers walk the tree twice in near-identical procedures (sinks and cells).
+
+Release 1.0
+-----------
 
 Release 1.0 hands ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, to chip integration as a routed hard block on ASAP7 at 1,125 MHz.
 It is released with two open targets of the project's own scripts, the ``clk_core`` skew and insertion delay, which three different tree structures did not meet.
@@ -7,7 +63,7 @@ The ``signoff`` command passes on the release run, but the specification (sectio
 The integration notes, section Open clock-tree figures, say how the top should treat them.
 
 Contents
---------
+~~~~~~~~
 
 The release is commit 129c31b of one repository, which builds every view from its own checkout and the installed tools.
 
@@ -37,7 +93,7 @@ The release is commit 129c31b of one repository, which builds every view from it
 No GDS, LEF, Liberty, netlist, SPEF or written SDC is committed.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 The release run, release-1.0, is one ``make signoff RUN_NAME=release-1.0`` of commit 129c31b, cloned afresh beside the project's checkout with an empty build folder, at 12 threads and 12 jobs.
 Then ``signoff run signoff/argent_cmp.toml --release`` ran on the same build.
@@ -64,7 +120,7 @@ The record is in the run records, Release run of 1.0.
      - the views check fails as expected on a renamed pin, a moved pin and a setup arc changed by 40 ps
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +142,7 @@ The three tree structures (the designed trunk, the tree builder's own tree, and 
 A later release takes the tree up again.
 
 Not run or not judged
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 * The SRAMs and regfiles have no layout in the kit, so DRC and LVS took them as their LEF pins, and every figure that rests on their typical-only models or on their power estimates is an estimate.
 * The views check times the block in a generated top, not in the chip's own top, and it compares port slacks only where the block's constraints give a clocked budget.
@@ -95,9 +151,9 @@ Not run or not judged
 * The CI time of the landed commit is not yet known; its aim is under 30 minutes.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
-* The ECO's routing can stop with DRT-1231 on a pin that it did not touch, and in the release run it stopped twice, on the same two pins as in signoff-j, before a third session routed clean. The cause was not found.
+* The ECO's routing can stop with DRT-1231 on a pin that it did not touch, and in the release run it stopped twice, on the same two pins as in signoff-j, before a third session routed clean. Its cause was found later (see above).
 * The ECO's buffers on the enable and test-enable nets of the clock-gate clones fix a slew miss that the tree and repair stages should not leave, because repair after the tree judges these wide nets with placement parasitics.
 * The ECO counts slew, capacitance and fanout misses at SS and FF only, and TT is judged by the ``signoff`` command alone.
 * The scan reorder's late-link penalty was chosen on the tree of cts-g and not tuned again.

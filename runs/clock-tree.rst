@@ -161,3 +161,141 @@ Gating cost two buffer levels before and costs one gate stage now, about 52 ps o
 The latest ``clk_core`` registers are gated ones whose gates see 325 to 343 ps at their clock pins, behind gated-branch nets of BUFx12f driving 10 to 17 sinks over 134 to 144 um with 88 to 104 ps of slew.
 That is the designed trunk, the tree builder's own tree and the cloned gates, three ways of building the tree, and none meets the 350 ps insertion limit, which tree-h2 misses by 42.6 ps.
 The ``clk_fe`` tree grew from 254.0 to 265.9 ps latest, which no limit bounds.
+
+Estimate error on release 1.0's tree
+------------------------------------
+
+Before a fourth tree structure was built, the tree-stage estimate was measured against the routed figures of release 1.0's own tree.
+Every register clock arrival at SS in functional mode (the constraints of that mode, late arrivals) was read from ``cts.odb`` of run release-1.0 under each estimate, and from ``final.odb`` with the SPEF of its ECO stage, which is what the own clock check reads.
+The flow repeats that tree exactly, so no new routing was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics on ``cts.odb``
+     - ``clk_core`` spread (ps)
+     - ``clk_core`` latest (ps)
+     - ``clk_mac`` spread (ps)
+     - per-register error, mean / deviation (ps)
+   * - routed and extracted (``final.odb``)
+     - 87.2
+     - 386.4
+     - 75.4
+     - reference
+   * - placement, clock wires as M5 (the flow's estimate)
+     - 66.2
+     - 391.8
+     - 59.9
+     - -17.3 / 6.6
+   * - placement, clock wires as M4
+     - 66.3
+     - 398.2
+     - 63.0
+     - -23.9 / 7.0
+   * - placement, clock wires as M6
+     - 63.2
+     - 364.5
+     - 48.4
+     - +8.5 / 6.6
+   * - placement, clock wires as M7
+     - 62.3
+     - 353.1
+     - 47.7
+     - +20.2 / 6.1
+   * - placement, M5 resistance at 0.14 fF/um
+     - 64.2
+     - 368.7
+     - 55.9
+     - +5.9 / 5.8
+   * - global route of every net, per-layer wire RC
+     - 72.0
+     - 408.6
+     - 70.8
+     - -31.9 / 6.7
+
+No estimate that treats every clock wire alike predicts the routed spread, which is 15 to 25 ps wider than each of them.
+Stage by stage, the routed free branch gains on the gated one: the three BUFx16f root nets route 5 to 6 ps faster than estimated, each BUFx12f level of the free branch 2 to 3.5 ps faster, while the gated branch's leaf buffer and gate stages route 3 to 8 ps slower, with 56 to 62 ps of slew against 55 estimated.
+The earliest register (``u_rate_loop.kp_sum[23]``, free, six BUFx12f levels) came 28 ps earlier than estimated, and the latest (``u_reorder.g_slot[21].entry_frame_seq[0]``, gated) 1 ps earlier.
+The global route, with its coarse guides, was further off than the placement estimate.
+The flow therefore keeps the M5 placement estimate, and its measured errors set the gate that a new tree must pass before it is routed, as the target less the error less 5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - spread error (ps)
+     - spread gate (ps)
+     - latest error (ps)
+     - latest gate (ps)
+   * - ``clk_core``
+     - +21.0
+     - 54.0
+     - -5.4
+     - 350.4
+   * - ``clk_cfg``
+     - +0.2
+     - 74.8
+     - -20.6
+     - 420, and within 40 of the ``clk_core`` mean
+   * - ``clk_fe``
+     - -1.0
+     - 76.0
+     - -1.6
+     - none
+   * - ``clk_mac``
+     - +15.5
+     - 59.5
+     - -7.0
+     - none
+
+The gate also holds every SRAM clock pin ahead of its feeding registers, and the FF repair session to 2,940 hold pads (one and a half times release 1.0's 1,960).
+``flow/cts.tcl`` writes the gate lines into ``reports/cts_tree.rpt``, and ``flow/repair.tcl`` the pad count into its log. A tree that misses is saved as ``cts_tree_rejected.odb`` and the stage fails.
+
+SLVT clock cells (runs tree-11a and tree-11b on the placement of release-1.0)
+----------------------------------------------------------------------------
+
+Swapping the ``clk_core`` and ``clk_cfg`` tree cells, the four muxes and the divider of release 1.0's routed tree to their SLVT twins, on the same wires and the same SPEF, gave ``clk_core`` 326.6 ps latest and 72.3 ps of spread, against 386.4 and 87.2 ps, with ``clk_cfg`` 22.5 ps after the ``clk_core`` mean.
+With ``clk_fe`` and ``clk_mac`` swapped as well, their spreads became 63.6 and 66.1 ps (from 59.4 and 75.4).
+An SLVT stage is about 17% faster at SS, and nearly every stage of the path is a cell.
+
+``flow/cts.tcl`` now lets the builder work in LVT, so that the tree keeps the structure that release 1.0 routed, swaps the cells before the leaves are balanced, and lifts leaves more than 40 ps (before, 60 ps) ahead of the latest register of their domain.
+Both runs started from the saved placement of release-1.0 at 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SLVT trees
+     - ``clk_core`` earliest / mean / latest (ps)
+     - spread (ps)
+     - ``clk_fe`` / ``clk_mac`` spread (ps)
+     - SRAM leads (ps)
+     - gate
+   * - release-1.0
+     - none
+     - 325.3 / 370.0 / 391.8
+     - 66.4
+     - 60.4 / 59.9
+     - 6.8 to 73.2
+     - not judged
+   * - tree-11a
+     - all four
+     - 279.1 / 312.6 / 330.1
+     - 51.0
+     - 40.7 / 52.2
+     - -8.6 to 66.4
+     - missed on the uplink read clock
+   * - tree-11b
+     - ``clk_core``, ``clk_cfg``
+     - 283.6 / 312.6 / 330.1
+     - 46.5
+     - 43.3 / 40.9
+     - 23.5 to 72.6
+     - passed
+
+In tree-11a the window did not act, since a group less than half a pad (12.5 ps) below the floor got no pad, and the uplink FIFO's read clock found no ``clk_mac`` tree net early enough once the ``clk_mac`` registers came 39 ps earlier, so it was clocked 8.6 ps after its feeding registers.
+tree-11b keeps ``clk_fe`` and ``clk_mac`` in LVT and rounds the pad count up; ``clk_cfg`` stands 14.5 ps after the ``clk_core`` mean, at 330.2 ps latest.
+About 2,180 tree cells are SLVT, some 2.7% of the cells.
+Worst register clock-pin slew at SS with placement parasitics is 60.6 ps on ``clk_core`` and 63.5 ps on ``clk_fe``, above the 45 ps goal, at the gate clones' clusters of 16 registers within 40 um.
+
+The upper-layer trunk with a non-default rule, the re-clustering of the gate clones for a 45 ps slew goal, and a clock-balance pass on the routed database were not built for this release, since tree-11b passed the gate without them.

@@ -86,7 +86,7 @@ The ECO stage (``flow/eco.tcl``) met these at its entry, each corner and mode wi
 against -15.8 ps of setup and -16.3 to -44.4 ps of hold on route-g.
 It resized one cell and placed 26 pads, with no older cell moved.
 
-The first routing of the ECO stopped in pin access with ``[ERROR DRT-1231] Pin u_packer.channel_partial\[1353\]$_DFF_P_/D does not have access point``, on a flop that no pad stands within 3 um of, and the stage listed its net and ran again with it unrouted, as it is written to.
+The first routing of the ECO stopped in its first pass with ``[ERROR DRT-1231] Pin u_packer.channel_partial\[1353\]$_DFF_P_/D does not have access point``, on a flop that no pad stands within 3 um of, and the stage listed its net and ran again with it unrouted, as it is written to.
 The second routing ended with 0 violations after 1,452 s of detailed routing (1,557 s for the session at 10 threads).
 The stage's own timing sessions, on the extracted ECO database with each mode's constraints, found every corner and mode clean::
 
@@ -99,7 +99,7 @@ The stage's own timing sessions, on the extracted ECO database with each mode's 
     after   ff func  hold  WNS      0.0 ps  TNS       0.0 ps      0 endpoints failing
     after   ff shift hold  WNS      0.0 ps  TNS       0.0 ps      0 endpoints failing
 
-The cause of DRT-1231 on an untouched pin of a routed database was not found, and each such stop costs a routing session of about 25 minutes.
+The cause of DRT-1231 on an untouched pin of a routed database was found only later (section DRT-1231 on untouched pins), and each such stop costs a routing session of about 25 minutes.
 Like repair before its fix, the ECO lists a failing endpoint once for its rising and once for its falling data and pads both, so it can place twice the pads it needs; its setup reserve covered them here.
 
 Slew of wide nets (eco-j)
@@ -132,10 +132,30 @@ In the whole run signoff-j (threshold 288 ps) the ECO split 5 nets among 36 buff
 Its first route session stopped on DRT-1231 at ``u_reorder.g_slot[55].entry_frame_seq[3]/SE`` and then at ``u_burst_gate.next_valid[6]/SI``, the same pin as in eco-j, and its third routing in the same session, with both nets open, ended with 542 violations after 3,553 s; the stage then ran a new session with both nets open from the start, which ended with 0 violations after 1,675 s.
 So a second call of the router in one session after DRT-1231 does not route clean, and the routing within the session cost about an hour in signoff-j for nothing.
 
+DRT-1231 on untouched pins
+--------------------------
+
+The detailed router cuts every wire at the edges of the boxes it works in, which lie on gcell lines, and the cut ends stay in ``route.odb``.
+On a routed database the router's first passes read every routed net of each box again, take a cut end that lies on a pin for the net's connection to that pin, and stop with DRT-1231 when none of the pin's access points lies inside the same box.
+Both stops of release-1.0 are of this kind.
+The SE pin of ``u_reorder.g_slot[55].entry_frame_seq[3]`` (SDFHx1, R0) spans x 179.545 to 180.563 um on M2, its wire ends at x 179.550 um, a gcell line and an edge of the first pass's boxes, and its access points all lie at x 179.577 um or beyond, so the box on the left has none.
+The SI pin of ``u_burst_gate.next_valid[6]`` is cut at x 53.010 um, an edge of the third pass's boxes, with its access point at 52.929 um on the other side.
+Pin access itself ended with no pin short of an access point, and no strap, fill or ECO cell stands near either pin.
+
+A session on release-1.0's ``route.odb`` that opened one unrelated net and made no ECO change stopped on the same SE pin in its first pass, so the partial reroute, not the ECO, causes the stop.
+Opening only the SE pin's net instead routed clean in two passes.
+
+The ECO's route session (commit f8af35c) now decodes every routed signal net before it routes, finds the cut ends and vias on any gcell line (the later passes shift their boxes by one to six gcells), and opens every net that has one on its own pin, in about 30 s.
+On release-1.0's ECO inputs with an empty list of stopped nets it opened 37 nets, the two stopped ones among them, and one session routed to 0 violations and 0 open nets with no DRT-1231, in 4,169 s at 4 threads beside other runs; the committed script stopped on the SE pin after 30 minutes on the same inputs.
+The four timing sessions on that database found 0 failing endpoints and 0 slew, capacitance and fanout misses, with worst paths within 0.1 ps of release-1.0's.
+The release run of 1.1 still used the older script and stopped once, on the SI pin of ``u_burst_gate.next_valid[6]``, before its second session routed clean.
+A session of the new script on release-1.1's ECO inputs, with an empty list of stopped nets, opened 40 nets, the SI pin's among them, and was still routing at 4 threads when this record was written.
+The list of stopped nets for another session stays, for a stop of any other cause, such as a new cell that takes a neighbour's last access point.
+
 Known weaknesses
 ----------------
 
-* The ECO stage's routing can stop with DRT-1231 on a pin that it did not touch; it then reroutes with that pin's net opened, which costs a routing session each time. The cause was not found. Routing again within the same session (commit 47a4384) ended with 542 violations in signoff-j, so it was dropped before the release run (commit 63ee719).
+* The ECO stage's routing stopped with DRT-1231 on pins that it did not touch, up to and including the release run of 1.1, which routed in two sessions. The route session now opens the nets whose wire is cut on their own pin at a gcell line (section DRT-1231 on untouched pins), which was seen to route in one session on the ECO inputs of release-1.0, but has not yet run inside a whole ``make signoff``. It opens more nets than need it (35 of 37 on release-1.0), looks at instance pins only, and rests on the router cutting its work boxes on whole gcells.
 * The scan reorder's late-link penalty (10 um per ps beyond 5 ps) was chosen among four settings on the tree of cts-g and not tuned again on cts-h.
 * signoff-h's ``rtl`` check found ``u_packer.merge_offset[2:0]`` dropped by synthesis and 51 next states different, while signoff-i's check of a netlist from the same synthesis passed every item; the cause of that difference was not looked into.
 * The ECO's buffers on the enable and test-enable nets of the clock-gate clones (commits 6007d4a and 47a4384) fix a slew miss that the tree and repair stages should not leave: repair after the tree judges these wide nets with placement parasitics, which showed them within the limit.

@@ -3,16 +3,16 @@ argent_cmp,bench_accept_interval_cycles,4
 argent_cmp,bench_core_cycles_per_block,5.493
 argent_cmp,bench_overflow_blocks,0
 argent_cmp,bench_uplink_rate_pct,99.974
-argent_cmp,cell_area_um2,13387.1
+argent_cmp,cell_area_um2,13389.6
 argent_cmp,core_area_um2,37887.1
 argent_cmp,die_area_um2,39612.4
 argent_cmp,excepted_endpoints,382
 argent_cmp,exceptions,45
-argent_cmp,hold_slack_ns,0.002997
+argent_cmp,hold_slack_ns,0.000491
 argent_cmp,max_delays_ns,10.1095
 argent_cmp,period_ns,0.888889
-argent_cmp,power_mw,75.4212
-argent_cmp,setup_slack_ns,0.003801
+argent_cmp,power_mw,78.251
+argent_cmp,setup_slack_ns,0.00991
 argent_cmp,synth_cells,76109
 argent_cmp,timed_endpoints,107005
-argent_cmp,wire_length_um,569036
+argent_cmp,wire_length_um,569503
