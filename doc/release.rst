@@ -52,7 +52,7 @@ Known weaknesses of 1.1
 * The output hold of the AXI read data against ``clk_cfg_out`` has 0.5 ps of slack at SS.
 * The needed-buffer count of the hold-buffer check takes a chain's delay as timed with the chain in place, and its stop on a missing slack has not been seen failing.
 * The new ECO route session opens more nets than need it and has not run inside a whole ``make signoff``.
-* The clock helpers walk the tree twice in near-identical procedures (sinks and cells).
+* Two procedures of ``flow/clock_utils.tcl`` walk the tree in nearly the same way (its sinks and its cells).
 
 Release 1.0
 -----------
