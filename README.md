@@ -36,7 +36,7 @@ The own scripts, the views check and the hold-buffer report ran as the last step
 | `clk_cfg` against the `clk_core` mean | within 40 ps | +17.9 ps (309.8 against 291.9 ps mean) | `make check_clocks` |
 | clock-pin slew | 60 ps | 51.8 ps at TT | `signoff` clocks |
 | signal slew and capacitance | cells' limits | 0 pins over at SS, TT and FF in both modes; worst slew 292.5 ps against 320 | `signoff` electrical |
-| hold buffers | under 9% of cell area | 0.86% (1,963 cells, 114.5 um2 of 13,389.6 um2); needed per mode and corner in `doc/hold_buffers.rst` | `make check_hold`, `make hold_report` |
+| hold buffers | under 9% of cell area | 0.86% (1,963 cells, 114.5 um2 of 13,389.6 um2); needed: 126 in func at SS, 249 at FF, 1,528 in shift at SS, 1,661 at FF (0.72%) | `make check_hold`, `make hold_report` |
 | SLVT share | 25% of cells | 3.19% (2,546 of 79,731 cells, about 2,180 of them clock cells) | `make check_vt` |
 | starting utilization, aspect | 53%, 1.4:1 | 53.20%, 1.4000:1 (die 235.494 x 168.210 um, 39,612 um2; core 231.174 x 163.890 um) | `make check_area` |
 | routing | no overflow, no violation | detailed route 0 violations, ECO reroute 0 violations, 0 opens and shorts | `signoff` routing |
