@@ -30,8 +30,8 @@ The release run, release-1.1, is one ``make signoff RUN_NAME=release-1.1`` of co
      - PASS, 7 of 7
    * - ``signoff run --release`` beside the command run
      - SIGNOFF FAIL, 28 passed, failed ``record``, which compared with 1.0's figures before the command run had written the new ones (power 78.3 against 75.4 mW); ``rtl`` passed
-   * - ``signoff run --release`` after the command run
-     - not finished when this note was written
+   * - ``signoff run --release`` after the command run, on the same build
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; ``rtl`` and ``record`` (19 of 19) pass
    * - ``make views_check``
      - every pin and arc agrees, the block places in a top floorplan, all 270 feed points reach the top's M9 mesh, and the model's port slacks agree with the block's own within 0.002 ps at inputs and 1.80 ps at outputs
    * - ``make hold_report``

@@ -136,11 +136,15 @@ The ``--release`` run was started on the same build when the command run began, 
 
 Its ``record`` item compared the figures with ``runs/signoff.csv`` as it stood before the command run wrote the new ones, and the power (78.251 against 75.421 mW, within 1.51) missed (``release-1.1/release_verdict_parallel.txt``).
 Every other check passed, ``rtl`` among them.
-A second ``--release`` run, started on the same build after the command run had written its figures, was not finished when this record was written.
+A second ``--release`` run, started on the same build after the command run had written its figures, from 15:10 to 15:52, ended (``release-1.1/release_verdict.txt``)::
+
+    SIGNOFF PASS argent_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``rtl`` (7 of 7) and ``record`` (19 of 19) passing.
 
 What stays open
 ---------------
 
-Release 1.1 is not made by this run: its command run failed ``rtl``, and its scan check could not run at the release commit.
+Release 1.1 is not made by this run: its command run failed ``rtl``, and its scan check could not run at the release commit, although the ``--release`` run after it passed and the scan check passes with the model of commit ac277d3.
 A release run of a commit with the scan model, its ``--release`` run after the command run, decides it.
 The ``rtl`` check's changing verdict on the removed ``merge_offset`` registers can fail that run too; listing them under ``[[retimed]]`` would settle the matching, at the cost of resting what they feed on random runs.

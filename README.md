@@ -17,8 +17,8 @@ Every check of the `signoff` command passed in that run but `rtl`, which found 5
 The same check passed on the same build twice more, in the `--release` run beside it and alone afterwards (`PASS rtl 7 of 7`), so its verdict on this block changes from run to run.
 The project's scan-shift check could not run in the release run, because its cell models had no SLVT clock gate; with the model added (commit `ac277d3`) it passes on the release run's final netlist.
 Every other own script passed in the run: four-state run, utilization and shape, SLVT share, clock skew and insertion in both modes at SS and FF, and hold-buffer area.
-`signoff run --release` ran beside the command run and failed only its `record` item, because it compared with the 1.0 figures before the command run had written the new ones (power 78.3 against 75.4 mW), and passed every other check, `rtl` included. A second `--release` run, after the command run, was not finished when these figures were written.
-The block counts as signed off only with SIGNOFF PASS and every own script passing (see the specification, section Verification), so it is not signed off until a clean release run of a commit with the model.
+`signoff run --release` ran beside the command run and failed only its `record` item, because it compared with the 1.0 figures before the command run had written the new ones (power 78.3 against 75.4 mW), and passed every other check, `rtl` included. A second `signoff run --release` on the same build, after the command run, ended `SIGNOFF PASS argent_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with `rtl` and `record` (19 of 19) passing.
+The block counts as signed off only with SIGNOFF PASS and every own script passing (see the specification, section Verification). Both hold for the build of release-1.1 only across separate runs and with a model added after the release commit, so the release waits for one clean release run of a commit with the model.
 The RTL is frozen (see the specification, section "RTL freeze").
 
 ## Targets and results
