@@ -51,7 +51,7 @@ Known weaknesses of 1.1
 * Register clock-pin slew at SS reaches 60.6 ps on ``clk_core`` and 63.5 ps on ``clk_fe`` with placement parasitics at the gate clones' clusters, above the tree's 45 ps goal, and no upper-layer trunk with a non-default rule was built.
 * The output hold of the AXI read data against ``clk_cfg_out`` has 0.5 ps of slack at SS.
 * The needed-buffer count of the hold-buffer check takes a chain's delay as timed with the chain in place, and its stop on a missing slack has not been seen failing.
-* The new ECO route session opens more nets than need it and has not run inside a whole ``make signoff``.
+* The new ECO route session opens more nets than need it and has not run inside a whole ``make signoff``; on the ECO inputs of release-1.0 and release-1.1 it routed in one session.
 * Two procedures of ``flow/clock_utils.tcl`` walk the tree in nearly the same way (its sinks and its cells).
 
 Release 1.0

@@ -149,13 +149,13 @@ The ECO's route session (commit f8af35c) now decodes every routed signal net bef
 On release-1.0's ECO inputs with an empty list of stopped nets it opened 37 nets, the two stopped ones among them, and one session routed to 0 violations and 0 open nets with no DRT-1231, in 4,169 s at 4 threads beside other runs; the committed script stopped on the SE pin after 30 minutes on the same inputs.
 The four timing sessions on that database found 0 failing endpoints and 0 slew, capacitance and fanout misses, with worst paths within 0.1 ps of release-1.0's.
 The release run of 1.1 still used the older script and stopped once, on the SI pin of ``u_burst_gate.next_valid[6]``, before its second session routed clean.
-A session of the new script on release-1.1's ECO inputs, with an empty list of stopped nets, opened 40 nets, the SI pin's among them, and was still routing at 4 threads when this record was written.
+A session of the new script on release-1.1's ECO inputs (its ``route.odb``, last repair database and list of changed cells), with an empty list of stopped nets, opened 40 nets, the SI pin's among them, and routed in one session to 0 violations and 0 open nets with no DRT-1231, in 1,245 s of detailed routing at 12 threads (violations 1,385, 84, 56, 1, 1, 0), where the release run had needed two sessions. A first try at 4 threads beside the release run's sign-off was stopped by the kernel for lack of memory at 30% of its first pass.
 The list of stopped nets for another session stays, for a stop of any other cause, such as a new cell that takes a neighbour's last access point.
 
 Known weaknesses
 ----------------
 
-* The ECO stage's routing stopped with DRT-1231 on pins that it did not touch, up to and including the release run of 1.1, which routed in two sessions. The route session now opens the nets whose wire is cut on their own pin at a gcell line (section DRT-1231 on untouched pins), which was seen to route in one session on the ECO inputs of release-1.0, but has not yet run inside a whole ``make signoff``. It opens more nets than need it (35 of 37 on release-1.0), looks at instance pins only, and rests on the router cutting its work boxes on whole gcells.
+* The ECO stage's routing stopped with DRT-1231 on pins that it did not touch, up to and including the release run of 1.1, which routed in two sessions. The route session now opens the nets whose wire is cut on their own pin at a gcell line (section DRT-1231 on untouched pins), which was seen to route in one session on the ECO inputs of release-1.0 and of release-1.1, but has not yet run inside a whole ``make signoff``. It opens more nets than need it (35 of 37 on release-1.0), looks at instance pins only, and rests on the router cutting its work boxes on whole gcells.
 * The scan reorder's late-link penalty (10 um per ps beyond 5 ps) was chosen among four settings on the tree of cts-g and not tuned again on cts-h.
 * signoff-h's ``rtl`` check found ``u_packer.merge_offset[2:0]`` dropped by synthesis and 51 next states different, while signoff-i's check of a netlist from the same synthesis passed every item; the cause of that difference was not looked into.
 * The ECO's buffers on the enable and test-enable nets of the clock-gate clones (commits 6007d4a and 47a4384) fix a slew miss that the tree and repair stages should not leave: repair after the tree judges these wide nets with placement parasitics, which showed them within the limit.

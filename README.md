@@ -75,7 +75,7 @@ A fresh-clone run of `.ci/run` with an empty home on commit `d10b911`, at low pr
 | `make signoff` | everything to GDS and views, then the whole `signoff` run with `--record`, `make checks`, `make views_check` and `make hold_report` |
 
 `make signoff` took about 3 hours 20 minutes to the command's verdict in the release run of 1.1 at 12 threads: synthesis to placement about 22 minutes, tree, scan order and repair 22, routing 71, the ECO 62 (two route sessions, the first stopped by a pin without access point), finish and views 16, and the command run 74 beside a `--release` run; the own scripts, the views check and the hold-buffer report take about 14 minutes more, side by side.
-The ECO's route session of commit `f8af35c`, after that run, opens the nets that caused those stops before it routes, so that one session serves.
+The ECO's route session of commit `f8af35c`, after that run, opens the nets that caused those stops before it routes; on the release run's ECO inputs it routed in one session to 0 violations in 1,245 s.
 It exits with an error while any own check misses or the verdict is neither PASS nor OPEN.
 The backend stages take their thread count from `FLOW_THREADS` (12 unless set), which is part of each stage's inputs; placement runs at 8 threads always.
 A stage is rerun when the content of one of its inputs changes, never for a date alone.
