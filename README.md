@@ -61,7 +61,7 @@ The own scripts, the views check and the hold-buffer report ran as the last step
 The test command is `make ci`, which `.ci/run` calls.
 It compares the locked limits, synthesizes, then builds the flow through placement while the testbench, its mutants and its coverage run under `signoff`, beside the four-state run and the ECO's limit-count test.
 On the placed database it holds the constraints to their limits with `signoff run --early`, checks the floorplan and scan targets, shows the floorplan check failing on bad copies, and shifts a pattern through every chain.
-Its aim is under 30 minutes. It took 1,956 s at the landing of commit `971e544`, and it now synthesizes alone before the bench starts, since synthesis beside the bench's compiles took about 7 minutes against 2 alone.
+Its aim is under 30 minutes. It took 1,936 s at the landing of commit `e9d78b4`, with synthesis alone before the bench starts.
 A fresh-clone run of `.ci/run` with an empty home on commit `d10b911`, at low priority beside the release run, gave 10 passed, 0 failed in 33 minutes, so its time there says little.
 
 | target | what it builds |
