@@ -1,7 +1,11 @@
 # Argent-CMP sign-off configuration
 include = "signoff/argent_cmp.limits.toml"
 design = "design.json"
-patience = 3
+# Time-outs at six times the tool's own. The rtl check's proof on the written RTL took 2 minutes alone,
+# 27 minutes beside the other checks at 12 jobs, and ran out at 50 minutes (three times) with a second
+# sign-off run on the machine; it then re-read the RTL optimised and failed on three registers that
+# synthesis had merged (release-1.1's command run).
+patience = 6
 
 [files]
 synth = "build/flow/synth.v"
