@@ -1,10 +1,10 @@
 # Argent-CMP sign-off configuration
 include = "signoff/argent_cmp.limits.toml"
 design = "design.json"
-# Time-outs at six times the tool's own. The rtl check's proof on the written RTL took 2 minutes alone,
-# 27 minutes beside the other checks at 12 jobs, and ran out at 50 minutes (three times) with a second
-# sign-off run on the machine; it then re-read the RTL optimised and failed on three registers that
-# synthesis had merged (release-1.1's command run).
+# Time-outs at six times the tool's own (three before). In release-1.1's command run, with a second
+# sign-off run on the machine, the rtl check's proof on the written RTL went on for 49 minutes, the check
+# then re-read the RTL optimised and failed on three registers that synthesis had removed. The same proof
+# took 2 minutes alone and 27 minutes beside the other checks at 12 jobs, without that second reading.
 patience = 6
 
 [files]
