@@ -142,9 +142,43 @@ A second ``--release`` run, started on the same build after the command run had 
 
 with ``rtl`` (7 of 7) and ``record`` (19 of 19) passing.
 
+Why ``rtl`` failed in the command run
+-------------------------------------
+
+The check's folders of the three runs on this build show when each reading of the RTL was prepared and when the proof's last step (ABC) started:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - written RTL read
+     - optimised RTL read
+     - proof's last step
+     - verdict
+   * - command run, beside the first ``--release`` run
+     - 13:48:49
+     - 14:38:15
+     - 14:47:45
+     - fail, 3,732 s
+   * - ``--only rtl``, alone
+     - 15:00:07
+     - none
+     - 15:02:26
+     - pass, 577 s
+   * - second ``--release`` run, alone with its other checks at 12 jobs
+     - 15:11:27
+     - none
+     - 15:38:57
+     - pass, 2,153 s
+
+So the proof on the written RTL took 2 minutes with the machine to itself and 27 minutes beside the other checks; in the command run, with a second sign-off run on the machine as well, it went on for 49 minutes, and only then did the check read the RTL a second time, optimised.
+The failure came from that optimised reading, in which the three ``merge_offset`` registers found no partner.
+This is read as the proof running out of its time and the check falling back to the second reading; the tool's time-outs were not read.
+The configuration's patience went from 3 to 6 (commit 95a9c81), and the next release run ran with nothing else on the machine.
+
 What stays open
 ---------------
 
 Release 1.1 is not made by this run: its command run failed ``rtl``, and its scan check could not run at the release commit, although the ``--release`` run after it passed and the scan check passes with the model of commit ac277d3.
 A release run of a commit with the scan model, its ``--release`` run after the command run, decides it.
-The ``rtl`` check's changing verdict on the removed ``merge_offset`` registers can fail that run too; listing them under ``[[retimed]]`` would settle the matching, at the cost of resting what they feed on random runs.
+The ``rtl`` check's verdict rests on its proof on the written RTL ending in time (section Why ``rtl`` failed in the command run); listing the removed ``merge_offset`` registers under ``[[retimed]]`` would settle the optimised reading's matching too, at the cost of resting what they feed on random runs, and was not done.
