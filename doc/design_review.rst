@@ -165,4 +165,4 @@ Bench runs are named by their ``+test=`` argument.
      - The note on DRT-1231 named two pins as stopping every ECO, while three different pins stopped the ECO route sessions of the runs before release 1.0, one a functional D pin with no pad near it.
      - medium
      - The record states the pins as they stand, and the aim is one ECO route session, starting from a partial reroute of one stopped net with no ECO change.
-     - ECO route log of the release run of 1.1
+     - ECO route log of release-1.1b, the release run of 1.1: one session, no DRT-1231 stop (run records, Release run of 1.1 (run release-1.1b))

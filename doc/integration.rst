@@ -4,7 +4,7 @@ Argent-CMP integration notes
 ``argent_cmp`` is delivered as a hard block of 235.494 x 168.210 um (core 231.174 x 163.890 um) for the chip top.
 It has four functional clocks plus a test clock, three resets, VDD and VSS, and it routes its own signals on M1 to M7.
 This guide tells you what the top must provide, what the block's views assume, and how the top's acceptance check reads them.
-The block is not signed off yet. The README lists what is closed and open, and the table at the end of this guide gives each figure with the run that made it.
+Release 1.1 is signed off in its release run, release-1.1b. The README lists what is closed and open, and the table at the end of this guide gives each figure with the run that made it.
 
 Views
 -----
@@ -258,37 +258,32 @@ The model takes every arc with an ideal edge at the pin.
 With the ``BUFx4_ASAP7_75t_R`` driver of the budgets, the block's own timing differed from the model by up to 7.9 ps (setup of an ``fe_data`` input) in a trial on the views of route-g (run views-g, functional mode, SS), so keep that much margin in the top, or time the block flat from its netlist and SPEF.
 ``tests/views_check_bad.sh`` (``make bad_views``) shows the check failing on a pin renamed in the LEF, a pin moved along its edge in the LEF, and a setup arc changed by 40 ps in the SS Liberty.
 
-Open clock-tree figures
------------------------
+Clock-tree figures
+------------------
 
-Release 1.0 misses two targets of the ``clk_core`` tree at SS in the release run: its insertion delay is 386.4 ps latest and 352.7 ps mean from the pin (target 350 ps), and its skew is 87.2 ps (target 80 ps).
-Every other domain meets both targets, and ``clk_cfg`` reaches its registers 364.4 ps after the ``clk_core`` pin (target 420 ps).
+Release 1.1 keeps every pin, view and budget of release 1.0 and changes only the clock tree.
+The ``clk_core`` and ``clk_cfg`` clock paths, from the clock muxes and the divider through every buffer and clock gate, use the kit's SLVT cells (about 2,180 clock cells), and the ``clk_fe`` and ``clk_mac`` trees stay in LVT.
+The SLVT clock cells leak more, and the block's power at the workload rises from 75.4 to 78.3 mW.
 
 Insertion delay.
-Plan the top's ``clk_core`` tree for 386.4 ps of insertion behind the block's ``clk_core`` pin at SS, not 350 ps, and for 244.0 ps at FF.
-No data port of the block is timed against ``clk_core``, so the miss moves no port budget.
-It does move ``clk_cfg_out``, which follows the ``clk_core`` tree to the divider, and the Liberty model carries that delay in its ``clk_core`` to ``clk_cfg_out`` arc, so a top that clocks its AXI4-Lite master from ``clk_cfg_out``, as it must, needs no allowance of its own.
+In the release run, release-1.1b, the ``clk_core`` insertion delay is 317.5 ps latest, 291.9 ps mean and 266.1 ps earliest from the block's ``clk_core`` pin at SS (target 350 ps), and 217.4 ps latest at FF, and ``clk_cfg`` reaches its registers 312.8 ps after the ``clk_core`` pin (target 420 ps).
+Plan the top's ``clk_core`` tree for those figures.
+No data port of the block is timed against ``clk_core``, so the insertion moves no port budget.
+It does move ``clk_cfg_out``, which follows the ``clk_core`` tree to the divider, and the Liberty model carries that delay in its ``clk_core`` to ``clk_cfg_out`` arc (399.0 ps at SS, 230.1 ps at FF), so a top that clocks its AXI4-Lite master from ``clk_cfg_out``, as it must, needs no allowance of its own.
 If the top balances other ``clk_core`` loads against the block, balance them to the model's latency, not to the target.
 
 Skew.
-The skew is inside the block, between its own ``clk_core`` registers.
-Every path between them was timed with the routed tree's own arrivals, with 5% on-chip variation and the clock uncertainty of the constraints, and closes at SS, TT and FF in both modes, so the miss leaves no negative slack and asks nothing of the top.
-The ports are timed in the ``clk_fe``, ``clk_mac``, ``clk_cfg_out`` and ``test_clk`` domains, whose register skews are within the target (``clk_cfg`` 7.4 ps, ``clk_fe`` 59.4 ps, ``clk_mac`` 75.4 ps at SS).
-What the miss takes away is margin: a variation of the tree beyond the modelled derate and uncertainty comes first out of the paths between the earliest and the latest ``clk_core`` registers.
+The register skew inside the block is 51.4 ps on ``clk_core``, 6.8 ps on ``clk_cfg``, 47.3 ps on ``clk_fe`` and 33.1 ps on ``clk_mac`` at SS, in both modes (target 80 ps).
+Every path between the block's registers was timed with the routed tree's own arrivals, with 5% on-chip variation and the clock uncertainty of the constraints, and closes at SS, TT and FF in both modes.
 
-Release 1.1 clock tree
-~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1, in preparation, keeps every pin, view and budget of release 1.0 and changes only the clock tree.
-The ``clk_core`` and ``clk_cfg`` clock paths, from the clock muxes and the divider through every buffer and clock gate, use the kit's SLVT cells, and the ``clk_fe`` and ``clk_mac`` trees stay in LVT.
-In its release run (release-1.1) the ``clk_core`` insertion delay is 317.5 ps latest and 291.9 ps mean from the pin at SS, and 217.4 ps latest at FF, with 51.4 ps of skew, and ``clk_cfg`` reaches its registers at 312.8 ps.
-Plan the top's ``clk_core`` tree for those figures once 1.1 is released; the Liberty models are written from the routed tree, so their ``clk_core`` to ``clk_cfg_out`` arc follows it and the AXI4-Lite master still needs no allowance of its own.
-The SLVT clock cells leak more, and the block's power at the workload rises from 75.4 to 78.3 mW.
+Release 1.0.
+Release 1.0 missed both ``clk_core`` targets at SS: 386.4 ps latest and 352.7 ps mean insertion, 87.2 ps of skew.
+A top planned for release 1.0's 386.4 ps should move to release 1.1's figures; the skew miss asked nothing of the top, since every path closed with the routed arrivals.
 
 Figures and estimates
 ---------------------
 
-The figures below come from the release run, release-1.0, one ``make signoff`` from an empty build folder: the whole sign-off command, and the project's own scripts, ``make views_check`` and ``make hold_report`` on the same finished database. A row that names another run says so.
+The figures below come from the release run, release-1.1b, one ``make signoff`` of commit 9e43901 from an empty build folder: the whole sign-off command, and the project's own scripts, ``make views_check`` and ``make hold_report`` on the same finished database. A row that names another run says so.
 
 .. list-table::
    :header-rows: 1
@@ -298,42 +293,42 @@ The figures below come from the release run, release-1.0, one ``make signoff`` f
      - run
      - estimate
    * - static IR drop at SS with the feed points above
-     - 1.50% on VDD (9.5 mV), 1.77% on VSS (11.1 mV), limit 3%
-     - release-1.0
+     - 1.50% on VDD (9.5 mV), 1.77% on VSS (11.2 mV), limit 3%
+     - release-1.1b
      - yes, it rests on the SRAM power estimates of the specification (3.0, 2.0, 1.5 and 1.2 mW per instance) on top of the kit's SRAM clock-pin power, which is kept as margin
    * - worst setup slack, functional mode
-     - +3.8 ps at SS, +246.0 ps at TT, +381.3 ps at FF
-     - release-1.0
+     - +9.9 ps at SS, +245.9 ps at TT, +375.3 ps at FF
+     - release-1.1b
      - yes where a path ends on an SRAM or regfile
    * - worst hold slack
-     - functional +4.6 ps at FF, shift +3.0 ps at SS
-     - release-1.0
+     - functional +5.1 ps at FF and output hold +0.5 ps at SS (``s_axi_rdata[27]``), shift +1.8 ps at FF
+     - release-1.1b
      - no
    * - ``clk_core`` insertion delay at SS
-     - 386.4 ps latest, 352.7 ps mean (limit 350 ps)
-     - release-1.0
+     - 317.5 ps latest, 291.9 ps mean (limit 350 ps)
+     - release-1.1b
      - no
    * - ``clk_core`` skew at SS
-     - 87.2 ps (limit 80 ps)
-     - release-1.0
+     - 51.4 ps (limit 80 ps)
+     - release-1.1b
      - no
    * - hold-buffer area
-     - 0.85% of the standard-cell area (1,960 buffers: 1,937 repair pads and the ECO's 23)
-     - release-1.0, in the document Hold buffers with its split by path
+     - 0.86% of the standard-cell area (1,963 buffers: 1,939 repair pads and the ECO's 24)
+     - release-1.1b, in the document Hold buffers with its split by path and the buffers that each mode and corner needs
      - no
    * - ``clk_cfg_out`` delay from ``clk_core`` in the model
-     - 419.7 ps at SS, 232.7 ps at FF
-     - signoff-h
+     - 399.0 ps at SS, 230.1 ps at FF
+     - release-1.1b
      - no
    * - SRAM and regfile arcs in the Liberty, and every port arc through them
      - as written
-     - release-1.0
+     - release-1.1b
      - yes, typical-only abstract models with a 10% derate in the block's sign-off
    * - feed points with an M9 via in the views check
      - 132 of 132 VDD and 138 of 138 VSS
-     - release-1.0
+     - release-1.1b
      - no
    * - largest port slack difference, model against block
-     - 0.003 ps at inputs, 1.77 ps at outputs (``up_data[49]`` at SS), over 872 functional and 50 scan checks per corner
-     - release-1.0
+     - 0.002 ps at inputs, 1.80 ps at outputs (``up_data[49]`` at SS), over 872 functional and 50 scan checks per corner
+     - release-1.1b
      - no

@@ -1,17 +1,17 @@
 Argent-CMP release notes
 ========================
 
-Release 1.0 is the release of ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, as a routed hard block on ASAP7 at 1,125 MHz.
-Release 1.1 is prepared: its release run met every target of the specification, the two ``clk_core`` tree targets that 1.0 misses included, but the run did not end clean, so it is not yet made.
+Release 1.1 is the release of ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, as a routed hard block on ASAP7 at 1,125 MHz, and the first one signed off: the ``signoff`` command ends SIGNOFF PASS and every own script passes in one release run, the two ``clk_core`` tree targets that release 1.0 misses included.
 
-Release 1.1, in preparation
----------------------------
+Release 1.1
+-----------
 
 Against release 1.0 only the clock tree changes (commit 492939d): the ``clk_core`` and ``clk_cfg`` clock paths (tree buffers, gate clones, muxes and divider, about 2,180 cells) use the kit's SLVT cells, leaves more than 40 ps ahead of their domain's latest register are lifted, and the tree stage judges every domain against a gate before the tree is routed.
 The ``clk_fe`` and ``clk_mac`` trees stay in LVT.
 The RTL, constraints, floorplan, power grid, placement and routing scripts are those of release 1.0, and the placed database is the same byte for byte.
+After 492939d the release commit, 9e43901, adds the count of the hold buffers that each mode and corner needs (commit 638e5a1), an ECO route session that opens the nets whose wire is cut on their own pin at a gcell line, the cause of the DRT-1231 stops (commit f8af35c), the scan bench's model of the SLVT clock gate (commit ac277d3), and a sign-off patience of 6 (commit 95a9c81).
 
-The release run, release-1.1, is one ``make signoff RUN_NAME=release-1.1`` of commit 492939d, cloned afresh beside the project's checkout with an empty build folder, at 12 threads and 12 jobs (run records, Release run of 1.1).
+The release run, release-1.1b, is one ``make signoff RUN_NAME=release-1.1b`` of commit 9e43901, cloned afresh beside the project's checkout with an empty build folder, at 12 threads and 12 jobs, then ``signoff run --release`` alone on the same build (run records, Release run of 1.1 (run release-1.1b)).
 
 .. list-table::
    :header-rows: 1
@@ -20,29 +20,22 @@ The release run, release-1.1, is one ``make signoff RUN_NAME=release-1.1`` of co
      - result
    * - tree gate before routing
      - passed: ``clk_core`` 46.5 ps of spread (gate 54.0) and 330.1 ps latest (gate 350.4) with placement parasitics, every other domain and the SRAM leads within their gates, 1,939 hold pads (gate 2,940)
-   * - ``make checks`` on the final database
-     - ``clk_core`` skew 51.4 ps (target 80) and insertion 317.5 ps latest (target 350), ``clk_cfg`` 312.8 ps and 17.9 ps after the ``clk_core`` mean, every domain within 80 ps at SS and FF in both modes, four-state run, utilization and shape (53.20%), SLVT share (3.19%) and hold-buffer area (0.86%) pass; the scan-shift check could not run, since its cell models had no SLVT clock gate
-   * - scan shift at commit ac277d3, with the SLVT gate's model, on the release run's final netlist
-     - 16 chains of 643 to 1,328 flops shift the pattern through
+   * - ECO
+     - 24 pads and 97 other cells; one route session to 0 violations in 528 s, no DRT-1231 stop; 0 setup, hold, slew, capacitance and fanout misses at SS and FF in both modes
    * - ``signoff run --record`` in both modes at SS, TT and FF
-     - SIGNOFF FAIL, 27 passed, failed ``rtl``: three ``u_packer.merge_offset`` registers that synthesis removed found no partner, and 51 next states behind them differed
-   * - ``signoff run --only rtl`` alone on the same build
-     - PASS, 7 of 7
-   * - ``signoff run --release`` beside the command run
-     - SIGNOFF FAIL, 28 passed, failed ``record``, which compared with 1.0's figures before the command run had written the new ones (power 78.3 against 75.4 mW); ``rtl`` passed
+     - SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   * - ``make checks`` on the final database
+     - ``clk_core`` skew 51.4 ps (target 80) and insertion 317.5 ps latest (target 350), ``clk_cfg`` 312.8 ps and 17.9 ps after the ``clk_core`` mean, every domain within 80 ps at SS and FF in both modes, four-state run, scan shift (16 chains), utilization and shape (53.20%), SLVT share (3.19%) and hold-buffer area (0.86%) pass
    * - ``signoff run --release`` after the command run, on the same build
      - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; ``rtl`` and ``record`` (19 of 19) pass
    * - ``make views_check``
      - every pin and arc agrees, the block places in a top floorplan, all 270 feed points reach the top's M9 mesh, and the model's port slacks agree with the block's own within 0.002 ps at inputs and 1.80 ps at outputs
    * - ``make hold_report``
-     - the document Hold buffers, written from the release run's database at commit ac277d3, with the buffers that each mode and corner needs
+     - the document Hold buffers, written from the release run's database at commit 9e43901: 1,963 buffers, of which func needs 126 at SS and 249 at FF, and shift 1,593 at SS and 1,661 at FF
 
-Setup is +9.9 ps at SS, hold +1.7 ps (shift, FF), output hold +0.5 ps (``s_axi_rdata[27]`` at SS), the static IR drop 1.77%, the clock-pin slew 51.8 ps at TT, and the power 78.3 mW at the workload, 2.8 mW over release 1.0 for the SLVT clock cells.
+Setup is +9.9 ps at SS, hold +1.8 ps (shift, FF), output hold +0.5 ps (``s_axi_rdata[27]`` at SS), the static IR drop 1.77%, the clock-pin slew 51.8 ps at TT, and the power 78.3 mW at the workload, 2.8 mW over release 1.0 for the SLVT clock cells.
 
-Release 1.1 is made by a release run of a commit with the scan model that ends SIGNOFF PASS, its ``--release`` run after the command run.
-The ``rtl`` check gave this design different verdicts on the same inputs (failed in signoff-h and in release-1.1, passed in signoff-i, signoff-j, release-1.0 and twice on release-1.1's build), so it can fail that run too.
-
-After the release commit, the ECO's route session (commit f8af35c) opens the nets whose wire is cut on their own pin at a gcell line, the cause of the DRT-1231 stops, so that it routes in one session (run records, Closure, section DRT-1231 on untouched pins), and the hold-buffer check (commit 638e5a1) also counts the buffers that each mode and corner needs.
+An earlier release run of 1.1, release-1.1 (commit 492939d), met the same targets on the same routed database but did not make the release: its ``rtl`` check failed once, on a machine shared with a second sign-off run, and its scan check could not run without the SLVT gate's model (run records, Release run of 1.1).
 
 Known weaknesses of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -51,8 +44,9 @@ Known weaknesses of 1.1
 * Register clock-pin slew at SS reaches 60.6 ps on ``clk_core`` and 63.5 ps on ``clk_fe`` with placement parasitics at the gate clones' clusters, above the tree's 45 ps goal, and no upper-layer trunk with a non-default rule was built.
 * The output hold of the AXI read data against ``clk_cfg_out`` has 0.5 ps of slack at SS.
 * The needed-buffer count of the hold-buffer check takes a chain's delay as timed with the chain in place, and its stop on a missing slack has not been seen failing.
-* The new ECO route session opens more nets than need it and has not run inside a whole ``make signoff``; on the ECO inputs of release-1.0 and release-1.1 it routed in one session.
-* Two procedures of ``flow/clock_utils.tcl`` walk the tree in nearly the same way (its sinks and its cells).
+* The ECO route session opens more nets than need it (40 nets cut on their own pins in release-1.1b, beside the 175 on changed cells); it routed in one session in release-1.1b and on the ECO inputs of release-1.0 and release-1.1.
+* Two procedures of ``flow/clock_utils.tcl`` walk the tree in nearly the same way (its sinks and its cells), and the bench's four clock-gate models repeat one body.
+* The ``rtl`` check's verdict depends on its proof on the written RTL ending in time; when it runs out, the check's second reading, of the optimised RTL, finds no partner for three removed ``u_packer.merge_offset`` registers and fails (run release-1.1).
 
 Release 1.0
 -----------
@@ -60,7 +54,7 @@ Release 1.0
 Release 1.0 hands ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, to chip integration as a routed hard block on ASAP7 at 1,125 MHz.
 It is released with two open targets of the project's own scripts, the ``clk_core`` skew and insertion delay, which three different tree structures did not meet.
 The ``signoff`` command passes on the release run, but the specification (section Verification) counts the block as signed off only when that verdict is SIGNOFF PASS and every own script passes, so the block is not signed off while these two miss.
-The integration notes, section Open clock-tree figures, say how the top should treat them.
+The integration notes, section Clock-tree figures, say how a top planned for 1.0 moves to 1.1.
 
 Contents
 ~~~~~~~~

@@ -247,11 +247,22 @@ Rows from cts-g on carry propagated clocks, and route-g's figures are from extra
      - 0
      - 0 (deck)
      - 13,390
-     - ``make signoff`` of commit 492939d from a fresh clone, at 12 threads: ``clk_core`` skew 51.4 ps and insertion 317.5 ps pass; SIGNOFF FAIL, 27 passed, failed ``rtl``, which passed on the same build in two later runs; the scan check could not run (no SLVT gate model, passes with commit ac277d3); ``signoff run --release`` beside it failed only ``record``, against 1.0's figures, and a second one after it passed with 29; record ``release-1.1.rst``, excerpts ``release-1.1/``, figures ``signoff.csv``
+     - ``make signoff`` of commit 492939d from a fresh clone, at 12 threads: ``clk_core`` skew 51.4 ps and insertion 317.5 ps pass; SIGNOFF FAIL, 27 passed, failed ``rtl``, which passed on the same build in two later runs; the scan check could not run (no SLVT gate model, passes with commit ac277d3); ``signoff run --release`` beside it failed only ``record``, against 1.0's figures, and a second one after it passed with 29; record ``release-1.1.rst``, excerpts ``release-1.1/``, figures then in ``signoff.csv``
+   * - release-1.1b
+     - release run from an empty build
+     - 64
+     - +9.9 (func, SS, extracted)
+     - 0.0
+     - +0.5 (func output hold, SS)
+     - 0
+     - 0 (deck)
+     - 13,390
+     - ``make signoff`` of commit 9e43901 from a fresh clone, at 12 threads, alone on the machine: the same routed database as release-1.1, ECO routed in one session; SIGNOFF PASS, 28 passed, and every own script passes (``clk_core`` skew 51.4 ps, insertion 317.5 ps, 16 scan chains); then ``signoff run --release``: SIGNOFF PASS, 29 passed; record ``release-1.1b.rst``, excerpts ``release-1.1b/``, figures ``signoff.csv``
 
-The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count), ``place.rst`` (placed timing from place-b to place-g), ``clock-tree.rst`` (the trunk, the tree builder's tree and repair one corner a session), ``backend-trial.rst`` (the first tree, repair and routing trial on the earlier placement), ``route.rst`` (route-g), ``closure.rst`` (place-h to eco-j), ``signoff.rst`` (signoff-g to signoff-j), ``release-1.0.rst`` (the changes before the release run, the release run and its release verdict) and ``release-1.1.rst`` (the same for 1.1).
-``place.png`` is the placed picture of release-1.0, whose placement release-1.1 repeats byte for byte, and ``final.png`` the routed picture of release-1.1, each with its legend.
-``signoff.csv`` holds the main figures of release-1.1, written by its ``signoff run --record``.
+The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count), ``place.rst`` (placed timing from place-b to place-g), ``clock-tree.rst`` (the trunk, the tree builder's tree and repair one corner a session), ``backend-trial.rst`` (the first tree, repair and routing trial on the earlier placement), ``route.rst`` (route-g), ``closure.rst`` (place-h to eco-j), ``signoff.rst`` (signoff-g to signoff-j), ``release-1.0.rst`` (the changes before the release run, the release run and its release verdict), ``release-1.1.rst`` (the same for the first release run of 1.1) and ``release-1.1b.rst`` (the release run that made 1.1).
+``place.png`` is the placed picture of release-1.0, whose placement release-1.1 and release-1.1b repeat byte for byte, and ``final.png`` the routed picture of release-1.1b, each with its legend.
+``signoff.csv`` holds the main figures of release-1.1b, written by its ``signoff run --record``.
 ``signoff-j/`` holds excerpts copied from signoff-j's logs: the check lines of the command run (``verdict.txt``, the lock line left out since it names a path outside the project), the own scripts' result lines (``own_checks.txt``), the views check's (``views_check.txt``) and the ECO's timing sessions (``eco_timing.txt``).
 ``release-1.0/`` holds the same excerpts of the release run, and the release verdict's check lines (``release_verdict.txt``).
 ``release-1.1/`` holds those of release-1.1, with the tree report (``cts_tree.txt``), the ``--release`` runs beside and after the command run (``release_verdict_parallel.txt``, ``release_verdict.txt``), the ``rtl`` check alone afterwards (``rtl_rerun.txt``) and the scan check at commit ac277d3 (``scan_rerun.txt``).
+``release-1.1b/`` holds those of release-1.1b: the command run's check lines (``verdict.txt``), the tree report (``cts_tree.txt``), the ECO's timing sessions (``eco_timing.txt``), the own scripts' result lines (``own_checks.txt``) and the ``--release`` run's check lines (``release_verdict.txt``).

@@ -182,3 +182,4 @@ What stays open
 Release 1.1 is not made by this run: its command run failed ``rtl``, and its scan check could not run at the release commit, although the ``--release`` run after it passed and the scan check passes with the model of commit ac277d3.
 A release run of a commit with the scan model, its ``--release`` run after the command run, decides it.
 The ``rtl`` check's verdict rests on its proof on the written RTL ending in time (section Why ``rtl`` failed in the command run); listing the removed ``merge_offset`` registers under ``[[retimed]]`` would settle the optimised reading's matching too, at the cost of resting what they feed on random runs, and was not done.
+The next release run, release-1.1b of commit 9e43901, ran alone on the machine with the scan model and ended SIGNOFF PASS with every own script passing, and made the release (Release run of 1.1 (run release-1.1b)).

@@ -11,8 +11,8 @@ argent_cmp,exceptions,45
 argent_cmp,hold_slack_ns,0.000491
 argent_cmp,max_delays_ns,10.1095
 argent_cmp,period_ns,0.888889
-argent_cmp,power_mw,78.251
-argent_cmp,setup_slack_ns,0.00991
+argent_cmp,power_mw,78.2509
+argent_cmp,setup_slack_ns,0.009907
 argent_cmp,synth_cells,76109
 argent_cmp,timed_endpoints,107005
 argent_cmp,wire_length_um,569503
