@@ -16,6 +16,7 @@ Its command run ended `SIGNOFF PASS argent_cmp: 28 passed`, every own script pas
 Its tree has the `clk_core` and `clk_cfg` clock paths in SLVT and passed the tree gate before routing, and the routed `clk_core` tree has 51.4 ps of skew (target 80) and 317.5 ps of insertion (target 350), the two targets that release 1.0 missed.
 The ECO routed in one session with no stop on a pin without access point.
 The block counts as signed off only with SIGNOFF PASS and every own script passing (see the specification, section Verification); both hold in this run.
+No target is open. The weaknesses of 1.1 (the tree-stage estimate's error carried as margin, register clock-pin slew at SS above the tree's own 45 ps goal with no upper-layer trunk built, 0.5 ps of output hold slack, the ECO route session opening more nets than need it, and the `rtl` check's dependence on its proof ending in time) are listed in the release notes, section Known weaknesses of 1.1.
 The earlier release run of 1.1, `release-1.1`, met the same targets but failed `rtl` once and could not run the scan check, so it did not make the release (run records, Release run of 1.1).
 The RTL is frozen (see the specification, section "RTL freeze").
 
