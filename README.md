@@ -61,7 +61,7 @@ The test command is `make ci`, which `.ci/run` calls.
 It compares the locked limits, synthesizes, then builds the flow through placement while the testbench, its mutants and its coverage run under `signoff`, beside the four-state run and the ECO's limit-count test.
 On the placed database it holds the constraints to their limits with `signoff run --early`, checks the floorplan and scan targets, shows the floorplan check failing on bad copies, and shifts a pattern through every chain.
 Its aim is under 30 minutes. It took 1,936 s at the landing of commit `e9d78b4`, with synthesis alone before the bench starts.
-A fresh-clone run of `.ci/run` with an empty home on commit `d10b911`, at low priority beside the release run, gave 10 passed, 0 failed in 33 minutes, so its time there says little.
+A fresh-clone run of `.ci/run` with an empty home on commit `127affa`, alone on the machine, gave 10 passed, 0 failed in about 13 minutes.
 
 | target | what it builds |
 |---|---|
