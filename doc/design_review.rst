@@ -3,7 +3,7 @@ Argent-CMP design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, and who reported only faults that they could show with a failing case.
 A second review of the plan added cases R1 to R6, and R7 and R8 were found while the RTL was written.
-Cases 19 to 22 come from the same kind of review of the clock-tree plan for release 1.1.
+Cases 19 to 22 come from the same kind of review of the clock-tree plan for release 1.1, and cases 23 to 27 from that of the functional ECO plan for release 1.2.
 Each row gives the case, its severity, the fix now in the specification, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -166,3 +166,28 @@ Bench runs are named by their ``+test=`` argument.
      - medium
      - The record states the pins as they stand, and the aim is one ECO route session, starting from a partial reroute of one stopped net with no ECO change.
      - ECO route log of release-1.1b, the release run of 1.1: one session, no DRT-1231 stop (run records, Release run of 1.1 (run release-1.1b))
+   * - 23
+     - After an unmapped read, ``rst_core_n`` falls while ``rvalid`` waits; ``s_axi_rvalid`` drops at once, but a synchronous-reset ``rresp`` register keeps SLVERR until the one more ``clk_cfg`` edge that the divider gives, so ``rresp`` reads 10 with its valid at 0 in reset. The same holds for ``bresp``.
+     - medium
+     - Bit 1 of each response bus is its register ANDed with the valid output, which carries the reset, in the RTL and in the layout.
+     - bench ``registers`` run: three ``rst_core_n`` pulses while a write and a read wait with SLVERR, both buses checked at 00 from the reset edge; faults ``rresp_with_valid_flop`` and ``bresp_with_valid_flop`` of the release 1.2 configuration; four-state run on the patched RTL
+   * - 24
+     - The base route session unroutes every net on an added cell, so a new register on the ``s_axi_rdata`` clock leaf would reroute that leaf, and a clock 0.6 ps earlier turns the +0.5 ps output hold of ``s_axi_rdata[27]`` negative, which repair limited to new cells cannot pad.
+     - high
+     - The new registers hang on a ``clk_cfg`` leaf that clocks no AXI output register, their endpoints are padded to the base ECO's hold margin, and every ``s_axi_*`` output's hold is reported before and after the ECO.
+     - ECO edit report (leaf choice) and the output slack table of the release 1.2 run (run records, Release 1.2)
+   * - 25
+     - Both response buses are tied low in release 1.1 through a TIELO and a port buffer a bit, and moving bit 1 to the new logic leaves two dead ties, which ``[frozen]`` placement counts as removed cells if deleted and which serve no function if kept.
+     - medium
+     - The ties are deleted and listed under ``except`` with the reason, ``cells_removed`` is 2, and the port buffers stay.
+     - ``frozen`` and ``goals`` of the release 1.2 configuration
+   * - 26
+     - Every row of ``final.odb`` is filled, so with every start cell locked the new gates, registers and pads find no site and legalization fails.
+     - medium
+     - The fillers are taken out before the edit, and the rows are filled again after routing by the finish stage's script.
+     - ECO edit log (fillers removed, 39 cells legalized); ``placement`` and ``frozen`` of the release 1.2 configuration
+   * - 27
+     - A ``nets_rerouted`` ceiling taken from the netlist difference counts neither the nets that the route session opens where a wire is cut on its own pin (40 in release-1.1b) nor the router's rip-ups, so the goal fails on the first run.
+     - medium
+     - The ceiling comes from the route session's own net list, printed on the repaired database before routing, with half as many again for rip-ups.
+     - ``goals`` of the release 1.2 configuration; ``eco/route_list.sh`` output in the release 1.2 run record

@@ -179,6 +179,7 @@ Inputs sampled on a clock are sampled on its rising edge.
 
 In functional mode ``test_mode`` and ``scan_en`` must be 0.
 ``scan_out`` is driven low until the scan chains are stitched.
+Once they are, each ``scan_out`` bit shows the last flop of its chain, so its value in functional mode is undefined and you must not use it there.
 
 Port timing
 -----------
@@ -247,8 +248,6 @@ AXI4-Lite slave
 
 The slave uses 12-bit byte addresses and 32-bit data.
 Address bits [1:0] are ignored.
-``bresp`` and ``rresp`` are always 00 (OKAY).
-Unmapped addresses read as 0 and ignore writes.
 ``wstrb`` selects the bytes that a write changes.
 
 Both ready signals of the write channels are 1 while the slave is idle.
@@ -258,6 +257,35 @@ The slave takes the write address and the write data in any order, each on its o
 
 ``s_axi_arready`` is 1 while no read response is waiting.
 On the edge after a read address handshake the slave presents the read data with ``s_axi_rvalid`` = 1, and holds both until ``s_axi_rready`` is 1.
+
+Every access is answered with OKAY (00) or SLVERR (10), as the table below gives.
+Release 1.1 answered OKAY to every access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - response
+     - effect
+   * - a read of a mapped register (0x000 to 0x014, 0x020 to 0x028, 0x040 to 0x0BC, 0x100 to 0x218 and 0x220 to 0x22C)
+     - OKAY
+     - the register's value is returned
+   * - a read of any other word (0x018, 0x01C, 0x02C to 0x03C, 0x0C0 to 0x0FC, 0x21C and 0x230 to 0xFFC)
+     - SLVERR
+     - ``s_axi_rdata`` is 0
+   * - a write to a RW register (0x008, 0x010, 0x014, 0x020 to 0x028 and 0x040 to 0x07C) with any ``wstrb``, 0 included
+     - OKAY
+     - the strobed bytes are written
+   * - a write to a read-only register (``ID``, ``CONFIG``, ``STATUS``, ``DEPTH``, the counters and the monitors) or to any other word
+     - SLVERR
+     - no register changes
+
+The hole at 0x21C lies among the counters and is answered like any other unmapped word.
+The response is valid with ``s_axi_bvalid`` or ``s_axi_rvalid`` and holds while that valid waits for its ready.
+A response bus reads 00 whenever its valid is 0, and both buses read 00 from the moment ``rst_core_n`` is asserted.
+Bit 0 of each response bus is always 0.
+Handshakes and latencies are those of release 1.1.
+When you present a read and a write that are accepted on the same edge, each gets its own response.
 
 Requests that meet on one register or resource have these outcomes:
 
@@ -271,7 +299,7 @@ Requests that meet on one register or resource have these outcomes:
    * - a read of a counter while it increments
      - the read returns the counter's value on the first ``clk_core`` edge after the read address handshake; increments up to that edge are included and later ones are not
    * - a write to a read-only register or an unmapped address
-     - ignored, response OKAY
+     - ignored, response SLVERR
    * - a grant word while the grant pool is full
      - held in the MAP FIFO until an entry is freed (see MAP stream)
    * - the packer and the framer on one reorder-buffer bank in one cycle
@@ -442,7 +470,7 @@ The handshake outputs of a domain are forced to 0 as soon as its reset asserts, 
      - outputs held at 0 after release until
      - minimum length
    * - ``rst_core_n``
-     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid``, ``map_ready``
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid``, ``s_axi_bresp``, ``s_axi_rresp``, ``map_ready``
      - the fourth ``clk_cfg_out`` rising edge after the clock restarts (AXI), the end of the MAP flush (``map_ready``)
      - 8 ``clk_core`` cycles (7.2 ns)
    * - ``rst_fe_n``

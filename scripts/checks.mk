@@ -11,15 +11,21 @@ BAD_CTS_ODB ?= build/flow/cts.odb
 VIEWS_DIR ?= build/flow/views
 VIEWS_GDS ?= build/flow/final.gds
 HOLD_RUN ?= $(RUN_NAME)
+FOURSTATE_ROOT ?= .
+FOURSTATE_NETLIST ?= build/flow/final.v
 export CHECKS_DIR
 
-CHECKS := check_fourstate check_scan check_area check_vt check_clocks check_hold
-CHECKS_BAD := bad_fourstate bad_scan bad_area bad_vt bad_clocks bad_hold bad_views bad_eco_limits
+CHECKS := check_fourstate check_fourstate_netlist check_scan check_area check_vt check_clocks check_hold
+CHECKS_BAD := bad_fourstate bad_scan bad_area bad_vt bad_clocks bad_hold bad_views bad_eco_limits bad_port_table bad_fourstate_netlist
 .PHONY: checks checks_bad $(CHECKS) $(CHECKS_BAD) views_check hold_report
 
 # Four-state run of the RTL
 check_fourstate:
-	scripts/fourstate.sh
+	scripts/fourstate.sh $(FOURSTATE_ROOT)
+
+# Four-state run of a gate-level netlist
+check_fourstate_netlist:
+	scripts/fourstate.sh --netlist $(FOURSTATE_NETLIST)
 
 # Scan shift through every chain of the stitched netlist
 check_scan:
@@ -64,6 +70,9 @@ checks:
 bad_fourstate:
 	tests/fourstate_bad.sh
 
+bad_fourstate_netlist:
+	tests/fourstate_netlist_bad.sh $(FOURSTATE_NETLIST)
+
 bad_scan:
 	tests/scan_shift_bad.sh $(BAD_NETLIST)
 
@@ -85,6 +94,9 @@ bad_views:
 
 bad_eco_limits:
 	tests/eco_limits_bad.sh
+
+bad_port_table:
+	tests/port_table_bad.sh
 
 checks_bad:
 	@failed=0; for target in $(CHECKS_BAD); do \

@@ -71,12 +71,20 @@ bench_jobs=$(( jobs > 8 ? jobs - 8 : 1 ))
   step bench signoff_run -j "$bench_jobs" signoff/argent_cmp.toml --only lock,design,bench,mutants,coverage
   step fourstate make --no-print-directory check_fourstate
   step eco_limits bash tests/eco_limits_bad.sh
+  step port_table bash tests/port_table_bad.sh
 } &
 step place make place
 wait
 
 # Hold the constraints, the floorplan and the scan chains to the placed database, side by side
+# The bench of release 1.2 runs beside them on the patched copy of the sources, with its mutants and
+# coverage, and the four-state run on the patched RTL.
 step early signoff_run -j 6 signoff/argent_cmp.toml --early build/flow/place.odb &
+{
+  step eco_src make --no-print-directory eco_src
+  step eco_bench signoff_run -j 6 signoff/argent_cmp_eco.toml --only lock,design,bench,mutants,coverage
+  step eco_fourstate make --no-print-directory check_fourstate FOURSTATE_ROOT=build/eco/src CHECKS_DIR=build/eco/checks
+} &
 {
   step floorplan openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
   step floorplan_faults bash tests/check_floorplan_bad.sh
@@ -84,7 +92,7 @@ step early signoff_run -j 6 signoff/argent_cmp.toml --early build/flow/place.odb
 step scan make --no-print-directory check_scan SCAN_NETLIST=build/flow/place.v
 wait
 
-count lock synth bench fourstate eco_limits place early floorplan floorplan_faults scan
+count lock synth bench fourstate eco_limits port_table place early floorplan floorplan_faults scan eco_src eco_bench eco_fourstate
 echo "ci: logs in $log_dir"
 echo "$passed passed, $failed failed" | tee "$log_dir/summary.txt"
 [[ $failed -eq 0 ]]

@@ -162,11 +162,25 @@ module fourstate_tb;
     return value === 1'bx || value === 1'bz;
   endfunction
 
+  // Leave scan_out out on a stitched netlist
+  // In functional mode each scan_out bit shows the last flop of its chain, a data register without reset,
+  // so its value is undefined there; the RTL ties it low.
+  bit stitched;
+  int judged;
+
+  initial begin
+    stitched = $test$plusargs("stitched");
+    judged = stitched ? 13 : CONTROLS;
+    if (stitched) begin
+      $display("fourstate: stitched netlist, scan_out is scan data in functional mode and is not judged");
+    end
+  end
+
   always begin
     #(SAMPLE_STEP);
     if (checking) begin
       samples++;
-      for (int i = 0; i < CONTROLS; i++) begin
+      for (int i = 0; i < judged; i++) begin
         if (unknown(controls[i])) begin
           if (misses[i] == 0) begin
             first_miss[i] = $realtime;
