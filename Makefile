@@ -40,10 +40,12 @@ $(FLOW)/lib/%.lib: $(KIT_LIB)/%.lib
 # Content stamps
 # Each stage depends on a list of its inputs' hashes and its settings, which is rewritten only when
 # that list changes, so a stage is rerun when an input's content changes and never for its date alone.
+# The list is written under the shell's own number, since make signoff's side-by-side checks read the
+# same stamps at once.
 define stamp
 	@mkdir -p $(FLOW)/logs
-	@{ sha256sum $(1); printf '%s\n' $(2) "$(TOOLS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@{ sha256sum $(1); printf '%s\n' $(2) "$(TOOLS)"; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$@: inputs changed"; fi
 endef
 
 $(FLOW)/synth.inputs: FORCE $(LIBS)

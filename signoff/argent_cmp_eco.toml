@@ -186,14 +186,16 @@ figure = "cells_removed"
 min = 2
 max = 2
 
-# The patched netlist has 45 cells more than release 1.1's (76,154 against 76,109), and the repair may put
-# at most four pads in front of each of the two response outputs.
+# The patch as first written synthesized to 45 cells more than release 1.1's netlist (76,154 against
+# 76,109), and the repair may put at most four pads in front of each of the two response outputs. The
+# ceiling was set so before the first ECO run and is kept.
 [[goal]]
 figure = "cells_added"
 max = 53
 
-# The route session opens 79 nets on the new cells and 23 nets cut on their own pins on the edited
-# database (102), and half as many again are allowed for the nets that its later passes rip up.
+# In the first ECO run the route session opened 79 nets on the new cells and 23 nets cut on their own pins
+# (102, printed by eco/route_list.sh before routing), and half as many again are allowed for the nets that
+# its later passes rip up.
 [[goal]]
 figure = "nets_rerouted"
 max = 153
