@@ -4,12 +4,13 @@ Argent-CMP integration notes
 ``argent_cmp`` is delivered as a hard block of 235.494 x 168.210 um (core 231.174 x 163.890 um) for the chip top.
 It has four functional clocks plus a test clock, three resets, VDD and VSS, and it routes its own signals on M1 to M7.
 This guide tells you what the top must provide, what the block's views assume, and how the top's acceptance check reads them.
-Release 1.1 is signed off in its release run, release-1.1b. The README lists what is closed and open, and the table at the end of this guide gives each figure with the run that made it.
+Release 1.2 changes release 1.1's block by a functional ECO (see Release 1.2). The README lists what is closed and open, and the table at the end of this guide gives each figure with the run that made it.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/flow/views/`` from the routed database ``build/flow/final.odb``, and ``make finish`` writes the GDS as ``build/flow/final.gds``.
+``make eco_views`` writes release 1.2's hand-off views into ``build/eco/views/`` from the ECO's routed database ``build/eco/final.odb``, and ``make eco_finish`` writes its GDS as ``build/eco/final.gds``.
+``make views`` and ``make finish`` write release 1.1's into ``build/flow/``, with the same file names.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +259,16 @@ The model takes every arc with an ideal edge at the pin.
 With the ``BUFx4_ASAP7_75t_R`` driver of the budgets, the block's own timing differed from the model by up to 7.9 ps (setup of an ``fe_data`` input) in a trial on the views of route-g (run views-g, functional mode, SS), so keep that much margin in the top, or time the block flat from its netlist and SPEF.
 ``tests/views_check_bad.sh`` (``make bad_views``) shows the check failing on a pin renamed in the LEF, a pin moved along its edge in the LEF, and a setup arc changed by 40 ps in the SS Liberty.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps every pin, budget, clock and view of release 1.1.
+Only ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` change: they were tied low and now switch, driven through their port buffers from two new registers on a ``clk_cfg`` leaf, and the Liberty model has a clock-to-output arc against ``clk_cfg_out`` for each.
+Bit 0 of both buses stays tied low.
+In the release run, release-1.2, ``s_axi_rresp[1]`` and ``s_axi_bresp[1]`` have +618.1 and +712.8 ps of setup slack against the 0.80 ns budget, and +56.7 and +40.6 ps of hold against ``clk_cfg_out`` at SS (+27.4 and +20.4 ps at FF).
+The thinnest output hold of the block stays that of ``s_axi_rdata[27]``, +0.57 ps at SS (+0.49 ps in release 1.1), and no ``s_axi_*`` output lost more than 2.8 ps of hold (run records, Release 1.2, section Output slack before and after).
+The clock trees are those of release 1.1 but the ``clk_cfg`` leaf of the new registers: ``clk_cfg`` reaches its registers 312.7 ps latest and 310.1 ps mean after the ``clk_core`` pin at SS (312.8 and 309.8 ps in 1.1), and the ``clk_core`` figures below are unchanged.
+
 Clock-tree figures
 ------------------
 
@@ -284,6 +295,7 @@ Figures and estimates
 ---------------------
 
 The figures below come from the release run, release-1.1b, one ``make signoff`` of commit 9e43901 from an empty build folder: the whole sign-off command, and the project's own scripts, ``make views_check`` and ``make hold_report`` on the same finished database. A row that names another run says so.
+Release 1.2's release run, release-1.2, gave the same figures on its database within 0.7 ps of slack and skew and 6 needed hold buffers, and the section Release 1.2 gives those that the top sees (run records, Release 1.2).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,56 @@
 Argent-CMP release notes
 ========================
 
-Release 1.1 is the release of ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, as a routed hard block on ASAP7 at 1,125 MHz, and the first one signed off: the ``signoff`` command ends SIGNOFF PASS and every own script passes in one release run, the two ``clk_core`` tree targets that release 1.0 misses included.
+Release 1.2 is the release of ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, as a routed hard block on ASAP7 at 1,125 MHz, whose AXI4-Lite slave answers SLVERR to a mistaken access.
+It is release 1.1's routed block changed by a functional ECO, and release 1.1 was the first release signed off.
+
+Release 1.2
+-----------
+
+The AXI4-Lite slave answers SLVERR (10) to a read of an unmapped word and to a write that changes no register, a read-only one or an unmapped word, and OKAY to every other access (interface, section AXI4-Lite slave).
+Release 1.1 answered OKAY to every access, dropped such writes silently and read unmapped words as 0, which they still read.
+Handshakes, latencies, pins, budgets and every other view are those of release 1.1, and ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` now switch, with clock-to-output arcs against ``clk_cfg_out`` in the Liberty model (integration notes, section Release 1.2).
+
+The change is an ECO on release 1.1's final database, which ``make`` still builds from release 1.1's unchanged RTL, constraints and scripts.
+The RTL and bench changes are the patches ``eco/cmp_csr.patch`` and ``eco/bench.patch``, which make applies to a copy under ``build/eco/src``; the copy is synthesized by the base synthesis script, and ``eco/edit.tcl`` copies the new registers' logic into the database: 2 registers and 37 gates on 38 existing nets, the two response bits' port buffers moved from their tie cells to it and the two ties deleted.
+The new registers are named as in the patched netlist, hang on a ``clk_cfg`` leaf that clocks no AXI output register and are stitched into the scan chain that passes there.
+The base ECO stage's route session routes the changed nets, and the finish stage fills the rows again.
+The record is in the run records, Release 1.2: AXI error responses by a functional ECO.
+
+The release run, release-1.2, is one ``make signoff RUN_NAME=release-1.2`` of commit f31af15, cloned afresh beside the project's checkout, at 12 threads and 12 jobs (run records, Release 1.2, section Release run).
+Its build folder started as a copy of release-1.1b's, so release 1.1's stages were found up to date and its databases are release-1.1b's, and every stage of the ECO ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - result
+   * - ECO
+     - 2 registers and 37 gates added, 2 ties removed, no cell moved, no pad needed; one route session to 0 violations in 723 s; 0 setup, hold, slew, capacitance and fanout misses at SS and FF in both modes
+   * - ``signoff run --record`` on release 1.1's configuration
+     - SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   * - ``signoff run --record`` on the ECO configuration
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels, record. ``frozen`` and ``goals`` pass (39 cells added of at most 53, 2 removed, 0 moved, 103 nets rerouted of at most 153), and ``faults`` catches six deliberate bugs of the new logic
+   * - ``make checks`` on both databases
+     - four-state runs, scan shift (16 chains), utilization and shape (53.20%), SLVT share (3.19%), clocks and hold-buffer area (0.85%) pass; on release 1.2's database ``clk_core`` skew 51.4 ps and insertion 317.5 ps, ``clk_cfg`` 18.2 ps after the ``clk_core`` mean
+   * - ``make eco_views_check``
+     - every pin and arc agrees, the block places in a top floorplan, all 270 feed points reach the top's M9 mesh, and the model's port slacks agree with the block's own within 0.002 ps at inputs and 1.80 ps at outputs
+   * - ``make eco_hold_report``
+     - stopped in the release run on a race between ``make signoff``'s side-by-side steps, fixed in commit 028cab7, and made again alone on the same build at commit f31af15 as the document Hold buffers
+   * - ``s_axi_*`` output slack before and after
+     - no output negative; ``s_axi_rdata[27]`` +0.49 to +0.57 ps at SS, the largest loss 2.8 ps (``s_axi_rdata[29]``, to +12.3 ps)
+
+``make signoff`` exited with an error because of the stopped hold-buffer report; every check that it runs passed.
+Setup is +9.9 ps at SS, hold +0.6 ps (``s_axi_rdata[27]``, SS), the static IR drop 1.77%, the clock-pin slew 51.8 ps at TT, and the power 78.3 mW at the workload, as in release 1.1.
+``signoff run --release`` was not run on either configuration for this release.
+
+Known weaknesses of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The route session ripped up and rerouted 14 older nets that it had not opened, among them ``clknet_leaf_8``, a ``clk_cfg`` leaf of three AXI output registers. Their output hold moved by -0.7 to +0.3 ps and stays at +6.1 ps or more, but nothing in the flow holds such a leaf fixed.
+* The four-state run on a stitched netlist leaves ``scan_out`` out, since in functional mode each bit shows the last flop of its chain, and it makes no SLVERR access, so case 23 of the design review rests on the bench.
+* The cone of the new logic is matched to the database by structure. A net that computes the same function through other gates is not found, and is built again.
+* The weaknesses of release 1.1 stay as they were.
 
 Release 1.1
 -----------

@@ -568,3 +568,13 @@ RTL freeze
 The RTL is frozen.
 The testbench covers 98.9% of its lines and 98.2% of its branches in the sign-off coverage check, which runs in continuous integration against a bar of 90%, and it catches 28 of 30 mutants over all modules and 17 of 20 in control logic.
 From here on a change to the RTL needs a reason from a timing or sign-off report, a review finding or a failing test, and that reason goes into the change's description.
+
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2's SLVERR responses (interface, section AXI4-Lite slave) change the frozen RTL, so they are made as an ECO.
+The RTL, constraints and scripts of release 1.1 stay as they are, and ``make`` still builds release 1.1's ``final.odb``, which is the ECO's start.
+The change to the CSR and the matching change to the model and testbench are patches in ``eco/`` that make applies to a copy under ``build/eco/src``.
+The copy is synthesized by the base synthesis script, and the ECO script copies the new registers' fan-in into the start database under the patched netlist's register names, so that the equivalence and RTL checks pair them.
+The ECO has its own sign-off configuration, ``signoff/argent_cmp_eco.toml``, with the same limits, a ``[frozen]`` table against the start database and its own targets: no start cell moved, the two response bits' tie cells removed, at most 53 cells added and at most 153 nets rerouted.
+Release 1.2 is signed off when both configurations end with SIGNOFF PASS and the project's own scripts pass on both databases.

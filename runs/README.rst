@@ -258,11 +258,42 @@ Rows from cts-g on carry propagated clocks, and route-g's figures are from extra
      - 0 (deck)
      - 13,390
      - ``make signoff`` of commit 9e43901 from a fresh clone, at 12 threads, alone on the machine: the same routed database as release-1.1, ECO routed in one session; SIGNOFF PASS, 28 passed, and every own script passes (``clk_core`` skew 51.4 ps, insertion 317.5 ps, 16 scan chains); then ``signoff run --release``: SIGNOFF PASS, 29 passed; record ``release-1.1b.rst``, excerpts ``release-1.1b/``, figures ``signoff.csv``
+   * - eco-a
+     - release 1.2 ECO, first patch
+     - 64
+     - not timed
+     - not timed
+     - +8.9 (new outputs, FF, lumped)
+     - 0
+     - 0 (router)
+     - not recorded
+     - the functional ECO on release-1.1b's ``final.odb`` in the project's build folder, with the patch's decode written with ``inside``: 40 cells, 0 pads, routed to 0 violations in 696 s; stopped because Icarus cannot compile ``inside``; record ``release-1.2.rst``
+   * - eco-b
+     - release 1.2 ECO
+     - 64
+     - +9.9 (func, SS, extracted)
+     - 0.0
+     - +0.6 (func output hold, SS)
+     - 0
+     - 0 (deck)
+     - 13,394
+     - the same with the decode as range comparisons: 39 cells, 0 pads, routed to 0 violations in 649 s; ``signoff run`` on the ECO configuration without ``--record``: 30 passed, ``record`` failed for want of recorded figures; record ``release-1.2.rst``
+   * - release-1.2
+     - release run of the ECO
+     - 64
+     - +9.9 (func, SS, extracted)
+     - 0.0
+     - +0.6 (func output hold, SS)
+     - 0
+     - 0 (deck)
+     - 13,394
+     - ``make signoff`` of commit f31af15 from a fresh clone, at 12 threads, on a copy of release-1.1b's build folder: the ECO's databases are eco-b's byte for byte; SIGNOFF PASS on both configurations (28 and 30 passed), every own script passes on both databases, 16 scan chains; ``make signoff`` exited with an error when its hold-buffer report raced on a stamp file (fixed in 028cab7, report made again alone); record ``release-1.2.rst``, excerpts ``release-1.2/``, figures ``signoff.csv``
 
-The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count), ``place.rst`` (placed timing from place-b to place-g), ``clock-tree.rst`` (the trunk, the tree builder's tree and repair one corner a session), ``backend-trial.rst`` (the first tree, repair and routing trial on the earlier placement), ``route.rst`` (route-g), ``closure.rst`` (place-h to eco-j), ``signoff.rst`` (signoff-g to signoff-j), ``release-1.0.rst`` (the changes before the release run, the release run and its release verdict), ``release-1.1.rst`` (the same for the first release run of 1.1) and ``release-1.1b.rst`` (the release run that made 1.1).
-``place.png`` is the placed picture of release-1.0, whose placement release-1.1 and release-1.1b repeat byte for byte, and ``final.png`` the routed picture of release-1.1b, each with its legend.
-``signoff.csv`` holds the main figures of release-1.1b, written by its ``signoff run --record``.
+The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count), ``place.rst`` (placed timing from place-b to place-g), ``clock-tree.rst`` (the trunk, the tree builder's tree and repair one corner a session), ``backend-trial.rst`` (the first tree, repair and routing trial on the earlier placement), ``route.rst`` (route-g), ``closure.rst`` (place-h to eco-j), ``signoff.rst`` (signoff-g to signoff-j), ``release-1.0.rst`` (the changes before the release run, the release run and its release verdict), ``release-1.1.rst`` (the same for the first release run of 1.1), ``release-1.1b.rst`` (the release run that made 1.1) and ``release-1.2.rst`` (the functional ECO of release 1.2, eco-a, eco-b and its release run).
+``place.png`` is the placed picture of release-1.0, whose placement release-1.1 and release-1.1b repeat byte for byte, and ``final.png`` the routed picture of release-1.2, each with its legend.
+``signoff.csv`` holds the main figures of release-1.2's two command runs, ``argent_cmp`` (release 1.1's database) and ``argent_cmp_eco`` (the ECO's), written by their ``signoff run --record``.
 ``signoff-j/`` holds excerpts copied from signoff-j's logs: the check lines of the command run (``verdict.txt``, the lock line left out since it names a path outside the project), the own scripts' result lines (``own_checks.txt``), the views check's (``views_check.txt``) and the ECO's timing sessions (``eco_timing.txt``).
 ``release-1.0/`` holds the same excerpts of the release run, and the release verdict's check lines (``release_verdict.txt``).
 ``release-1.1/`` holds those of release-1.1, with the tree report (``cts_tree.txt``), the ``--release`` runs beside and after the command run (``release_verdict_parallel.txt``, ``release_verdict.txt``), the ``rtl`` check alone afterwards (``rtl_rerun.txt``) and the scan check at commit ac277d3 (``scan_rerun.txt``).
 ``release-1.1b/`` holds those of release-1.1b: the command run's check lines (``verdict.txt``), the tree report (``cts_tree.txt``), the ECO's timing sessions (``eco_timing.txt``), the own scripts' result lines (``own_checks.txt``) and the ``--release`` run's check lines (``release_verdict.txt``).
+``release-1.2/`` holds those of release-1.2: the check lines of both command runs (``verdict.txt``, ``verdict_eco.txt``), the ECO's edit and repair reports (``eco_edit.txt``, ``eco_repair.txt``), the route session's net list before routing (``route_list.txt``), the rerouted nets (``rerouted.txt``), the timing sessions on both databases (``eco_timing.txt``), the output slack table (``port_hold.txt``) and the own scripts' result lines on both databases (``own_checks.txt``).

@@ -16,3 +16,20 @@ argent_cmp,setup_slack_ns,0.009907
 argent_cmp,synth_cells,76109
 argent_cmp,timed_endpoints,107005
 argent_cmp,wire_length_um,569503
+argent_cmp_eco,bench_accept_interval_cycles,4
+argent_cmp_eco,bench_core_cycles_per_block,5.493
+argent_cmp_eco,bench_overflow_blocks,0
+argent_cmp_eco,bench_uplink_rate_pct,99.974
+argent_cmp_eco,cell_area_um2,13393.6
+argent_cmp_eco,core_area_um2,37887.1
+argent_cmp_eco,die_area_um2,39612.4
+argent_cmp_eco,excepted_endpoints,382
+argent_cmp_eco,exceptions,45
+argent_cmp_eco,hold_slack_ns,0.000571
+argent_cmp_eco,max_delays_ns,10.1095
+argent_cmp_eco,period_ns,0.888889
+argent_cmp_eco,power_mw,78.2532
+argent_cmp_eco,setup_slack_ns,0.009901
+argent_cmp_eco,synth_cells,76295
+argent_cmp_eco,timed_endpoints,107019
+argent_cmp_eco,wire_length_um,569922
