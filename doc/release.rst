@@ -51,7 +51,7 @@ Known weaknesses of 1.2
 * The four-state run on a stitched netlist leaves ``scan_out`` out, since in functional mode each bit shows the last flop of its chain, and it makes no SLVERR access, so case 23 of the design review rests on the bench.
 * The cone of the new logic is matched to the database by structure. A net that computes the same function through other gates is not found, and is built again.
 * ``eco/repair.tcl`` repeats the base ECO stage's legalization of pads with every older cell held, since ``flow/eco.tcl`` stays as released.
-* ``make signoff`` ran its three side-by-side steps on the ECO's database while each checked the same stamps, and the hold-buffer report stopped on that race in the release run. The stamps are now written under the shell's own number, which has been run since by hand but not by a whole ``make signoff``.
+* ``make signoff`` ran its three side-by-side steps on the ECO's database while each checked the same stamps, and the hold-buffer report stopped on that race in the release run. The race came back when the three steps were started together at f31af15 on the release build. With the stamps written under the shell's own number, the same three steps then passed together at commit 688eed5, but no whole ``make signoff`` has run since.
 * The weaknesses of release 1.1 stay as they were.
 
 Release 1.1

@@ -183,6 +183,7 @@ The views check passed on release 1.2's views: 566 signal and 2 supply pins agre
 
 ``make signoff`` itself exited with an error: its three side-by-side steps on the ECO's database each checked the ECO's stamps, and the hold-buffer report's step stopped when another had just removed the stamp file that it was about to remove (``rm: cannot remove 'build/eco/src.inputs.new'``).
 Every stamp is now written under the shell's own number (commit 028cab7), and the report was made again alone, in a clean clone of f31af15 on the same build, as ``doc/hold_buffers.rst``.
+Started together again on the release build, the three steps stopped the same way at f31af15, and all passed at commit 688eed5 (views check, hold-buffer report with the same counts, and 0 of 7 own scripts failed).
 
 Output slack before and after
 -----------------------------
