@@ -42,7 +42,7 @@ Its build folder started as a copy of release-1.1b's, so release 1.1's stages we
 
 ``make signoff`` exited with an error because of the stopped hold-buffer report; every check that it runs passed.
 Setup is +9.9 ps at SS, hold +0.6 ps (``s_axi_rdata[27]``, SS), the static IR drop 1.77%, the clock-pin slew 51.8 ps at TT, and the power 78.3 mW at the workload, as in release 1.1.
-``signoff run --release`` was not run on either configuration for this release.
+``signoff run signoff/argent_cmp_eco.toml --release -j 12`` then ran alone on the release build, at commit e7715b2, whose configuration differs from f31af15's in comments only, and ended SIGNOFF PASS, 31 passed, ``record`` and ``rtl`` included. ``--release`` was not run on release 1.1's configuration again, whose database is release-1.1b's.
 
 Known weaknesses of 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~

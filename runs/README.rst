@@ -287,7 +287,7 @@ Rows from cts-g on carry propagated clocks, and route-g's figures are from extra
      - 0
      - 0 (deck)
      - 13,394
-     - ``make signoff`` of commit f31af15 from a fresh clone, at 12 threads, on a copy of release-1.1b's build folder: the ECO's databases are eco-b's byte for byte; SIGNOFF PASS on both configurations (28 and 30 passed), every own script passes on both databases, 16 scan chains; ``make signoff`` exited with an error when its hold-buffer report raced on a stamp file (fixed in 028cab7, report made again alone); record ``release-1.2.rst``, excerpts ``release-1.2/``, figures ``signoff.csv``
+     - ``make signoff`` of commit f31af15 from a fresh clone, at 12 threads, on a copy of release-1.1b's build folder: the ECO's databases are eco-b's byte for byte; SIGNOFF PASS on both configurations (28 and 30 passed), every own script passes on both databases, 16 scan chains; ``make signoff`` exited with an error when its hold-buffer report raced on a stamp file (fixed in 028cab7, report made again alone); then ``signoff run --release`` on the ECO configuration: SIGNOFF PASS, 31 passed; record ``release-1.2.rst``, excerpts ``release-1.2/``, figures ``signoff.csv``
 
 The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count), ``place.rst`` (placed timing from place-b to place-g), ``clock-tree.rst`` (the trunk, the tree builder's tree and repair one corner a session), ``backend-trial.rst`` (the first tree, repair and routing trial on the earlier placement), ``route.rst`` (route-g), ``closure.rst`` (place-h to eco-j), ``signoff.rst`` (signoff-g to signoff-j), ``release-1.0.rst`` (the changes before the release run, the release run and its release verdict), ``release-1.1.rst`` (the same for the first release run of 1.1), ``release-1.1b.rst`` (the release run that made 1.1) and ``release-1.2.rst`` (the functional ECO of release 1.2, eco-a, eco-b and its release run).
 ``place.png`` is the placed picture of release-1.0, whose placement release-1.1 and release-1.1b repeat byte for byte, and ``final.png`` the routed picture of release-1.2, each with its legend.
@@ -296,4 +296,4 @@ The records of the runs that decided something are ``synth-size.rst`` (the frame
 ``release-1.0/`` holds the same excerpts of the release run, and the release verdict's check lines (``release_verdict.txt``).
 ``release-1.1/`` holds those of release-1.1, with the tree report (``cts_tree.txt``), the ``--release`` runs beside and after the command run (``release_verdict_parallel.txt``, ``release_verdict.txt``), the ``rtl`` check alone afterwards (``rtl_rerun.txt``) and the scan check at commit ac277d3 (``scan_rerun.txt``).
 ``release-1.1b/`` holds those of release-1.1b: the command run's check lines (``verdict.txt``), the tree report (``cts_tree.txt``), the ECO's timing sessions (``eco_timing.txt``), the own scripts' result lines (``own_checks.txt``) and the ``--release`` run's check lines (``release_verdict.txt``).
-``release-1.2/`` holds those of release-1.2: the check lines of both command runs (``verdict.txt``, ``verdict_eco.txt``), the ECO's edit and repair reports (``eco_edit.txt``, ``eco_repair.txt``), the route session's net list before routing (``route_list.txt``), the rerouted nets (``rerouted.txt``), the timing sessions on both databases (``eco_timing.txt``), the output slack table (``port_hold.txt``) and the own scripts' result lines on both databases (``own_checks.txt``).
+``release-1.2/`` holds those of release-1.2: the check lines of both command runs (``verdict.txt``, ``verdict_eco.txt``), the ECO's edit and repair reports (``eco_edit.txt``, ``eco_repair.txt``), the route session's net list before routing (``route_list.txt``), the rerouted nets (``rerouted.txt``), the timing sessions on both databases (``eco_timing.txt``), the output slack table (``port_hold.txt``), the own scripts' result lines on both databases (``own_checks.txt``) and the ``--release`` run's check lines on the ECO configuration (``release_verdict_eco.txt``).

@@ -185,6 +185,15 @@ The views check passed on release 1.2's views: 566 signal and 2 supply pins agre
 Every stamp is now written under the shell's own number (commit 028cab7), and the report was made again alone, in a clean clone of f31af15 on the same build, as ``doc/hold_buffers.rst``.
 Started together again on the release build, the three steps stopped the same way at f31af15, and all passed at commit 688eed5 (views check, hold-buffer report with the same counts, and 0 of 7 own scripts failed).
 
+``signoff run --release``
+-------------------------
+
+``signoff run signoff/argent_cmp_eco.toml --release -j 12`` ran alone on the release build after the checks above, at commit e7715b2, whose ECO configuration differs from f31af15's in comments only, from 01:57 to 02:27 (``release-1.2/release_verdict_eco.txt``)::
+
+    PASS  rtl          7 of 7 items passed, 1493 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS argent_cmp_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
 Output slack before and after
 -----------------------------
 
@@ -227,4 +236,4 @@ What was not run
 
 * The four-state run resets the block once and makes no SLVERR access, so it shows that the response buses are never unknown, not case 23, which the bench covers.
 * The bench's write sweep writes both ends of each unmapped range, and every word is read, but not every unmapped word is written.
-* ``signoff run --release`` was not run on the ECO configuration.
+* ``signoff run --release`` was not run again on release 1.1's configuration, whose database is release-1.1b's.

@@ -25,6 +25,7 @@ Every own script passed on both databases, and the views check on release 1.2's 
 `make signoff` itself exited with an error, because two of its side-by-side steps raced on one stamp file and the hold-buffer report stopped; the stamps are now race-free (commit `028cab7`), and the report was made again alone on the same build.
 The ECO added 39 cells and no pad, moved no cell, removed the two ties, and rerouted 103 nets, within the targets of 53 cells and 153 nets that were set before its first run.
 The thinnest output hold, `s_axi_rdata[27]`, went from +0.49 to +0.57 ps at SS.
+`signoff run --release` on the ECO configuration then ran alone on the same build and ended `SIGNOFF PASS argent_cmp_eco: 31 passed`, its `record` check included.
 
 Release 1.1, the start of the ECO, was signed off in its release run `release-1.1b` (commit `9e43901`, run records, Release run of 1.1 (run release-1.1b)).
 Its known weaknesses, which release 1.2 keeps, and those of release 1.2 (among them 14 older nets that the ECO route session ripped up, one a `clk_cfg` leaf of three AXI output registers, and the four-state run on a stitched netlist leaving `scan_out` out) are listed in the release notes.
