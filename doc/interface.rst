@@ -260,6 +260,7 @@ On the edge after a read address handshake the slave presents the read data with
 
 Every access is answered with OKAY (00) or SLVERR (10), as the table below gives.
 Release 1.1 answered OKAY to every access.
+Release 1.2 answered SLVERR to a read of 0x018, where release 2.0 places ``REVISION``.
 
 .. list-table::
    :header-rows: 1
@@ -267,16 +268,16 @@ Release 1.1 answered OKAY to every access.
    * - access
      - response
      - effect
-   * - a read of a mapped register (0x000 to 0x014, 0x020 to 0x028, 0x040 to 0x0BC, 0x100 to 0x218 and 0x220 to 0x22C)
+   * - a read of a mapped register (0x000 to 0x018, 0x020 to 0x028, 0x040 to 0x0BC, 0x100 to 0x218 and 0x220 to 0x22C)
      - OKAY
      - the register's value is returned
-   * - a read of any other word (0x018, 0x01C, 0x02C to 0x03C, 0x0C0 to 0x0FC, 0x21C and 0x230 to 0xFFC)
+   * - a read of any other word (0x01C, 0x02C to 0x03C, 0x0C0 to 0x0FC, 0x21C and 0x230 to 0xFFC)
      - SLVERR
      - ``s_axi_rdata`` is 0
    * - a write to a RW register (0x008, 0x010, 0x014, 0x020 to 0x028 and 0x040 to 0x07C) with any ``wstrb``, 0 included
      - OKAY
      - the strobed bytes are written
-   * - a write to a read-only register (``ID``, ``CONFIG``, ``STATUS``, ``DEPTH``, the counters and the monitors) or to any other word
+   * - a write to a read-only register (``ID``, ``CONFIG``, ``STATUS``, ``REVISION``, ``DEPTH``, the counters and the monitors) or to any other word
      - SLVERR
      - no register changes
 
@@ -350,6 +351,11 @@ Counters are 32 bits, count up from 0 after ``rst_core_n``, wrap, and are never 
      - RW
      - 0x80
      - [15:0] ``CAPACITY``: bucket size in whole 64-bit words
+   * - 0x018
+     - ``REVISION``
+     - RO
+     - 0x00000200
+     - [7:0] minor revision, [15:8] major revision
    * - 0x020
      - ``LOOP_SETPOINT``
      - RW
@@ -452,6 +458,8 @@ Counters are 32 bits, count up from 0 after ``rst_core_n``, wrap, and are never 
      - ``CYCLES`` value at the latest of those blocks
 
 The three monitor registers hold 0 while ``MON_EN`` is 0.
+``REVISION`` is set in the layout, so neither a reset nor a write changes it.
+A release that changes only metal layers can change its value, while ``ID`` stays the same, so you read ``REVISION`` to tell the releases apart.
 ``CH_FRAMES`` and ``UPLINK_WORDS`` count words and frames as the framer writes them, so frames cut by a flush are in ``UPLINK_WORDS`` and in ``FRAMES_DROPPED``, and not in ``CH_FRAMES``.
 A depth outside 4 to 12 in ``OVERRIDE`` is clamped to that range where it is used.
 ``LOOP_BASE`` enters the loop equation as written, and the loop clamps its result.

@@ -566,8 +566,17 @@ RTL freeze
 ----------
 
 The RTL is frozen.
-The testbench covers 98.9% of its lines and 98.2% of its branches in the sign-off coverage check, which runs in continuous integration against a bar of 90%, and it catches 28 of 30 mutants over all modules and 17 of 20 in control logic.
+At the freeze of release 1.1 the testbench covered 98.9% of the lines and 98.2% of the branches in the sign-off coverage check, which runs in continuous integration against a bar of 90%, and it caught 28 of 30 mutants over all modules and 17 of 20 in control logic.
 From here on a change to the RTL needs a reason from a timing or sign-off report, a review finding or a failing test, and that reason goes into the change's description.
+
+Release 2.0 is a respin that prepares the block for changes on metal layers alone, and it changes the frozen RTL in two places:
+
+- The SLVERR responses that release 1.2 made as an ECO (interface, section AXI4-Lite slave) are written into the CSR as the ECO's patch gave them. The RTL then matches the layout again, and a later metal-only change starts from it. The model and the testbench check the responses as in release 1.2.
+- ``REVISION`` at 0x018 (interface, section Registers) is added, because software could not tell a changed layout from the old one by any register. Each of its 16 bits is taken from one of two tie cells instantiated side by side in the CSR, a ``TIEHIx1_ASAP7_75t_R`` and a ``TIELOx1_ASAP7_75t_R``, and the other cell's output is left open. Synthesis keeps both cells, so the read logic never sees a constant, and moving a bit's net to the other cell is a change of metal and vias only.
+
+The revision value is stated once in the RTL (``REVISION`` in ``cmp_csr``).
+The model states the expected value on its own, and the registers run checks the register against it, so a change of the RTL's value alone fails the testbench.
+For a metal-only release you change the value in the RTL and in the model, and move the nets of the bits that change.
 
 Functional ECO of release 1.2
 -----------------------------

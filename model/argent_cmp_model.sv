@@ -268,4 +268,52 @@ package cmp_model_pkg;
     return 0;
   endfunction
 
+  // Register map
+
+  localparam logic [1:0] RESPONSE_OKAY = 2'b00;
+  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
+
+  // Release 2.0: major 2, minor 0
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0200;
+
+  // Words that a read answers with OKAY, with address bits [1:0] ignored
+  function automatic bit register_mapped(logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    return word <= 12'h018
+        || (word >= 12'h020 && word <= 12'h028)
+        || (word >= 12'h040 && word <= 12'h0BC)
+        || (word >= 12'h100 && word <= 12'h218)
+        || (word >= 12'h220 && word <= 12'h22C);
+  endfunction
+
+  // Words that a write changes: CTRL, RATE, BUCKET, the loop registers and the overrides
+  function automatic bit register_writable(logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    return word == 12'h008
+        || word == 12'h010
+        || word == 12'h014
+        || (word >= 12'h020 && word <= 12'h028)
+        || (word >= 12'h040 && word <= 12'h07C);
+  endfunction
+
+  // Response of an access; the write strobes play no part
+  function automatic logic [1:0] read_response(logic [11:0] address);
+    return register_mapped(address) ? RESPONSE_OKAY : RESPONSE_SLVERR;
+  endfunction
+
+  function automatic logic [1:0] write_response(logic [11:0] address);
+    return register_writable(address) ? RESPONSE_OKAY : RESPONSE_SLVERR;
+  endfunction
+
+  // Value of a register after a write of its strobed bytes, under the mask of its bits
+  function automatic logic [31:0] register_merge(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe,
+                                                 logic [31:0] mask);
+    logic [31:0] value;
+    for (int b = 0; b < 4; b++)
+      value[8 * b +: 8] = strobe[b] ? data[8 * b +: 8] : old_value[8 * b +: 8];
+    return value & mask;
+  endfunction
+
 endpackage

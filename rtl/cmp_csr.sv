@@ -56,7 +56,21 @@ module cmp_csr #(
 
   localparam logic [31:0] BLOCK_ID = 32'h4143_4D50;
 
+  localparam logic [15:0] REVISION = 16'h0200;
+
   localparam logic [31:0] BLOCK_CONFIG = {8'd0, 8'd16, 8'(1024 / FRAME_SLOTS), 8'(FRAME_SLOTS)};
+
+  // Words that a write changes: CONTROL, RATE, CAPACITY, SETPOINT, GAIN, BASE and the 16 overrides
+  function automatic logic writable(input logic [9:0] word);
+    return word == 10'h002 || word == 10'h004 || word == 10'h005 || word == 10'h008 || word == 10'h009 ||
+           word == 10'h00A || (word >= 10'h010 && word <= 10'h01F);
+  endfunction
+
+  // Words that a read answers with OKAY: the registers, the monitors and the counters but the hole at 0x21C
+  function automatic logic readable(input logic [9:0] word);
+    return word <= 10'h006 || (word >= 10'h008 && word <= 10'h00A) || (word >= 10'h010 && word <= 10'h02F) ||
+           (word >= 10'h040 && word <= 10'h086) || (word >= 10'h088 && word <= 10'h08B);
+  endfunction
 
   // Merge the strobed bytes of a write into a register value
   function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] data, input logic [3:0] strobe);
@@ -85,7 +99,6 @@ module cmp_csr #(
   assign s_axi_awready = awready && rst_n;
   assign s_axi_wready  = wready && rst_n;
   assign s_axi_bvalid  = bvalid && rst_n;
-  assign s_axi_bresp   = 2'b00;
 
   assign aw_take = s_axi_awvalid && s_axi_awready;
   assign w_take  = s_axi_wvalid && s_axi_wready;
@@ -122,6 +135,21 @@ module cmp_csr #(
       write_strobe <= s_axi_wstrb;
     end
   end
+
+  // Answer SLVERR to a write that changes no register
+  // The response is decoded on the edge after the write, while write_word still holds the address,
+  // and bit 1 is ANDed with the valid output, which carries the reset at once.
+  logic write_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_error <= 1'b0;
+    end else if (response_due) begin
+      write_error <= !writable(write_word);
+    end
+  end
+
+  assign s_axi_bresp = {write_error && s_axi_bvalid, 1'b0};
 
   // Hold the registers
   logic [3:0]  control;
@@ -202,7 +230,6 @@ module cmp_csr #(
 
   assign s_axi_arready = arready && rst_n;
   assign s_axi_rvalid  = rvalid && rst_n;
-  assign s_axi_rresp   = 2'b00;
 
   assign ar_take = s_axi_arvalid && s_axi_arready;
   assign r_take  = s_axi_rvalid && s_axi_rready;
@@ -226,6 +253,21 @@ module cmp_csr #(
     end
   end
 
+  // Tie the revision bits
+  // Both cells of a bit stay in the netlist, so that a later revision moves the bit's net to the other cell
+  // with metal and vias alone. Synthesis keeps every kit cell, so the read logic never sees a constant.
+  logic [15:0] revision;
+
+  for (genvar b = 0; b < 16; b++) begin : g_revision
+    logic high;
+    logic low;
+
+    TIEHIx1_ASAP7_75t_R u_high (.H(high));
+    TIELOx1_ASAP7_75t_R u_low (.L(low));
+
+    assign revision[b] = REVISION[b] ? high : low;
+  end
+
   // Select the read data
   logic [31:0] status_word;
   logic [31:0] read_value;
@@ -245,6 +287,7 @@ module cmp_csr #(
               4'h3: read_value = status_word;
               4'h4: read_value = rate_word;
               4'h5: read_value = capacity_word;
+              4'h6: read_value = {16'd0, revision};
               4'h8: read_value = setpoint_word;
               4'h9: read_value = gain_word;
               4'hA: read_value = base_word;
@@ -266,5 +309,19 @@ module cmp_csr #(
       s_axi_rdata <= read_value;
     end
   end
+
+  // Answer SLVERR to a read of an unmapped word, from the same decode cycle as the data
+  // Every unmapped word already reads as 0. Bit 1 is ANDed with the valid output, which carries the reset.
+  logic read_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_error <= 1'b0;
+    end else if (read_due) begin
+      read_error <= !readable(read_word);
+    end
+  end
+
+  assign s_axi_rresp = {read_error && s_axi_rvalid, 1'b0};
 
 endmodule

@@ -53,8 +53,8 @@ reason = "DLLx1 lockup latches that the stitcher puts in a chain wherever it cha
 # Fixed and unused port bits
 [[allow]]
 what = "constant_output"
-names = ["s_axi_bresp", "s_axi_rresp"]
-reason = "every AXI4-Lite response is OKAY"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response bus is always 0"
 
 [[allow]]
 what = "unread_input"
@@ -165,3 +165,39 @@ sources.VSS = [
   ["M8", 30.0, 157.36], ["M8", 70.0, 157.36], ["M8", 110.0, 157.36], ["M8", 150.0, 157.36], ["M8", 190.0, 157.36], ["M8", 230.0, 157.36],
   ["M8", 30.0, 164.56], ["M8", 70.0, 164.56], ["M8", 110.0, 164.56], ["M8", 150.0, 164.56], ["M8", 190.0, 164.56], ["M8", 230.0, 164.56]
 ]
+
+# Deliberate bugs in the SLVERR logic and the revision, each planted in the copy's RTL
+[[fault]]
+name = "rresp_without_valid"
+build = "sed -i 's/read_error && s_axi_rvalid, 1/read_error, 1/' rtl/cmp_csr.sv"
+fails = "bench"
+
+[[fault]]
+name = "rresp_with_valid_flop"
+build = "sed -i 's/ s_axi_rvalid, 1/ rvalid, 1/' rtl/cmp_csr.sv"
+fails = "bench"
+
+[[fault]]
+name = "bresp_with_valid_flop"
+build = "sed -i 's/ s_axi_bvalid, 1/ bvalid, 1/' rtl/cmp_csr.sv"
+fails = "bench"
+
+[[fault]]
+name = "counter_hole_okay"
+build = "sed -i \"s/word >= 10'h088 /word >= 10'h087 /\" rtl/cmp_csr.sv"
+fails = "bench"
+
+[[fault]]
+name = "empty_strobe_slverr"
+build = "sed -i 's/!writable(write_word);/!writable(write_word) || write_strobe == 0;/' rtl/cmp_csr.sv"
+fails = "bench"
+
+[[fault]]
+name = "read_error_late"
+build = "sed -i 's/end else if (read_due) begin/end else if (rvalid) begin/' rtl/cmp_csr.sv"
+fails = "bench"
+
+[[fault]]
+name = "revision_minor_one"
+build = "sed -i \"s/16'h0200/16'h0201/\" rtl/cmp_csr.sv"
+fails = "bench"

@@ -45,3 +45,11 @@ module ICGx1_ASAP7_75t_R (
 
   assign GCLK = CLK & open;
 endmodule
+
+module TIEHIx1_ASAP7_75t_R (output logic H);
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_R (output logic L);
+  assign L = 1'b0;
+endmodule
