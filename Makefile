@@ -60,7 +60,7 @@ $(FLOW)/pdn.inputs: FORCE $(FLOW)/floorplan.odb
 	$(call stamp,$(FLOW)/floorplan.odb flow/pdn.tcl,)
 
 $(FLOW)/place.inputs: FORCE $(FLOW)/pdn.odb $(SLVT_LIBS)
-	$(call stamp,$(FLOW)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/libs.tcl \
+	$(call stamp,$(FLOW)/pdn.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/pins.tcl flow/libs.tcl \
 	  $(FLOW_SDC) $(wildcard constraints/*.tcl) $(LIBS) $(SLVT_LIBS),"FLOW_SDC=$(FLOW_SDC)")
 
 $(FLOW)/place_image.inputs: FORCE $(FLOW)/place.odb
@@ -78,36 +78,32 @@ $(FLOW)/pdn.odb: $(FLOW)/pdn.inputs
 	openroad -no_init -exit flow/pdn.tcl 2>&1 | tee $(FLOW)/logs/pdn.log | grep -E '^(pdn:|\[INFO PSM-0040|\[ERROR)'
 
 $(FLOW)/place.odb: $(FLOW)/place.inputs
-	openroad -no_init -exit flow/place.tcl 2>&1 | tee $(FLOW)/logs/place.log | grep -E '^(place:|scan_stitch:|tns|wns|\[ERROR)'
+	openroad -no_init -exit flow/place.tcl 2>&1 | tee $(FLOW)/logs/place.log | grep -E '^(place:|spares:|scan_stitch:|tns|wns|\[ERROR)'
 
 $(FLOW)/reports/place.png: $(FLOW)/place_image.inputs
 	klayout -zz -r flow/place_image.py 2>&1 | tee $(FLOW)/logs/place_image.log
 
 # Whole sign-off
-# Builds release 1.1 to GDS and its views, then the functional ECO of release 1.2 on its final database,
-# and runs every check of the signoff command on both configurations, each recording its figures in
-# runs/signoff.csv. Then the project's own scripts run on both final databases, and the views check and
-# the hold-buffer report on the ECO's, which is the hand-off. Open items of the signoff command are listed
-# in signoff/pending, so an open run ends with SIGNOFF OPEN; a miss of the project's own scripts fails the target.
+# Builds the block to GDS and its views, runs every check of the signoff command in both modes and at every
+# corner, records the figures in runs/signoff.csv, then runs the project's own scripts, the views check and
+# the hold-buffer report on the final database, the last two beside the checks. Open items of the signoff
+# command are listed in signoff/pending, so its open run ends with SIGNOFF OPEN; a miss of the project's own
+# scripts fails the target.
 SIGNOFF_JOBS ?= 12
 RUN_NAME ?= signoff-h
 .PHONY: signoff
-signoff: eco finish views eco_finish eco_views eco_timing eco_ports
+signoff: eco finish views
 	@status=0; \
-	for config in argent_cmp argent_cmp_eco; do \
-	  log=$$([ $$config = argent_cmp ] && echo $(FLOW) || echo $(ECO))/logs/signoff.log; \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $$log || status=1; \
-	  grep -qE '^SIGNOFF (PASS|OPEN)' $$log || { echo "signoff: no passing or open verdict for $$config"; status=1; }; \
-	done; \
-	mkdir -p $(CHECKS_DIR) $(ECO_CHECKS_DIR); \
-	$(MAKE) --no-print-directory eco_views_check > $(ECO_CHECKS_DIR)/views_check.out 2>&1 & views=$$!; \
-	$(MAKE) --no-print-directory eco_hold_report HOLD_RUN=$(RUN_NAME) > $(ECO_CHECKS_DIR)/hold_report.out 2>&1 & hold=$$!; \
+	signoff run signoff/argent_cmp.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(FLOW)/logs/signoff.log || status=1; \
+	grep -qE '^SIGNOFF (PASS|OPEN)' $(FLOW)/logs/signoff.log || { echo "signoff: no passing or open verdict"; status=1; }; \
+	mkdir -p $(CHECKS_DIR); \
+	$(MAKE) --no-print-directory views_check > $(CHECKS_DIR)/views_check.out 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory hold_report HOLD_RUN=$(RUN_NAME) > $(CHECKS_DIR)/hold_report.out 2>&1 & hold=$$!; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eco_checks || status=1; \
 	wait $$views || status=1; \
-	cat $(ECO_CHECKS_DIR)/views_check.out; \
+	cat $(CHECKS_DIR)/views_check.out; \
 	wait $$hold || status=1; \
-	cat $(ECO_CHECKS_DIR)/hold_report.out; \
+	cat $(CHECKS_DIR)/hold_report.out; \
 	exit $$status
 
 # Continuous integration
@@ -119,4 +115,3 @@ ci:
 
 include scripts/checks.mk
 include flow/backend.mk
-include eco/eco.mk

@@ -16,6 +16,26 @@ link_design argent_cmp
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Hold the revision ties and the bits they drive
+# Tie fan-out repair would replace each tie with one beside its load and leave no pair for a later
+# revision to switch between, so the 32 cells and the 16 bit nets are dont_touch from here to the end.
+set revision_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {g_revision\\?\[[0-9]+\\?\]\.u_(high|low)$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr revision_cells
+  }
+}
+puts "floorplan: $revision_cells revision ties held"
+if {$revision_cells != 32} {
+  error "floorplan: $revision_cells revision ties found, 32 expected"
+}
+
 # Swap functional flops for scan flops
 source flow/scan_replace.tcl
 

@@ -45,6 +45,10 @@ progress "pins ordered"
 global_placement -timing_driven -density $density
 progress "timing-driven placement done"
 
+# Place the revision pairs and the spare clusters, and hold them
+source flow/spares.tcl
+progress "spares placed"
+
 # Stitch the scan chains
 source flow/scan_stitch.tcl
 progress "scan chains stitched"

@@ -44,7 +44,11 @@ macro_layer = picture_layout.layer(60, 0)
 die_layer = picture_layout.layer(70, 0)
 die = top.bbox()
 picture_top.shapes(die_layer).insert(die)
+spare_layer = picture_layout.layer(90, 0)
+revision_layer = picture_layout.layer(91, 0)
 cells = 0
+clusters = {}
+pairs = {}
 slvt_cells = 0
 slvt_drawn = 0
 macros = 0
@@ -62,6 +66,14 @@ for instance in top.each_inst():
         slvt_cells += 1
         slvt_drawn += 0 if box.empty() else 1
     name = dict(placed.properties(instance.prop_id)).get(1, "") if instance.prop_id else ""
+    if name.startswith("spare_"):
+        cluster = name.split("_")[1]
+        clusters[cluster] = clusters.get(cluster, pya.Box()) + box
+        continue
+    if "g_revision" in name:
+        bit = name.split("g_revision")[1].split(".")[0]
+        pairs[bit] = pairs.get(bit, pya.Box()) + box
+        continue
     layer = other_layer
     for index, unit in enumerate(units):
         if name.startswith(unit + "."):
@@ -69,11 +81,20 @@ for instance in top.each_inst():
             break
     picture_top.shapes(layer).insert(box)
 print("place_image: %d cells, %d macros" % (cells, macros))
+
+# Mark the spare clusters with squares of 5 um and the revision pairs with squares of 2 um
+# A cluster is 3.3 um wide and a pair 0.3 um, too small to see at this scale.
+for marks, layer, half in ((clusters, spare_layer, 2.5), (pairs, revision_layer, 1.0)):
+    size = int(half / placed.dbu)
+    for box in marks.values():
+        picture_top.shapes(layer).insert(pya.Box(box.center(), box.center()).enlarged(size, size))
+print("place_image: %d spare clusters and %d revision pairs marked" % (len(clusters), len(pairs)))
 print("place_image: %d SLVT cells, %d of them drawn" % (slvt_cells, slvt_drawn))
 
 # Build the legend right of the die
 entries = list(zip(unit_layers, units))
-entries += [(other_layer, "other logic"), (macro_layer, "macros"), (die_layer, "die outline")]
+entries += [(other_layer, "other logic"), (macro_layer, "macros"), (spare_layer, "spare clusters"),
+            (revision_layer, "revision pairs"), (die_layer, "die outline")]
 scene, image_width = add_legend(picture_layout, picture_top, die, entries, picture_layout.layer(80, 0))
 print("place_image: legend of %d entries" % len(entries))
 
@@ -84,7 +105,7 @@ view.add_missing_layers()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 colour_of = {picture_layout.get_info(layer).layer: colour for layer, colour in zip(unit_layers, colours)}
-colour_of.update({50: 0xc7c7c7, 60: 0x303030, 70: 0x000000, 80: 0x000000})
+colour_of.update({50: 0xc7c7c7, 60: 0x303030, 70: 0x000000, 80: 0x000000, 90: 0x000000, 91: 0x00c000})
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current().dup()

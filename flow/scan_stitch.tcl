@@ -252,7 +252,7 @@ set removed 0
 while {1} {
   set dead {}
   foreach inst [$block getInsts] {
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       set net [[$inst findITerm Y] getNet]
       if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
         lappend dead $inst
