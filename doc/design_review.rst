@@ -3,7 +3,7 @@ Argent-CMP design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, and who reported only faults that they could show with a failing case.
 A second review of the plan added cases R1 to R6, and R7 and R8 were found while the RTL was written.
-Cases 19 to 22 come from the same kind of review of the clock-tree plan for release 1.1, and cases 23 to 27 from that of the functional ECO plan for release 1.2.
+Cases 19 to 22 come from the same kind of review of the clock-tree plan for release 1.1, cases 23 to 27 from that of the functional ECO plan for release 1.2, and cases 28 to 35 from that of the plan for release 2.0.
 Each row gives the case, its severity, the fix now in the specification, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -191,3 +191,43 @@ Bench runs are named by their ``+test=`` argument.
      - medium
      - The ceiling comes from the route session's own net list, printed on the repaired database before routing, with half as many again for rip-ups.
      - ``goals`` of the release 1.2 configuration; ``eco/route_list.sh`` output in the release 1.2 run record
+   * - 28
+     - Spare scan flops with their clock on a tie cell have no ``test_clk`` arrival, so the scan reorder stops on the first one and nothing after placement is built. The clock check aborts on register clock pins that reach no clock mux, and the floorplan check in CI fails its scan coverage and scan-enable items on about 150 unchained flops.
+     - high
+     - Each spare flop is clocked from the ungated root net of the domain that most of its 16 nearest registers use, before the tree is built, has its ``SE`` on ``scan_en`` and is stitched like any other flop. A metal-only change then rewires only its ``D`` and the load on its ``QN``.
+     - placement and tree stages of release-2.0; floorplan check in CI on the placed database; clock and scan checks (``make check_clocks``, ``make check_scan``) of release-2.0; the flop domain and chain items of ``scripts/check_spares.tcl``
+   * - 29
+     - Tie fan-out repair at placement replaces every TIEHI and TIELO with a new tie beside each load and deletes the original, so no revision pair is left side by side in ``final.odb``, and a later change of a bit must reach a distant cell found only by its position.
+     - medium
+     - The floorplan stage sets ``dont_touch`` on the 32 revision ties and their 16 nets, and the placement puts each pair side by side at the centre of its bit's loads and holds it FIRM.
+     - ``scripts/check_spares.tcl`` on ``final.odb``, which reports each pair's driver, partner and distance and fails above 2 um or without ``dont_touch``; ``tests/check_spares_bad.sh``, which shows it failing on bad copies
+   * - 30
+     - The runs do not fit the eight hours set for the release. Release 1.2's ``make signoff`` from an empty build (2 h 50), a development run of 2.0 (1 h 50) and the release run (2 h 10) take about 6 h 50, and running 1.2 beside the RTL work shares the machine, which made the ``rtl`` proof of release 1.1 run out. The commit that the README named for 1.2's run predates the stamp fix.
+     - high
+     - Release 1.2 is not run again. The README names its last commit, e1884b0, and keeps its weakness listed, and the release run of 2.0 runs alone on the machine.
+     - the README and the release notes of 2.0
+   * - 31
+     - Spares legalized at placement are moved again by the three legalizations of the tree stage and the two of the repair stage, among hold pads in the SRAM channels, so a check against their first places has nothing stable to compare with.
+     - medium
+     - Each cluster is put onto free sites and held FIRM before detailed placement, which legalizes the other cells around it, and no later legalization moves a FIRM cell. No cluster stands in the 6 um strip at a macro's pin face. The fix asked for no cluster in an SRAM pin channel at all, but the 12 um channels between the banks are 84 um deep and their floors cannot be brought within 25 um of a cluster from outside, so clusters stand in the 4 um of each such channel on the side away from the pins (specification, section Floorplan).
+     - the ``moved`` and ``not_firm`` items of ``scripts/check_spares.tcl``, which compare ``final.odb`` with ``place.def``
+   * - 32
+     - A bench that takes the expected revision from the RTL's own definition lets a mutant of that value survive.
+     - medium
+     - The model states the expected 0x0200 as the interface gives it (section Registers), and the bench checks ``REVISION`` against the model.
+     - fault ``revision_minor_one`` of the base configuration (0x0201 in the RTL, caught by the bench); mutants
+   * - 33
+     - The respin draws the thinnest output hold again (``s_axi_rdata[27]``, +0.57 ps in release 1.2), and no step of the flow or its checks looks at it.
+     - medium
+     - ``scripts/check_ports.tcl`` and ``scripts/port_table.py`` report the hold and setup slack of every ``s_axi_*`` output at SS and FF beside release 1.2's figures, and fail on a negative slack.
+     - ``make check_ports`` in ``make checks`` of release-2.0; ``tests/port_table_bad.sh`` in CI
+   * - 34
+     - CI still applies ``eco/cmp_csr.patch`` and tests the ECO's scripts, which fail once the change is in ``rtl/``.
+     - medium
+     - The patches, the ECO's scripts and its configuration leave the repository, and CI runs the bench, mutants, coverage and faults on ``rtl/``.
+     - CI of the first landing of release 2.0
+   * - 35
+     - The base configuration allows both response buses as constant outputs with the reason that every response is OKAY, which release 2.0 makes untrue.
+     - low
+     - The entry names bit 0 of each bus, which stays 0 because the slave answers only OKAY and SLVERR.
+     - ``signoff`` structure check on the base configuration

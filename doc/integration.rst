@@ -4,13 +4,13 @@ Argent-CMP integration notes
 ``argent_cmp`` is delivered as a hard block of 235.494 x 168.210 um (core 231.174 x 163.890 um) for the chip top.
 It has four functional clocks plus a test clock, three resets, VDD and VSS, and it routes its own signals on M1 to M7.
 This guide tells you what the top must provide, what the block's views assume, and how the top's acceptance check reads them.
-Release 1.2 changes release 1.1's block by a functional ECO (see Release 1.2). The README lists what is closed and open, and the table at the end of this guide gives each figure with the run that made it.
+Release 2.0 is a new layout of the block, built from RTL that holds release 1.2's error responses, with a revision register and spare cells for later changes on metal layers alone (see Release 2.0). The README lists what is closed and open, and the table at the end of this guide gives each figure with the run that made it.
 
 Views
 -----
 
-``make eco_views`` writes release 1.2's hand-off views into ``build/eco/views/`` from the ECO's routed database ``build/eco/final.odb``, and ``make eco_finish`` writes its GDS as ``build/eco/final.gds``.
-``make views`` and ``make finish`` write release 1.1's into ``build/flow/``, with the same file names.
+``make views`` writes the hand-off views into ``build/flow/views/`` from the routed database ``build/flow/final.odb``, and ``make finish`` writes the GDS as ``build/flow/final.gds``.
+In release 2.0 they come from release 2.0's layout, with the same files as in release 1.2, and the set for the top is the one that the release run, release-2.0, made.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,7 @@ Hold ``test_mode`` and ``scan_en`` at 0 in functional mode.
 In test mode every domain runs on ``test_clk`` through its own tree, and the reset synchronizers follow the reset pins directly, so the tester drives the resets against ``test_clk``.
 The 16 chains run from ``scan_in[k]`` to ``scan_out[k]`` and are spread along the south side.
 Most chains invert, because the scan flop has only an inverted output.
+The chains of release 2.0 hold its spare flops as well, so take chain lengths and order from release 2.0's netlist, not from an earlier release's.
 ``test_mode`` is a static mode pin. It must settle before shift starts, and it has no timing arc in the model.
 
 Pin map
@@ -259,6 +260,39 @@ The model takes every arc with an ideal edge at the pin.
 With the ``BUFx4_ASAP7_75t_R`` driver of the budgets, the block's own timing differed from the model by up to 7.9 ps (setup of an ``fe_data`` input) in a trial on the views of route-g (run views-g, functional mode, SS), so keep that much margin in the top, or time the block flat from its netlist and SPEF.
 ``tests/views_check_bad.sh`` (``make bad_views``) shows the check failing on a pin renamed in the LEF, a pin moved along its edge in the LEF, and a setup arc changed by 40 ps in the SS Liberty.
 
+Layout revision
+---------------
+
+Software reads the layout revision of the block from ``REVISION`` at 0x018 (interface, section Registers), with the major revision in bits [15:8] and the minor revision in bits [7:0].
+Release 2.0 reads 0x0000_0200.
+``ID`` stays 0x41434D50, so your driver reads ``REVISION`` to tell the layouts apart, and a later release that changes only metal layers changes its value.
+A read of 0x018 also tells the earlier releases apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - response to a read of 0x018
+     - ``s_axi_rdata``
+   * - 1.0 and 1.1
+     - OKAY
+     - 0
+   * - 1.2
+     - SLVERR
+     - 0
+   * - 2.0
+     - OKAY
+     - 0x0000_0200
+
+Release 2.0
+-----------
+
+Release 2.0 keeps the outline, pins, budgets, clocks, supply pins and view files of release 1.2.
+It is built again from synthesis, so every figure of its layout comes from its release run, release-2.0.
+``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` switch as in release 1.2, now from logic in the RTL, and bit 0 of both buses stays 0.
+The block also holds spare cell clusters, which serve no function in this release, and the 16 pairs of tie cells behind ``REVISION`` (specification, section Readiness for metal-only changes).
+A later release that changes only metal layers is meant to keep every cell and its place, the pins and the outline, so your floorplan of the block stays as it is.
+
 Release 1.2
 -----------
 
@@ -296,6 +330,7 @@ Figures and estimates
 
 The figures below come from the release run, release-1.1b, one ``make signoff`` of commit 9e43901 from an empty build folder: the whole sign-off command, and the project's own scripts, ``make views_check`` and ``make hold_report`` on the same finished database. A row that names another run says so.
 Release 1.2's release run, release-1.2, gave the same figures on its database within 0.7 ps of slack and skew and 6 needed hold buffers, and the section Release 1.2 gives those that the top sees (run records, Release 1.2).
+Release 2.0 is a new layout, so these figures do not describe it, and its figures come from its release run, release-2.0 (run records, Release 2.0).
 
 .. list-table::
    :header-rows: 1

@@ -4,6 +4,38 @@ Argent-CMP release notes
 Release 1.2 is the release of ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, as a routed hard block on ASAP7 at 1,125 MHz, whose AXI4-Lite slave answers SLVERR to a mistaken access.
 It is release 1.1's routed block changed by a functional ECO, and release 1.1 was the first release signed off.
 
+Release 2.0
+-----------
+
+Release 2.0 is a respin that prepares the block for changes on metal layers alone.
+It is built from synthesis to GDS on the outline, pins, macro places, power grid, constraints and clock-tree plan of release 1.1, and ``make signoff`` builds and signs off release 2.0 alone.
+
+The SLVERR responses of release 1.2 are now in the CSR's RTL, and the model and testbench check them as in release 1.2 (interface, section AXI4-Lite slave).
+``REVISION`` at 0x018 is new and reads 0x0000_0200, so a read of 0x018 answers OKAY where release 1.2 answered SLVERR (interface, section Registers).
+Each of its 16 bits comes from one of two tie cells placed side by side, so a later release can change the value on metal.
+
+The placement stage adds spare clusters over the standard-cell area, each with 12 gates, 2 scan flops and a tie cell, so that every point of the rows lies within 25 um of one (specification, section Readiness for metal-only changes).
+The clusters and the revision pairs are held FIRM from placement on, and the spare flops are clocked and stitched into the scan chains like any other flop.
+Run dev-2.0 placed 59 clusters, 0.41% of the row area.
+
+In the flow, ``flow/spares.tcl`` places the clusters and the revision pairs after timing-driven global placement, and the floorplan stage sets ``dont_touch`` on the revision ties and their nets.
+The scan stitcher no longer removes a ``dont_touch`` buffer without a load, which every spare ``BUFx2`` is.
+``make checks`` gains the spare check (``scripts/check_spares.tcl``) and the ``s_axi_*`` output slack check (``scripts/check_ports.tcl`` with ``scripts/port_table.py``), which sets each output beside its release 1.2 figure and fails on a negative slack.
+The SLVT share and hold-buffer checks count the spare cells among the standard cells and report them, and the placement picture marks the clusters and the revision pairs.
+
+The patches, scripts and sign-off configuration of release 1.2's ECO are removed, and so are their steps in CI.
+CI now runs the faults of the base configuration with the bench, and ``tests/check_spares_bad.sh`` on the placed database beside the floorplan and scan checks.
+Release 1.2 stays buildable from its last commit, e1884b0, and was not run again for release 2.0, so its weaknesses below stand as listed.
+
+Figures: see the run record of release 2.0.
+
+Known weaknesses of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The spare check fails on a spare gate whose inputs leave its tie net, so the first metal-only change has to tell the check which spares it uses.
+* A spare flop keeps the domain of most of the 16 registers nearest its cluster, so near the edge of a domain the nearest flop of that domain can lie more than 25 um away.
+* The spare check is seen failing on bad copies of the placed database only. On the final database it runs in ``make checks``, outside CI.
+
 Release 1.2
 -----------
 

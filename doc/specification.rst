@@ -509,6 +509,12 @@ Every macro has a 2 um placement halo, and the rows in the bank channels keep th
 The front-end capture registers and tag array sit east of the regfile column, the gate and grant pool follow, the quantizer and packer fill the centre, and the slot table and loop lie above the banks.
 The framer sits between the banks and the uplink FIFO, and the registers and counters along the north edge beside the AXI pins.
 
+The spare clusters (section Readiness for metal-only changes) are kept off every macro and its 2 um halo, and out of the 6 um beside each macro's pin face, which is the halo and 4 um more, where the hold pads of the macro's pins are placed.
+The 12 um channels between the banks are 84 um deep, so no cluster above the bank row can reach their floors within 25 um.
+The clusters there stand in the 4 um on the side away from the pins.
+This departs from the fix of case 31 in the design review, which kept clusters out of the SRAM pin channels altogether, because a channel with no cluster inside it would leave its floor beyond the distance limit.
+Only the strip at the pin face is kept clear.
+
 Power grid
 ----------
 
@@ -523,10 +529,155 @@ Test
 ----
 
 The block has full scan with 16 chains of about 1,100 flops, ordered by placement, with ports ``scan_in`` and ``scan_out`` along the south edge.
+The spare flops of the spare clusters are stitched in like any other flop (section Readiness for metal-only changes), 118 of them in run dev-2.0.
 A chain changes domain only through a lockup latch (``DLLx1``), and no chain starts or ends on a synchronizer's first stage.
 SRAMs are black boxes to scan, and each has registered outputs.
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every clock mux selects ``test_clk`` and every clock gate is open.
 In capture (``test_mode`` = 1, ``scan_en`` = 0) all domains are clocked by ``test_clk`` through their own trees, so hold is closed on every ``test_clk`` path, functional crossings included.
+
+Readiness for metal-only changes
+--------------------------------
+
+Release 2.0 carries spare cells and revision ties in its layout, so that a later fix can be made by changing metal and vias alone.
+Spare clusters are spread over the standard-cell area, each with a few gates, two scan flops and a tie cell.
+The 16 revision pairs of ``REVISION`` (section RTL freeze) stand beside the CSR read logic.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A cluster holds these cells, all RVT, in three rows of at most 3.3 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - name suffixes
+   * - ``INVx2``
+     - 2
+     - ``inv0``, ``inv1``
+   * - ``BUFx2``
+     - 1
+     - ``buf0``
+   * - ``NAND2x1``
+     - 2
+     - ``nand0``, ``nand1``
+   * - ``NOR2x1``
+     - 2
+     - ``nor0``, ``nor1``
+   * - ``AOI22x1``
+     - 1
+     - ``aoi0``
+   * - ``OAI22x1``
+     - 1
+     - ``oai0``
+   * - ``XOR2x1``
+     - 1
+     - ``xor0``
+   * - ``AND2x2``
+     - 1
+     - ``and0``
+   * - ``OR2x2``
+     - 1
+     - ``or0``
+   * - ``SDFHx1``
+     - 2
+     - ``flop0``, ``flop1``
+   * - ``TIELOx1``
+     - 1
+     - ``tie``
+
+A cell is named ``spare_<cluster>_<suffix>`` (for example ``spare_12_nand1``), and the tie drives the net ``spare_<cluster>_low``.
+Every gate input and the ``D`` pin of each flop are on that net, and the gate outputs are left open.
+The gates, the tie and the tie net are ``dont_touch``, so tie fan-out repair and the repair stages leave them as built.
+The flops carry no ``dont_touch``, because a ``dont_touch`` flop stops the tree builder.
+
+Each spare flop is clocked from the root net of one functional domain, which is the output of the domain's clock mux ahead of every clock gate.
+The domain is the one that most of the 16 registers nearest the cluster use.
+The flop's ``SE`` is on ``scan_en``, and the scan stitcher chains it like any other flop, so the tree builder and the scan and clock checks treat it as a register.
+The spare flops therefore cost clock power in every domain that they sit in.
+There are two per cluster, 118 in run dev-2.0.
+``scripts/check_spares.tcl`` reports the power of their clock pins at TT in functional mode, without the tree buffers that drive them.
+
+Placing the clusters
+~~~~~~~~~~~~~~~~~~~~
+
+Every point of the standard-cell area must lie within 25 um (Manhattan) of the centre of a full cluster, and the spare cells may take at most 2% of the row area.
+``flow/spares.tcl`` places the clusters after timing-driven global placement and before scan stitching.
+It samples the rows every 2 um and brings each sample within 23 um of a cluster, which is 25 um less the sample step, so a point between samples is covered too.
+
+The clusters start on a lattice of diamonds of 23 um radius that tiles the core, with centres 23 um apart where the two lattice indices sum to an even number.
+A lattice point that finds no free sites near it, because it falls in a macro, its halo or a pin strip (section Floorplan), is dropped.
+The samples still farther than 23 um from a cluster are then covered one at a time. A new cluster goes within 23 um of the first sample left, at the place where it covers the most of the others.
+
+Each cluster is put straight onto free sites and held with placement status FIRM.
+Detailed placement then legalizes every other cell around the clusters, and no later legalization in the tree, repair or ECO stages moves a FIRM cell.
+The placement stage reported these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run dev-2.0
+     - limit
+   * - clusters
+     - 59, of which 24 on the lattice
+     -
+   * - spare cells and their ties
+     - 115.3 um2, 0.41% of 28,322 um2 of rows
+     - 2%
+   * - farthest sample from a cluster centre
+     - 22.9 um
+     - 25 um
+
+Revision pairs
+~~~~~~~~~~~~~~
+
+The floorplan stage sets ``dont_touch`` on the 32 tie cells and the 16 bit nets, because the placement's tie fan-out repair would otherwise replace each tie with a new one beside every load and leave no pair.
+``flow/spares.tcl`` then puts each pair side by side on free sites at the centre of its bit's loads in the CSR read logic, and holds both cells FIRM.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal-only change takes its new logic from the cells already placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - new logic
+     - rewiring
+     - unchanged
+   * - a gate
+     - the spare gate's inputs move from the cluster's tie net to the new signals, and its output drives the new load
+     - the other cells of the cluster, still on the tie
+   * - a register
+     - the spare flop's ``D`` moves from the tie net to the new signal, and the new load is added on ``QN`` beside the next flop's ``SI``
+     - the clock, ``SE`` and the flop's place in its chain, so the scan order stays valid
+   * - a revision bit
+     - the bit's net moves from the tie that drives it to its partner beside it, and the value in the RTL and the model changes with it (section RTL freeze)
+     - both tie cells
+
+Note that ``SDFHx1`` has no reset and only an inverted output, so a new register that must be reset takes a spare gate in front of its ``D``.
+A spare flop keeps the clock domain that it was given, and ``scripts/check_spares.tcl`` lists the domain of each one, so you take the nearest cluster whose flops are on the domain of the new register.
+
+Only metal and via layers change.
+The cells, their places and the fill stay as in release 2.0, and the sign-off configuration of such a change holds them with ``base_layers`` in the ``keep`` list of its ``[frozen]`` table, against release 2.0's final database.
+
+Spare check
+~~~~~~~~~~~
+
+``scripts/check_spares.tcl`` runs in ``make checks`` on the final database and compares it with the placed DEF.
+It reports the clusters, the count of each cell type, each spare flop's domain and chain, the largest distance from the rows to a full cluster on a 1 um grid, the spare share of the row area, and each revision pair with its driver, partner and distance.
+It fails on any of these:
+
+* a spare or revision cell that is missing, resized, moved or not FIRM
+* a spare gate input or flop ``D`` on anything but its cluster's tie net, or a spare gate output with a load
+* a spare gate, tie or tie net without ``dont_touch``, or a spare flop with it
+* a spare flop whose clock reaches no functional clock mux, whose ``SE`` is not on ``scan_en``, or which is in no chain
+* a point of the rows more than 25 um from a full cluster, or spares over 2% of the row area
+* a revision bit driven by none or both of its ties, a pair without ``dont_touch``, or a pair's cells more than 2 um apart
+
+``tests/check_spares_bad.sh`` shows the check failing on bad copies of the placed database, one fault a copy, and runs in CI.
 
 Verification
 ------------
@@ -581,9 +732,7 @@ For a metal-only release you change the value in the RTL and in the model, and m
 Functional ECO of release 1.2
 -----------------------------
 
-Release 1.2's SLVERR responses (interface, section AXI4-Lite slave) change the frozen RTL, so they are made as an ECO.
-The RTL, constraints and scripts of release 1.1 stay as they are, and ``make`` still builds release 1.1's ``final.odb``, which is the ECO's start.
-The change to the CSR and the matching change to the model and testbench are patches in ``eco/`` that make applies to a copy under ``build/eco/src``.
-The copy is synthesized by the base synthesis script, and the ECO script copies the new registers' fan-in into the start database under the patched netlist's register names, so that the equivalence and RTL checks pair them.
-The ECO has its own sign-off configuration, ``signoff/argent_cmp_eco.toml``, with the same limits, a ``[frozen]`` table against the start database and its own targets: no start cell moved, the two response bits' tie cells removed, at most 53 cells added and at most 153 nets rerouted.
-Release 1.2 is signed off when both configurations end with SIGNOFF PASS and the project's own scripts pass on both databases.
+Release 1.2 was made as a functional ECO on release 1.1's routed database.
+Its CSR change was a patch that make applied to a copy of the sources, a script built the new logic into that database, and a separate sign-off configuration held the result to the block's limits and to a ``[frozen]`` table against release 1.1.
+Its last commit, e1884b0, still builds it, with the patches in ``eco/`` and the configuration ``signoff/argent_cmp_eco.toml``.
+Release 2.0 takes the function into the RTL (section RTL freeze), so the patches, the ECO's scripts and its configuration are no longer in the repository.

@@ -415,11 +415,62 @@ while {[llength $uncovered] > 0} {
   }
   set uncovered $left
 }
-set farthest 0
-foreach sample $samples {
-  set farthest [expr {max($farthest, [distance_to $sample $centres])}]
+puts "spares: [llength $clusters] clusters cover the 2 um samples"
+
+# Check every row at 1 um steps and at its ends, and cover what the samples missed
+# A row end can lie up to 2 um from the nearest sample in each direction, which read 25.2 um on the first
+# placement, so any point farther than 24.3 um from a cluster centre (25 um less the 1 um step's reach) takes
+# one more cluster beside it.
+set close_enough [expr {int(24.3 * $dbu)}]
+set nearby {}
+for {set dy -12} {$dy <= 12} {incr dy 4} {
+  for {set dx -12} {$dx <= 12} {incr dx 4} {
+    lappend nearby [list [expr {abs($dx) + abs($dy)}] [expr {$dx * $dbu}] [expr {$dy * $dbu}]]
+  }
 }
-puts [format "spares: %d clusters, farthest sample %.1f um from a cluster centre" [llength $clusters] [expr {$farthest / $dbu}]]
+set nearby [lmap offset [lsort -integer -index 0 $nearby] {lrange $offset 1 2}]
+set farthest 0
+set added 0
+foreach y $row_ys {
+  set centre_y [expr {$y + $row_height / 2}]
+  foreach segment [dict get $row_segments $y] {
+    lassign $segment x0 x1
+    set points [list $x0 $x1]
+    for {set x [expr {$x0 + $dbu / 2}]} {$x < $x1} {incr x $dbu} {
+      lappend points $x
+    }
+    foreach x $points {
+      set distance [distance_to [list $x $centre_y] $centres]
+      if {$distance > $close_enough} {
+        set places {}
+        foreach offset $nearby {
+          lassign $offset dx dy
+          set places [fit_rows [expr {$x + $dx}] [expr {$centre_y + $dy}] $widths]
+          if {$places ne {}} {
+            break
+          }
+        }
+        if {$places eq {}} {
+          spare_fail "no cluster fits beside [expr {$x / double($dbu)}] [expr {$centre_y / double($dbu)}]"
+        }
+        set centre [cluster_centre $places]
+        lappend clusters $places
+        lappend centres $centre
+        foreach place $places width $widths {
+          lassign $place row_y row_x
+          dict lappend occupied $row_y [list $row_x [expr {$row_x + $width}]]
+        }
+        incr added
+        set distance [distance_to [list $x $centre_y] $centres]
+        if {$distance > $close_enough} {
+          spare_fail "a cluster beside [expr {$x / double($dbu)}] [expr {$centre_y / double($dbu)}] stands [expr {$distance / double($dbu)}] um away"
+        }
+      }
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+}
+puts [format "spares: %d clusters added at row ends, farthest point %.1f um from a cluster centre" $added [expr {$farthest / $dbu}]]
 
 # Build each cluster, its tie holding every input
 # The gates, the tie and its net are dont_touch, so that no repair replaces or rewires them. The flops

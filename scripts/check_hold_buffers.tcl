@@ -19,8 +19,12 @@ set classes {scan-chain SRAM-pin clk_core-to-clk_cfg other}
 # Sum the standard cells and find the hold buffers
 # The repair stage names its delay pads hold_pad_<corner>_<N>, the ECO stage eco_pad_<corner>_<mode>_<N>,
 # and the resizer names its hold buffers hold<N>; no other step uses those names.
+# The spare cells (spare_*) count among the standard cells, and none may carry a hold-buffer name.
 set cell_area 0.0
 set hold_buffers {}
+set spare_count 0
+set spare_area 0.0
+set spare_buffers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
@@ -28,14 +32,26 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
+  set spare [string match spare_* [$inst getName]]
+  if {$spare} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[regexp {^(hold[0-9]+|hold_pad_(ss|ff)_[0-9]+|eco_pad_(ss|ff)_(func|shift)_[0-9]+)$} [$inst getName]]} {
     lappend hold_buffers [list [$inst getName] $area]
+    if {$spare} {
+      lappend spare_buffers [$inst getName]
+    }
   }
 }
 set hold_area [tcl::mathop::+ 0.0 {*}[lmap entry $hold_buffers {lindex $entry 1}]]
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "%s: %s %s: %d hold buffers, %.2f um2 of %.1f um2 standard cells (%.2f%%)" \
   $check_name $check_mode [string toupper $check_corner] [llength $hold_buffers] $hold_area $cell_area $share]
+set spare_ok [expr {[llength $spare_buffers] == 0}]
+set spare_line [format "%d spare cells (spare_*), %.2f um2, counted among the standard cells; %s" $spare_count $spare_area \
+  [expr {$spare_ok ? "none is a hold buffer" : "[llength $spare_buffers] are hold buffers"}]]
+puts "$check_name: $check_mode [string toupper $check_corner]: [expr {$spare_ok ? "PASS" : "FAIL"}] $spare_line"
 
 # Give a path end's register its domain
 proc end_domain {pin} {
@@ -284,7 +300,7 @@ set needed_verdict [expr {$needed_ok ? "PASS" : "FAIL"}]
 set needed_detail [format "%d buffers, %.2f um2, %.2f%% of %.1f um2 standard-cell area, limit under %.0f%%" \
   $needed_total $needed_sum $needed_share $cell_area $area_limit]
 puts "$tag $needed_verdict needed_hold_buffer_area: $needed_detail"
-set ok [expr {$all_ok && $needed_ok}]
+set ok [expr {$all_ok && $needed_ok && $spare_ok}]
 set report [open $report_file w]
 puts $report "Hold buffers of $check_odb, mode $check_mode, corner $check_corner, written by scripts/check_hold_buffers.tcl"
 puts $report "Parasitics $parasitics; each buffer is classed by the pin that its chain pads, the driver in front of it and the worst hold path to that pin"
@@ -300,6 +316,7 @@ foreach class $classes {
 }
 puts $report "$chain_count chains, $chain_needed needed, $chain_untimed on a pin with no hold check"
 puts $report "$untimed buffers pad a pin with no hold check in this mode"
+puts $report "[expr {$spare_ok ? "PASS" : "FAIL"}] spare_cells: $spare_line"
 puts $report "$verdict hold_buffer_area: $detail"
 puts $report "$needed_verdict needed_hold_buffer_area: $needed_detail"
 puts $report [expr {$ok ? "PASS" : "FAIL"}]

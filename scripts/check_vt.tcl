@@ -28,7 +28,9 @@ if {$block eq "NULL"} {
 
 # Count the cells of each flavour
 # Taps, fill and decap are physical cells and are left out; a logic cell of no known flavour fails the check.
+# The spare cells (spare_*) count like any other cell.
 set counts {R 0 L 0 SL 0}
+set spare_counts {R 0 L 0 SL 0}
 set unknown {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -38,10 +40,17 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $name unused suffix]} {
     dict incr counts $suffix
+    if {[string match spare_* [$inst getName]]} {
+      dict incr spare_counts $suffix
+    }
   } else {
     lappend unknown $name
   }
 }
+set spares [tcl::mathop::+ {*}[dict values $spare_counts]]
+set spare_detail [format "%d spare cells (spare_*) counted among the cells: RVT %d, LVT %d, SLVT %d" $spares \
+  [dict get $spare_counts R] [dict get $spare_counts L] [dict get $spare_counts SL]]
+puts "$check_name: $spare_detail"
 set total [tcl::mathop::+ {*}[dict values $counts]]
 if {$total == 0} {
   puts "$check_name: FAIL $check_odb holds no standard cells"
@@ -60,6 +69,7 @@ set verdict [expr {$ok ? "PASS" : "FAIL"}]
 puts "$check_name: $verdict slvt_share: $detail"
 set report [open $report_file w]
 puts $report "Threshold flavours of $check_odb, written by scripts/check_vt.tcl"
+puts $report $spare_detail
 puts $report "$verdict slvt_share: $detail"
 close $report
 puts "$check_name: report in $report_file"

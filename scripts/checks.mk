@@ -13,10 +13,14 @@ VIEWS_GDS ?= build/flow/final.gds
 HOLD_RUN ?= $(RUN_NAME)
 FOURSTATE_ROOT ?= .
 FOURSTATE_NETLIST ?= build/flow/final.v
+SPARE_PLACE_DEF ?= build/flow/place.def
+PORT_SPEF_DIR ?= build/signoff/argent_cmp/parasitics
+PORT_REFERENCE ?= runs/release-1.2/port_hold.txt
 export CHECKS_DIR
 
-CHECKS := check_fourstate check_fourstate_netlist check_scan check_area check_vt check_clocks check_hold
-CHECKS_BAD := bad_fourstate bad_scan bad_area bad_vt bad_clocks bad_hold bad_views bad_eco_limits bad_port_table bad_fourstate_netlist
+CHECKS := check_fourstate check_fourstate_netlist check_scan check_area check_vt check_clocks check_hold check_spares check_ports
+CHECKS_BAD := bad_fourstate bad_scan bad_area bad_vt bad_clocks bad_hold bad_views bad_eco_limits bad_port_table bad_fourstate_netlist \
+  bad_spares
 .PHONY: checks checks_bad $(CHECKS) $(CHECKS_BAD) views_check hold_report
 
 # Four-state run of the RTL
@@ -46,6 +50,25 @@ check_clocks:
 # Hold-buffer area, all and needed, split by mode, corner and path
 check_hold:
 	scripts/check_modes.sh hold_buffers $(CHECK_DB)
+
+# Spare clusters and revision pairs, against their places in place.def
+check_spares:
+	CHECK_ODB=$(CHECK_DB) SPARE_PLACE_DEF=$(SPARE_PLACE_DEF) openroad -no_init -no_splash -exit scripts/check_spares.tcl
+
+# Slack of every s_axi_* output at SS and FF beside release 1.2's
+# The SPEF is the one that the signoff command extracted from the same database.
+check_ports:
+	@mkdir -p $(CHECKS_DIR)/logs
+	rm -f $(CHECKS_DIR)/ports_ss.txt $(CHECKS_DIR)/ports_ff.txt
+	status=0; pids=""; \
+	for corner in ss ff; do \
+	  CHECK_ODB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_SPEF=$(PORT_SPEF_DIR)/$${corner^^}.spef \
+	    openroad -no_init -no_splash -exit scripts/check_ports.tcl > $(CHECKS_DIR)/logs/ports_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^check_ports:' $(CHECKS_DIR)/logs/ports_ss.log $(CHECKS_DIR)/logs/ports_ff.log; \
+	[ $$status -eq 0 ] && python3 scripts/port_table.py $(CHECKS_DIR)/ports_ss.txt $(CHECKS_DIR)/ports_ff.txt $(PORT_REFERENCE) \
+	  $(CHECKS_DIR)/port_table.txt
 
 # Hand-off views as the chip top reads them
 views_check:
@@ -97,6 +120,9 @@ bad_eco_limits:
 
 bad_port_table:
 	tests/port_table_bad.sh
+
+bad_spares:
+	tests/check_spares_bad.sh $(BAD_PLACE_ODB) $(SPARE_PLACE_DEF)
 
 checks_bad:
 	@failed=0; for target in $(CHECKS_BAD); do \

@@ -64,11 +64,11 @@ step lock signoff lock
 # Synthesize alone, so that the compiles of the bench do not slow it
 step synth make synth
 
-# Run the testbench, its mutants and its coverage, the four-state run and the ECO's limit count beside placement
+# Run the testbench, its mutants, its coverage and the faults, the four-state run and the ECO's limit count beside placement
 # Placement runs on eight threads.
 bench_jobs=$(( jobs > 8 ? jobs - 8 : 1 ))
 {
-  step bench signoff_run -j "$bench_jobs" signoff/argent_cmp.toml --only lock,design,bench,mutants,coverage
+  step bench signoff_run -j "$bench_jobs" signoff/argent_cmp.toml --only lock,design,bench,mutants,coverage,faults
   step fourstate make --no-print-directory check_fourstate
   step eco_limits bash tests/eco_limits_bad.sh
   step port_table bash tests/port_table_bad.sh
@@ -76,15 +76,9 @@ bench_jobs=$(( jobs > 8 ? jobs - 8 : 1 ))
 step place make place
 wait
 
-# Hold the constraints, the floorplan and the scan chains to the placed database, side by side
-# The bench of release 1.2 runs beside them on the patched copy of the sources, with its mutants and
-# coverage, and the four-state run on the patched RTL.
+# Hold the constraints, the floorplan, the scan chains and the spare cells to the placed database, side by side
 step early signoff_run -j 6 signoff/argent_cmp.toml --early build/flow/place.odb &
-{
-  step eco_src make --no-print-directory eco_src
-  step eco_bench signoff_run -j 6 signoff/argent_cmp_eco.toml --only lock,design,bench,mutants,coverage
-  step eco_fourstate make --no-print-directory check_fourstate FOURSTATE_ROOT=build/eco/src CHECKS_DIR=build/eco/checks
-} &
+step spares_faults bash tests/check_spares_bad.sh build/flow/place.odb build/flow/place.def &
 {
   step floorplan openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
   step floorplan_faults bash tests/check_floorplan_bad.sh
@@ -92,7 +86,7 @@ step early signoff_run -j 6 signoff/argent_cmp.toml --early build/flow/place.odb
 step scan make --no-print-directory check_scan SCAN_NETLIST=build/flow/place.v
 wait
 
-count lock synth bench fourstate eco_limits port_table place early floorplan floorplan_faults scan eco_src eco_bench eco_fourstate
+count lock synth bench fourstate eco_limits port_table place early spares_faults floorplan floorplan_faults scan
 echo "ci: logs in $log_dir"
 echo "$passed passed, $failed failed" | tee "$log_dir/summary.txt"
 [[ $failed -eq 0 ]]

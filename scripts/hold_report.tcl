@@ -63,6 +63,10 @@ foreach mode {func shift} {
     if {![regexp -line {^(\d+) buffers pad a pin with no hold check in this mode$} $text -> untimed]} {
       fail "no count of buffers without a hold check in $section"
     }
+    if {![regexp -line "^(PASS|FAIL) spare_cells: (\\d+) spare cells \\(spare_\\*\\), $number um2, counted among the standard cells; (.*)$" \
+        $text -> spare_verdict spare_count spare_area spare_text]} {
+      fail "no spare cell count in $section"
+    }
     if {![regexp {\n(PASS|FAIL)\s*$} $text -> overall]} {
       fail "no verdict in $section"
     }
@@ -79,7 +83,8 @@ foreach mode {func shift} {
     lappend sections [dict create mode $mode corner $corner rows $rows verdict $verdict needed_verdict $needed_verdict \
       total $total share $share needed $needed needed_share $needed_share chains $chains chains_needed $chains_needed \
       chains_untimed $chains_untimed untimed $untimed]
-    puts "hold_report: $mode $corner $overall, $total buffers, $area um2, $share%, $needed needed, $needed_area um2, $needed_share%"
+    set spares [list $spare_count $spare_area $spare_text]
+    puts "hold_report: $mode $corner $overall, $total buffers, $area um2, $share%, $needed needed, $needed_area um2, $needed_share%, $spare_count spare cells counted, $spare_text"
   }
 }
 
@@ -100,6 +105,8 @@ lappend lines "Note that the chain's delay is taken as timed with the chain in p
 lappend lines "Without the chain its driver would see a lighter load and the padded pin a faster slew, which the figure leaves out, so a chain whose margin is close to zero can be classed either way."
 lappend lines "The worst hold slack of each class is taken at the padded pins."
 lappend lines "The area of all buffers and the area of the needed buffers must each be under 9% of the standard-cell area ($cell_area um2, macros, fillers and tap cells left out)."
+lassign $spares spare_count spare_area spare_text
+lappend lines "That area counts the $spare_count spare cells (``spare_*``, $spare_area um2) like any other cell, and $spare_text."
 lappend lines ""
 foreach section $sections {
   dict with section {

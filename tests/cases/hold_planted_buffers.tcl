@@ -33,7 +33,13 @@ plant $cfg_pins $buffer
 puts "check_hold_bad: planted $number buffers on scan, SRAM and core-to-cfg pins"
 
 # Plant BUFx24 on flop D pins until they pass 10% of the cell area
-set data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+# The spare flops' D pins are on dont_touch tie nets, which take no buffer.
+set data_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"] {
+  if {![string match spare_* [get_full_name $pin]]} {
+    lappend data_pins $pin
+  }
+}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

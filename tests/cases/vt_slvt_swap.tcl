@@ -6,11 +6,13 @@ read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set block [ord::get_db_block]
 
 # Swap every third logic cell for its SLVT twin
+# The spare gates and revision ties are dont_touch, which a swap refuses.
 set swapped 0
 set index 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_[RL]$} $name unused base] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+  if {![regexp {^(.*)_ASAP7_75t_[RL]$} $name unused base] || [regexp {^(TAPCELL|FILLER|DECAP)} $name] ||
+      [$inst isDoNotTouch]} {
     continue
   }
   if {[incr index] % 3 == 0} {
