@@ -188,13 +188,15 @@ if {$step eq "extract"} {
 }
 
 # Time the mode with the extracted parasitics
-# The route session needs no timing.
+# The route session needs no timing. The parasitics are read before the constraints, as the signoff
+# command reads them, since the port budgets take their reference register from the tree's arrivals at
+# that moment. Read after, they left the scan inputs' hold 14 ps better than signoff found it.
 if {$step in {before repair check}} {
+  read_spef $spef
   set ::clock_tree_built 1
   read_sdc constraints/argent_cmp_$mode.sdc
   set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
-  read_spef $spef
   puts "eco: $input read with $spef in [expr {[clock seconds] - $start_time}] s"
 }
 

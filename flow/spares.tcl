@@ -144,6 +144,19 @@ proc put_row {insts place} {
   }
 }
 
+# Join a cell's supply pins to the grid's nets
+# global_connect leaves dont_touch cells alone, so the spare gates, their ties and the revision ties are
+# joined here, before they are made dont_touch or while it is lifted.
+set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+proc connect_supplies {inst} {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {[dict exists $::supply_nets $type]} {
+      $iterm connect [dict get $::supply_nets $type]
+    }
+  }
+}
+
 proc centre_of {insts} {
   set sum_x 0.0
   set sum_y 0.0
@@ -216,6 +229,11 @@ foreach bit [lsort -integer [dict keys $pairs]] {
     spare_fail "no free sites for revision bit $bit"
   }
   put_row [list $driver $partner] [lindex $place 0]
+  foreach inst [list $driver $partner] {
+    $inst setDoNotTouch 0
+    connect_supplies $inst
+    $inst setDoNotTouch 1
+  }
   set value [expr {[string match TIEHI* [[$driver getMaster] getName]] ? 1 : 0}]
   lassign [$driver getLocation] x y
   puts $report [format "%-4d %-6d %-30s %10.3f %10.3f" $bit $value [$driver getName] \
@@ -515,6 +533,7 @@ foreach places $clusters centre $centres {
           $iterm connect $tie_net
         }
       }
+      connect_supplies $inst
       if {[string match flop* $cell]} {
         [$inst findITerm SI] connect [[$inst findITerm QN] getNet]
       } else {

@@ -18,12 +18,14 @@ if {[file mtime $spef_file] < [file mtime $check_odb]} {
   check_abort "$spef_file is older than $check_odb"
 }
 
-# Read the functional constraints, then the parasitics
+# Read the parasitics, then the functional constraints
+# The port budgets take their reference register from the arrivals when the constraints are read, so the
+# parasitics come first, as in the signoff command.
+puts "$check_name: reading $spef_file"
+read_spef $spef_file
 set ::clock_tree_built 1
 read_sdc constraints/argent_cmp_func.sdc
 set_propagated_clock [all_clocks]
-puts "$check_name: reading $spef_file"
-read_spef $spef_file
 
 # Check that the net to every s_axi_* output is annotated
 set ports [lsort -dictionary [lmap port [get_ports -filter "direction == output" s_axi_*] {get_full_name $port}]]
