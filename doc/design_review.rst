@@ -225,7 +225,7 @@ Bench runs are named by their ``+test=`` argument.
      - CI still applies ``eco/cmp_csr.patch`` and tests the ECO's scripts, which fail once the change is in ``rtl/``.
      - medium
      - The patches, the ECO's scripts and its configuration leave the repository, and CI runs the bench, mutants, coverage and faults on ``rtl/``.
-     - CI of the first landing of release 2.0
+     - a fresh-clone run of ``.ci/run`` with an empty home at commit 40150d1: 12 steps passed, none failed, the bench step with the seven faults included
    * - 35
      - The base configuration allows both response buses as constant outputs with the reason that every response is OKAY, which release 2.0 makes untrue.
      - low

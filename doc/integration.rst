@@ -11,6 +11,7 @@ Views
 
 ``make views`` writes the hand-off views into ``build/flow/views/`` from the routed database ``build/flow/final.odb``, and ``make finish`` writes the GDS as ``build/flow/final.gds``.
 In release 2.0 they come from release 2.0's layout, with the same files as in release 1.2, and the set for the top is the one that the release run, release-2.0, made.
+Release 2.0 is not signed off, because three registers miss the clock-pin slew limit (release notes, section Release 2.0), so plan a tape-out with release 1.2's views, which its last commit, e1884b0, builds, and take release 2.0's for floorplanning until it is signed off.
 
 .. list-table::
    :header-rows: 1

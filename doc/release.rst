@@ -3,6 +3,7 @@ Argent-CMP release notes
 
 Release 1.2 is the release of ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, as a routed hard block on ASAP7 at 1,125 MHz, whose AXI4-Lite slave answers SLVERR to a mistaken access.
 It is release 1.1's routed block changed by a functional ECO, and release 1.1 was the first release signed off.
+Release 2.0, the ECO-ready respin below, is built and meets every target but one, the clock-pin slew of three registers, so it is not signed off and release 1.2 stays the release.
 
 Release 2.0
 -----------
@@ -16,7 +17,7 @@ Each of its 16 bits comes from one of two tie cells placed side by side, so a la
 
 The placement stage adds spare clusters over the standard-cell area, each with 12 gates, 2 scan flops and a tie cell, so that every point of the rows lies within 25 um of one (specification, section Readiness for metal-only changes).
 The clusters and the revision pairs are held FIRM from placement on, and the spare flops are clocked and stitched into the scan chains like any other flop.
-Run dev-2.0 placed 59 clusters, 0.41% of the row area.
+The release run placed 62 clusters, 0.43% of the row area, with no point of the rows farther than 24.35 um from one.
 
 In the flow, ``flow/spares.tcl`` places the clusters and the revision pairs after timing-driven global placement, and the floorplan stage sets ``dont_touch`` on the revision ties and their nets.
 The scan stitcher no longer removes a ``dont_touch`` buffer without a load, which every spare ``BUFx2`` is.
@@ -27,14 +28,35 @@ The patches, scripts and sign-off configuration of release 1.2's ECO are removed
 CI now runs the faults of the base configuration with the bench, and ``tests/check_spares_bad.sh`` on the placed database beside the floorplan and scan checks.
 Release 1.2 stays buildable from its last commit, e1884b0, and was not run again for release 2.0, so its weaknesses below stand as listed.
 
-Figures: see the run record of release 2.0.
+The release run, release-2.0, is one ``make signoff RUN_NAME=release-2.0`` of commit 3591574, cloned afresh with an empty build folder, at 12 threads and 12 jobs, alone on the machine (run records, Release 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - result
+   * - tree gate before routing
+     - passed: ``clk_core`` 43.0 ps of spread (gate 54.0) and 341.4 ps latest (gate 350.4), 1,356 hold pads (gate 2,940)
+   * - ECO
+     - 39 pads and 122 other cells; one route session to 0 violations in 925 s; 0 setup, hold, slew, capacitance and fanout misses at SS and FF in both modes
+   * - ``signoff run --record``
+     - SIGNOFF FAIL, 28 passed; ``clocks`` failed on the clock-pin slew of 3 of 20,167 registers, 63.3 ps at TT against 60 ps; setup +3.4 ps at SS, hold +2.9 ps (shift, FF), IR 1.77%, power 78.4 mW, ``equiv``, ``rtl``, DRC, LVS, bench, mutants, coverage and the 7 faults passed
+   * - ``make checks``, ``make views_check``, ``make hold_report``
+     - every own script passed (``checks: 0 of 9 failed``): ``clk_core`` skew 56.4 ps and insertion 330.9 ps at SS, ``clk_cfg`` 10.0 ps after the ``clk_core`` mean, SLVT 3.20%, hold buffers 0.59%, 62 spare clusters within 24.35 um of every point of the rows (0.43% of the row area), thinnest ``s_axi_*`` output hold +16.2 ps at FF; the views check passed
+   * - ``signoff run --release``
+     - not taken: stopped when the command run had failed
 
 Known weaknesses of 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+* The clock-pin slew of three ``clk_fe`` registers of one ingress tag row, 63.3 ps at TT against 60 ps, is open (``signoff/pending``). Their clock-gate clone drives 14 registers in a long strip; the fix is a tighter clone span at the tree stage, which needs a run from the tree stage on.
 * The spare check fails on a spare gate whose inputs leave its tie net, so the first metal-only change has to tell the check which spares it uses.
 * A spare flop keeps the domain of most of the 16 registers nearest its cluster, so near the edge of a domain the nearest flop of that domain can lie more than 25 um away.
 * The spare check is seen failing on bad copies of the placed database only. On the final database it runs in ``make checks``, outside CI.
+* The spare flops cost clock power with no function until a change uses them (section Readiness for metal-only changes of the specification).
+* The views stage reads the constraints before the parasitics, as the ECO did before release 2.0, so the port budgets of its timing sessions may take another reference register than the signoff command. The views check holds the model's port slacks to the block's own, as before.
+* The tree and repair stages time the port budgets with estimated parasitics, and only the ECO stage now times them as the signoff command does.
+* The supply connection of the ``dont_touch`` cells and the ECO's new reading order were first built in the release run itself, not in a development run before it (run records, Release 2.0).
 
 Release 1.2
 -----------

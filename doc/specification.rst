@@ -529,7 +529,7 @@ Test
 ----
 
 The block has full scan with 16 chains of about 1,100 flops, ordered by placement, with ports ``scan_in`` and ``scan_out`` along the south edge.
-The spare flops of the spare clusters are stitched in like any other flop (section Readiness for metal-only changes), 118 of them in run dev-2.0.
+The spare flops of the spare clusters are stitched in like any other flop (section Readiness for metal-only changes), 124 of them in release 2.0.
 A chain changes domain only through a lockup latch (``DLLx1``), and no chain starts or ends on a synchronizer's first stage.
 SRAMs are black boxes to scan, and each has registered outputs.
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every clock mux selects ``test_clk`` and every clock gate is open.
@@ -596,15 +596,16 @@ Each spare flop is clocked from the root net of one functional domain, which is 
 The domain is the one that most of the 16 registers nearest the cluster use.
 The flop's ``SE`` is on ``scan_en``, and the scan stitcher chains it like any other flop, so the tree builder and the scan and clock checks treat it as a register.
 The spare flops therefore cost clock power in every domain that they sit in.
-There are two per cluster, 118 in run dev-2.0.
-``scripts/check_spares.tcl`` reports the power of their clock pins at TT in functional mode, without the tree buffers that drive them.
+There are two per cluster, 124 in release 2.0: 108 on ``clk_core``, 10 on ``clk_mac``, 4 on ``clk_fe`` and 2 on ``clk_cfg``.
+``scripts/check_spares.tcl`` reports the power of their clock pins at TT in functional mode, without the tree buffers that drive them: 112.6 uW at TT in the release run, release-2.0, against 78.4 mW for the whole block at the workload.
 
 Placing the clusters
 ~~~~~~~~~~~~~~~~~~~~
 
 Every point of the standard-cell area must lie within 25 um (Manhattan) of the centre of a full cluster, and the spare cells may take at most 2% of the row area.
 ``flow/spares.tcl`` places the clusters after timing-driven global placement and before scan stitching.
-It samples the rows every 2 um and brings each sample within 23 um of a cluster, which is 25 um less the sample step, so a point between samples is covered too.
+It samples the rows every 2 um and brings each sample within 23 um of a cluster, which is 25 um less the sample step.
+A row end can still lie 2 um from the nearest sample in each direction, so the step then checks every row at 1 um steps and at both ends of each segment, and puts one more cluster beside any point farther than 24.3 um.
 
 The clusters start on a lattice of diamonds of 23 um radius that tiles the core, with centres 23 um apart where the two lattice indices sum to an even number.
 A lattice point that finds no free sites near it, because it falls in a macro, its halo or a pin strip (section Floorplan), is dropped.
@@ -612,22 +613,22 @@ The samples still farther than 23 um from a cluster are then covered one at a ti
 
 Each cluster is put straight onto free sites and held with placement status FIRM.
 Detailed placement then legalizes every other cell around the clusters, and no later legalization in the tree, repair or ECO stages moves a FIRM cell.
-The placement stage reported these figures:
+The release run, release-2.0, placed these, and the spare check found them in the same places on the final database:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run dev-2.0
+     - release-2.0
      - limit
    * - clusters
-     - 59, of which 24 on the lattice
+     - 62: 24 on the lattice, 35 by the cover of the samples and 3 at row ends
      -
    * - spare cells and their ties
-     - 115.3 um2, 0.41% of 28,322 um2 of rows
+     - 121.1 um2, 0.43% of 28,322 um2 of rows
      - 2%
-   * - farthest sample from a cluster centre
-     - 22.9 um
+   * - farthest point of the rows from a cluster centre
+     - 24.35 um by the spare check (1 um grid and every row corner), 24.2 um by the placement step
      - 25 um
 
 Revision pairs

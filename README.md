@@ -6,93 +6,84 @@ The block `argent_cmp` is SystemVerilog RTL taken through the project's own Yosy
 
 ![routed block](runs/final.png)
 
-The picture is the routed block of release 1.2, from run `release-1.2` (see `runs/README.rst`), drawn from its wiring on M3 to M7, with the macros in dark grey and its colour legend on the right. M6 and M7 also carry the supply straps.
+The picture is the routed block of release 2.0, from its release run `release-2.0` (see `runs/README.rst`), drawn from its wiring on M3 to M7, with the macros in dark grey and its colour legend on the right. M6 and M7 also carry the supply straps.
 The regfile column stands on the west edge, the grant-pool SRAM south of centre, the four reorder-buffer banks along the south edge in the east, and the uplink regfile on the east edge.
-`runs/place.png` shows the placed block, which is the same in release runs 1.0, 1.1, 1.1b and 1.2, with its cells coloured by unit.
+`runs/place.png` shows the placed block of the same run, with its cells coloured by unit, the spare clusters as black squares and the revision pairs as green ones.
 
-**Status: release 1.2 is made and signed off.**
+**Status: release 1.2 is the release; release 2.0 is built but not signed off, with one open item.**
 
-Release 1.2 makes the AXI4-Lite slave answer SLVERR to a write that changes no register and to a read of an unmapped word (`doc/interface.rst`, section AXI4-Lite slave).
-The block is frozen at release 1.1, so release 1.2 is a functional ECO on release 1.1's final database.
-Release 1.1's RTL, constraints and scripts are unchanged and `make` still builds its `final.odb`; the RTL and bench changes are patches in `eco/`, which make applies to a copy under `build/eco/src`.
-The ECO adds two registers and 37 gates, found by query and named as the patched netlist names them, moves the two response bits' port buffers from their tie cells to the new logic, deletes the ties, and routes the changed nets by the base ECO stage's route session.
-Its own sign-off configuration, `signoff/argent_cmp_eco.toml`, holds the block's limits, a `[frozen]` table against release 1.1's database and its own targets, set before the first ECO run.
-The record is in the run records, Release 1.2: AXI error responses by a functional ECO.
+Release 2.0 is a respin that makes the block ready for changes on metal layers alone.
+Release 1.2's SLVERR responses are now in the RTL, a read-only `REVISION` register at 0x018 reads 0x0000_0200 (`doc/interface.rst`, section Registers), and each of its 16 bits comes from one of a pair of tie cells placed side by side, so that a later release changes a bit with metal and vias only.
+The placement stage adds 62 spare clusters of 15 cells (2 `INVx2`, 1 `BUFx2`, 2 `NAND2x1`, 2 `NOR2x1`, `AOI22x1`, `OAI22x1`, `XOR2x1`, `AND2x2`, `OR2x2`, 2 `SDFHx1` and a `TIELOx1`), so that every point of the rows lies within 25 um of one, and holds them and the revision pairs in place to the end (`doc/specification.rst`, section Readiness for metal-only changes).
+The outline, pins, macro places, power grid, constraints, clock-tree plan and tree gate are those of release 1.1, and the flow runs from synthesis.
 
-Release run `release-1.2` is one `make signoff` of commit `f31af15` in a fresh clone, whose build folder started as a copy of release-1.1b's, so release 1.1's stages were found up to date and the whole ECO was built (run records, Release 1.2, section Release run).
-Both command runs ended with SIGNOFF PASS: `argent_cmp` (release 1.1's database) with 28 passed, and `argent_cmp_eco` (release 1.2's) with 30 passed, its `frozen`, `goals`, `equiv`, `rtl` and `faults` checks included.
-Every own script passed on both databases, and the views check on release 1.2's views.
-`make signoff` itself exited with an error, because two of its side-by-side steps raced on one stamp file and the hold-buffer report stopped; the stamps are now race-free (commit `028cab7`), and the report was made again alone on the same build.
-The ECO added 39 cells and no pad, moved no cell, removed the two ties, and rerouted 103 nets, within the targets of 53 cells and 153 nets that were set before its first run.
-The thinnest output hold, `s_axi_rdata[27]`, went from +0.49 to +0.57 ps at SS.
-`signoff run --release` on the ECO configuration then ran alone on the same build and ended `SIGNOFF PASS argent_cmp_eco: 31 passed`, its `record` check included.
+Release 2.0's release run, `release-2.0`, is one `make signoff` of commit `3591574` in a fresh clone with an empty build folder, alone on the machine (run records, Release 2.0).
+Its command run ended `SIGNOFF FAIL argent_cmp: 28 passed; failed: clocks`: three `clk_fe` registers of one ingress tag row have 63.3 ps of clock-pin slew at TT against the 60 ps limit, because their clock-gate clone drives 14 registers spread along the row.
+Every other check of the command passed, `equiv`, `rtl`, DRC, LVS, the bench, mutants, coverage and the seven faults among them, and every own script passed, the spare check included.
+The miss is listed in `signoff/pending` with its cause; its fix belongs to the tree stage and needs a run from the tree stage on, which was not made, and no `signoff run --release` verdict was taken.
+So `make signoff` on main now ends with SIGNOFF OPEN on that row, and release 1.2 stays the release.
 
-Release 1.1, the start of the ECO, was signed off in its release run `release-1.1b` (commit `9e43901`, run records, Release run of 1.1 (run release-1.1b)).
-Its known weaknesses, which release 1.2 keeps, and those of release 1.2 (among them 14 older nets that the ECO route session ripped up, one a `clk_cfg` leaf of three AXI output registers, and the four-state run on a stitched netlist leaving `scan_out` out) are listed in the release notes.
-The RTL of `rtl/` is frozen at release 1.1 (see the specification, section "RTL freeze").
+Release 1.2, the functional ECO on release 1.1's database, stays buildable from its last commit, `e1884b0`, with `make signoff` there; it was not run again for release 2.0.
+Its known weaknesses stand as listed in the release notes (section Known weaknesses of 1.2), among them that no whole `make signoff` of it has run since its stamp-race fix.
+The weaknesses of release 2.0 are listed in the release notes too.
 
 ## Targets and results
 
-Figures come from the release run `release-1.2`: `make signoff RUN_NAME=release-1.2` of commit `f31af15` at 12 threads and 12 jobs in a fresh clone, with release 1.1's stages taken over from release-1.1b's build folder, where a row names no other run.
-Each row gives release 1.2's figure on the ECO's database, and release 1.1's where the ECO changed it.
+Figures come from the release run `release-2.0`: `make signoff RUN_NAME=release-2.0` of commit `3591574` at 12 threads and 12 jobs in a fresh clone with an empty build folder, alone on the machine, where a row names no other run.
+Release 1.2's figure from its release run `release-1.2` stands beside each where it is known.
 
-| target | limit | result |
-|---|---|---|
-| setup, func | 0 ps slack | SS +9.9 ps, TT +245.9 ps, FF +375.0 ps (1.1: +9.9, +245.9, +375.3) (`signoff` slack) |
-| hold, func | 0 ps slack | SS +0.6 ps, TT +2.2 ps, FF +3.2 ps (1.1: +0.5, +2.2, +3.1), the worst being the output hold of `s_axi_rdata[27]` (`signoff` slack) |
-| hold, shift | 0 ps slack | SS +8.6 ps, TT +12.6 ps, FF +1.8 ps (1.1: +8.1, +12.8, +1.8) (`signoff` slack) |
-| `s_axi_*` output hold before and after the ECO | 0 ps slack | thinnest `s_axi_rdata[27]` +0.49 to +0.57 ps at SS; no output lost more than 2.8 ps; the new `s_axi_rresp[1]` and `s_axi_bresp[1]` +56.7 and +40.6 ps at SS, +27.4 and +20.4 ps at FF (`make eco_ports`) |
-| new outputs against `clk_cfg_out` | 0.80 ns budget | setup slack +618.1 ps (`s_axi_rresp[1]`) and +712.8 ps (`s_axi_bresp[1]`) |
-| skew per domain | 80 ps | `clk_core` 51.4 ps, `clk_cfg` 6.1 ps (6.8 in 1.1), `clk_fe` 47.3, `clk_mac` 33.1 ps (SS, func, extracted; `make eco_checks`) |
-| insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | `clk_core` 317.5 ps latest, 291.9 ps mean; `clk_cfg` 312.7 ps |
-| `clk_cfg` against the `clk_core` mean | within 40 ps | +18.2 ps (310.1 against 291.9 ps; +17.9 in 1.1) |
-| hold buffers | under 9% of cell area | 0.85% (1,963 cells, 114.5 um2 of 13,393.6 um2); needed: 126 in func at SS, 249 at FF, 1,587 in shift at SS, 1,661 at FF (`make eco_checks`, `doc/hold_buffers.rst`) |
-| SLVT share | 25% of cells | 3.19% (2,546 of 79,768 cells) |
-| scan shift | every chain | 16 chains shift the pattern through, chain 8 with the two new registers (1,329 flops) |
-| four-state run | no unknown control output | pass on the patched RTL and on both stitched netlists, `scan_out` left out on a netlist (see the release notes) |
-| clock-pin slew | 60 ps | 51.8 ps at TT (`signoff` clocks) |
-| signal slew and capacitance | cells' limits | 0 pins over at SS, TT and FF in both modes (`signoff` electrical) |
-| starting utilization, aspect | 53%, 1.4:1 | 53.20%, 1.4000:1, die 235.494 x 168.210 um (the floorplan of 1.1, `make check_area`) |
-| routing | no overflow, no violation | ECO route session 0 violations, 0 opens and shorts, 0 nets above M7 (`signoff` routing) |
-| static IR drop per rail at SS | 3% | 1.77% (11.2 mV) on the worse rail (`signoff` ir) |
-| power at the workload | recorded | 78.3 mW (`signoff` power) |
-| DRC, LVS | clean | 0 violations, every pin on its net (`signoff` drc and lvs) |
-| ECO netlist against the patched netlist and RTL | every point | `equiv` and `rtl` pass (`signoff`) |
-| frozen against release 1.1's database | ports, pins, pin order, outline, placement, clock tree | pass, with the two new registers and the two deleted ties excepted (`signoff` frozen) |
-| ECO cells moved, removed, added | 0, 2, at most 53 | 0, 2, 39 (`signoff` goals) |
-| ECO nets rerouted | at most 153 | 103 (`signoff` goals) |
-| bench goals | as locked | `core_cycles_per_block` 5.493, `uplink_rate_pct` 99.974, `overflow_blocks` 0, `accept_interval_cycles` 4.000 |
-| mutants, all / control | 85% / 70% | 93% (28 of 30) / 85% (17 of 20) on the patched sources (`signoff` mutants) |
-| coverage, lines / branches | 90% / 90% | 98.9% / 98.2% on the patched sources (`signoff` coverage) |
-| faults of the new logic | each caught | 6 of 6 deliberate bugs of the patched CSR fail the bench (`signoff` faults) |
-| views accepted by a top | every pin and arc | pass on release 1.2's views: 566 signal and 2 supply pins agree in LEF, netlist, both Liberty files and GDS labels, every one of 270 feed points reaches the top's M9, and the model's port slacks agree with the block's own within 0.002 ps at inputs and 1.80 ps at outputs (`make eco_views_check`) |
+| target | limit | release-2.0 | release-1.2 |
+|---|---|---|---|
+| setup, func | 0 ps slack | SS +3.4 ps, TT +245.7 ps, FF +349.7 ps | SS +9.9, TT +245.9, FF +375.0 ps |
+| hold, func | 0 ps slack | SS +24.7 ps, TT +14.4 ps, FF +4.2 ps | SS +0.6, TT +2.2, FF +3.2 ps |
+| hold, shift | 0 ps slack | SS +4.4 ps, TT +8.2 ps, FF +2.9 ps | SS +8.6, TT +12.6, FF +1.8 ps |
+| `s_axi_*` output hold and setup at SS and FF | 0 ps slack | thinnest hold `s_axi_rdata[16]` +28.8 ps at SS, +16.2 ps at FF; no output negative (`make check_ports`) | `s_axi_rdata[27]` +0.57 ps at SS |
+| skew per domain | 80 ps | `clk_core` 56.4, `clk_cfg` 9.0, `clk_fe` 38.3, `clk_mac` 43.3 ps (SS, func, extracted) | 51.4, 6.1, 47.3, 33.1 ps |
+| insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 330.9 ps latest, 299.5 ps mean / 314.5 ps | 317.5 / 312.7 ps |
+| `clk_cfg` against the `clk_core` mean | within 40 ps | +10.0 ps | +18.2 ps |
+| clock-pin slew | 60 ps | **63.3 ps at TT on 3 of 20,167 pins, not met** (`signoff` clocks, pending) | 51.8 ps |
+| hold buffers | under 9% of cell area | 0.59% (1,395); needed: 40 and 239 in func at SS and FF, 914 and 1,059 in shift (`doc/hold_buffers.rst`), the 930 spare cells counted among the cells | 0.85% |
+| SLVT share | 25% of cells | 3.20% (2,579 of 80,476 cells, spares included) | 3.19% |
+| spare clusters | every point within 25 um, at most 2% of the rows | 62 clusters, farthest point 24.35 um, 121.1 um2 (0.43%); every cell FIRM where placement put it (`make check_spares`) | none |
+| revision pairs | each pair within 2 um | 16 pairs, 0.16 um apart, reading 0x0200 | none |
+| clock power of the spare flops | stated | 112.6 uW at TT for 124 flops, without their tree buffers | none |
+| scan shift, four-state run | every chain, no unknown control output | 16 chains shift, the spare flops in 15 of them; both four-state runs pass | pass |
+| signal slew and capacitance | cells' limits | 0 pins over at SS, TT and FF in both modes | the same |
+| starting utilization, aspect | 53%, 1.4:1 | 53.27%, 1.4000:1, die 235.494 x 168.210 um | 53.20% |
+| routing | no violation | 0 violations, 0 opens and shorts, 0 nets above M7 | the same |
+| static IR drop per rail at SS | 3% | 1.50% VDD, 1.77% VSS | 1.77% |
+| power at the workload | recorded | 78.4 mW | 78.3 mW |
+| DRC, LVS | clean | clean | clean |
+| netlist against synthesis and RTL | every point | `equiv` and `rtl` pass | pass |
+| bench goals | as locked | `core_cycles_per_block` 5.493, `uplink_rate_pct` 99.974, `overflow_blocks` 0, `accept_interval_cycles` 4.000 | the same |
+| mutants, all / control | 85% / 70% | 93% (28 of 30) / 85% (17 of 20) | the same |
+| coverage, lines / branches | 90% / 90% | 98.9% / 98.2% | the same |
+| faults | each caught | 7 of 7 (the six of the SLVERR logic and the revision value) | 6 of 6 |
+| views accepted by a top | every pin and arc | pass; port slacks within 0.003 ps at inputs and 1.41 ps at outputs (`make views_check`) | pass |
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls.
-It compares the locked limits, synthesizes, then builds the flow through placement while the testbench, its mutants and its coverage run under `signoff`, beside the four-state run, the ECO's limit-count test and the output-slack table's bad-input test.
-On the placed database it holds the constraints to their limits with `signoff run --early`, checks the floorplan and scan targets, shows the floorplan check failing on bad copies, and shifts a pattern through every chain.
-Beside those it applies release 1.2's patches to a copy and runs `signoff run signoff/argent_cmp_eco.toml --only lock,design,bench,mutants,coverage` and the four-state run on the patched RTL.
-Its aim is under 30 minutes. A fresh-clone run of `.ci/run` with an empty home on commit `028cab7`, alone on the machine, gave 14 passed, 0 failed in 21 minutes (1,263 s); at commit `127affa`, before release 1.2's bench joined it, it took about 13 minutes.
+It compares the locked limits, synthesizes, then builds the flow through placement while the testbench, its mutants, its coverage and the seven faults run under `signoff`, beside the four-state run, the ECO's limit-count test and the output-slack table's bad-input test.
+On the placed database it holds the constraints to their limits with `signoff run --early`, checks the floorplan and scan targets, shows the floorplan and spare checks failing on bad copies, and shifts a pattern through every chain.
+Its aim is under 30 minutes. A fresh-clone run of `.ci/run` with an empty home at commit `40150d1` gave 12 passed, 0 failed in 1,603 s (27 minutes), with the development run dev-2.0 routing on the machine. The spare step's supply connection and the ECO's reading order changed after it (`3591574`); the spare check and its bad copies were then run again on the release run's placed database and passed, but CI was not run again.
 
 | target | what it builds |
 |---|---|
 | `make synth` | `build/flow/synth.v` and its cell count |
-| `make floorplan`, `make pdn`, `make place` | the floorplan with scan flops, the power grid, the placed and stitched block |
+| `make floorplan`, `make pdn`, `make place` | the floorplan with scan flops, the power grid, the placed block with its spare clusters, revision pairs and stitched chains |
 | `make cts`, `make route` | clock tree, scan reorder and repair, routing |
 | `make eco` | the post-route ECO stage and its timing report per corner and mode |
 | `make finish`, `make views` | GDS and picture, hand-off views (Liberty per corner, LEF, netlist, SPEF, SDC per mode) under `build/flow/views` |
 | `make checks`, `make views_check`, `make hold_report` | the project's own sign-off scripts, the chip top's reading of the views, and the hold-buffer report `doc/hold_buffers.rst` |
-| `make eco_src`, `make eco_synth` | release 1.2's patched copy of the sources under `build/eco/src`, and its synthesis `build/eco/synth.v` |
-| `make eco_edit`, `make eco_route`, `make eco_timing`, `make eco_ports` | the ECO's edit of release 1.1's `final.odb`, its repair and route, the base ECO's timing sessions on both databases, and the `s_axi_*` output slack before and after |
-| `make eco_finish`, `make eco_views`, `make eco_checks` | release 1.2's GDS, picture and hand-off views under `build/eco/views`, and the own scripts on its database |
-| `make signoff` | release 1.1 and release 1.2 to GDS and views, the whole `signoff` run with `--record` on both configurations, `make checks` on both databases, and `make views_check` and `make hold_report` on release 1.2's |
+| `make checks_bad` | each own script shown failing on a bad input |
+| `make signoff` | the block to GDS and views, the whole `signoff` run with `--record`, `make checks`, and `make views_check` and `make hold_report` beside them |
 
-`make signoff` took 1 hour 40 minutes in the release run `release-1.2` at 12 threads on a build folder that held release 1.1's stages: the ECO 31 minutes (one route session of 723 s), the two command runs 29 and 26, and the own scripts on both databases with the views check and the hold-buffer report 14.
-From an empty build folder release 1.1's stages take about 1 hour 10 minutes more (release-1.1b).
+`make signoff` took 3 hours in the release run `release-2.0` at 12 threads from an empty build folder: placement 22 minutes, routing 39, the ECO 29, the command run 44 and the own scripts with the views check and the hold-buffer report 15.
 It exits with an error while any own check misses or the verdict is neither PASS nor OPEN.
+`make check_ports` reads the parasitics that the signoff command extracted, so it runs after `signoff run` on the same database.
 The backend stages take their thread count from `FLOW_THREADS` (12 unless set), which is part of each stage's inputs; placement runs at 8 threads always.
-A stage is rerun when the content of one of its inputs changes, never for a date alone.
+A stage is rerun when the content of one of its inputs changes, never for a date alone; the inputs include the paths of the run-time Liberty copies, so a build moved to another folder starts again from synthesis.
 Keep `build/` as a link to a folder outside the checkout if you want results to survive a fresh clone.
 
 ## Tools
@@ -102,12 +93,11 @@ No kit file is copied into the repository; the flow makes its run-time copies un
 
 ## Documents
 
-- `doc/specification.rst`: the plan, with formats, units, clocks, resets, floorplan and power grid
+- `doc/specification.rst`: the plan, with formats, units, clocks, resets, floorplan, power grid and the readiness for metal-only changes
 - `doc/interface.rst`: ports, registers and the outcome of requests that meet
 - `doc/units.rst`: the boundaries between units
 - `doc/design_review.rst`: the review's failing cases, their fixes and covering tests
 - `doc/integration.rst`: what the chip top must provide and how its acceptance check reads the views
 - `doc/hold_buffers.rst`: the hold-buffer report, generated by `scripts/hold_report.tcl`
-- `doc/release.rst`: the release notes of 1.2, 1.1 and 1.0
-- `eco/`: release 1.2's patches and the ECO's scripts
+- `doc/release.rst`: the release notes of 2.0, 1.2, 1.1 and 1.0
 - `runs/`: the run table and the records of runs that decided something
