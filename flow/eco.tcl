@@ -219,11 +219,79 @@ if {$step eq "repair"} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set before [instance_state]
+  set split_gates {}
 
   # Track the nets that the repair touches
   # The global router takes the routed database's guides and, at the end, routes only the nets changed
   # in between, which leaves their new guides in the database for the route session.
   global_route -start_incremental
+
+  # Split the clock gates whose routed register clock pins come near the clock-pin slew limit
+  # Release 2.0's first run missed the 60 ps limit at TT with 63.3 ps on one clone of a tag-row gate: the
+  # router had chained its 14 registers on a path of about 2 kohm where gates of the same size and spread
+  # beside it had 0.6 to 1 kohm, and the tree's placement estimate did not single that net out. The routed
+  # parasitics do: at SS the gate's worst pin read 80.8 ps and the next gate's 73.5 ps. Its TT-to-SS ratio,
+  # 63.3 to 80.8 ps, is the smallest among the gates, so a gate whose worst register clock pin exceeds
+  # 70 ps at SS is taken to read up to 55 ps at TT, and above that it gets one clone of its own master for
+  # the half of its registers farther from it, at their centre and fed from its input nets. The gate keeps
+  # its place, its net and the nearer half; its nets, like the clone's, are routed again.
+  if {$corner eq "ss" && $mode eq "func"} {
+    set gate_limit 70.0
+    set gate_entries {}
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm GCLK] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set sinks {}
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend sinks $iterm
+          set worst [expr {max($worst, [iterm_slew $iterm])}]
+        }
+      }
+      if {$worst > $gate_limit && [llength $sinks] >= 2} {
+        lappend gate_entries [list $inst $net $sinks $worst]
+      }
+    }
+    foreach entry $gate_entries {
+      lassign $entry gate net sinks worst
+      set halves [split_pins $sinks [expr {int(ceil([llength $sinks] / 2.0))}] 1000.0]
+      if {[llength $halves] != 2} {
+        error "eco: clock gate [$gate getName] split into [llength $halves] parts, not 2"
+      }
+      lassign [iterm_xy [$gate findITerm GCLK]] gate_x gate_y
+      set distances {}
+      foreach half $halves {
+        lassign [centroid $half] x y
+        lappend distances [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      }
+      set far [lindex $halves [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]]
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_slew"]
+      foreach iterm [$gate getITerms] {
+        set input_net [$iterm getNet]
+        if {$input_net ne "NULL" && [$iterm isInputSignal]} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect $input_net
+        }
+      }
+      set clone_net [new_clock_net "[$net getName]_slew"]
+      [$clone findITerm GCLK] connect $clone_net
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      lassign [centroid $far] x y
+      move_inst $clone $x $y
+      lappend split_gates [$gate getName]
+      report_line [format "ss func: clock gate %s, %d registers, worst clock pin %.1f ps, %d moved to %s at (%.1f, %.1f) um" \
+        [$gate getName] [llength $sinks] $worst [llength $far] [$clone getName] $x $y]
+    }
+    report_line "ss func: [llength $gate_entries] clock gates over [format %.0f $gate_limit] ps split, each by one clone"
+  }
 
   # Buffer the nets whose routed slew misses the cells' limits
   # The clones of a clock gate share its enable net, and a routed enable net reached 395 ps at SS
@@ -497,6 +565,9 @@ if {$step eq "repair"} {
       lappend moved $name
     }
   }
+  foreach name $split_gates {
+    puts $handle $name
+  }
   close $handle
   dict for {name state} $before {
     if {![dict exists $after $name]} {
@@ -630,7 +701,7 @@ if {$step eq "route"} {
     }
   }
   set cut [llength $cut_nets]
-  report_line "route: $pads pads and $resized other added or resized cells, $touched nets on them,\
+  report_line "route: $pads pads and $resized other added, resized or split cells, $touched nets on them,\
     $cut nets cut on their own pins and $extra listed nets unrouted"
 
   # Route the open nets in detail along their new guides, with the routing stage's settings
