@@ -510,23 +510,33 @@ proc clone_clock_gate {gate max_sinks max_span} {
   set index 0
   foreach cluster [lrange $clusters 1 end] {
     incr index
-    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
-    foreach iterm [$gate getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$iterm isInputSignal]} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect $net
-      }
-    }
-    set clone_net [new_clock_net "[$output_net getName]_clone_$index"]
-    [$clone findITerm GCLK] connect $clone_net
-    foreach iterm $cluster {
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    lassign [centroid $cluster] x y
-    move_inst $clone $x $y
+    add_gate_clone $gate clone_$index $cluster
   }
   return $index
+}
+
+# Give a clock gate a clone that drives some of its clock pins from their centre
+# The clone takes the gate's master and input nets, and it and its output net are named after the
+# gate and the gate's output net with _<suffix>. Returns the clone.
+proc add_gate_clone {gate suffix iterms} {
+  set block [ord::get_db_block]
+  set output_net [[$gate findITerm GCLK] getNet]
+  set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$suffix"]
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal]} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  set clone_net [new_clock_net "[$output_net getName]_$suffix"]
+  [$clone findITerm GCLK] connect $clone_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  lassign [centroid $iterms] x y
+  move_inst $clone $x $y
+  return $clone
 }
 
 # Put a buffer beside a clock pin, fed from the pin's present net

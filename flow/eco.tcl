@@ -230,11 +230,12 @@ if {$step eq "repair"} {
   # Release 2.0's first run missed the 60 ps limit at TT with 63.3 ps on one clone of a tag-row gate: the
   # router had chained its 14 registers on a path of about 2 kohm where gates of the same size and spread
   # beside it had 0.6 to 1 kohm, and the tree's placement estimate did not single that net out. The routed
-  # parasitics do: at SS the gate's worst pin read 80.8 ps and the next gate's 73.5 ps. Its TT-to-SS ratio,
-  # 63.3 to 80.8 ps, is the smallest among the gates, so a gate whose worst register clock pin exceeds
-  # 70 ps at SS is taken to read up to 55 ps at TT, and above that it gets one clone of its own master for
-  # the half of its registers farther from it, at their centre and fed from its input nets. The gate keeps
-  # its place, its net and the nearer half; its nets, like the clone's, are routed again.
+  # parasitics do: at SS the gate's worst pin read 80.8 ps and the next gate's 73.5 ps. Its TT slew is the
+  # largest share of its SS slew among the gates, 63.3 of 80.8 ps (0.78), since more of it comes from the
+  # wire, so a gate whose worst register clock pin reads 70 ps at SS is taken to read up to 55 ps at TT.
+  # Above that it gets one clone of its own master for the half of its registers farther from it, at
+  # their centre and fed from its input nets. The gate keeps its place, its net and the nearer half; its
+  # nets, like the clone's, are routed again.
   if {$corner eq "ss" && $mode eq "func"} {
     set gate_limit 70.0
     set gate_entries {}
@@ -271,21 +272,8 @@ if {$step eq "repair"} {
         lappend distances [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
       }
       set far [lindex $halves [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]]
-      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_slew"]
-      foreach iterm [$gate getITerms] {
-        set input_net [$iterm getNet]
-        if {$input_net ne "NULL" && [$iterm isInputSignal]} {
-          [$clone findITerm [[$iterm getMTerm] getName]] connect $input_net
-        }
-      }
-      set clone_net [new_clock_net "[$net getName]_slew"]
-      [$clone findITerm GCLK] connect $clone_net
-      foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $clone_net
-      }
+      set clone [add_gate_clone $gate slew $far]
       lassign [centroid $far] x y
-      move_inst $clone $x $y
       lappend split_gates [$gate getName]
       report_line [format "ss func: clock gate %s, %d registers, worst clock pin %.1f ps, %d moved to %s at (%.1f, %.1f) um" \
         [$gate getName] [llength $sinks] $worst [llength $far] [$clone getName] $x $y]
