@@ -10,8 +10,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/flow/views/`` from the routed database ``build/flow/final.odb``, and ``make finish`` writes the GDS as ``build/flow/final.gds``.
-In release 2.0 they come from release 2.0's layout, with the same files as in release 1.2, and the set for the top is the one that the release run, release-2.0, made.
-Release 2.0 is not signed off, because three registers miss the clock-pin slew limit (release notes, section Release 2.0), so plan a tape-out with release 1.2's views, which its last commit, e1884b0, builds, and take release 2.0's for floorplanning until it is signed off.
+In release 2.0 they come from release 2.0's layout, with the same files as in release 1.2, and the set for the top is the one that the release run, release-2.0b, made, which signed release 2.0 off (release notes, section Release 2.0).
+The first release run, release-2.0, made views of a layout that missed the clock-pin slew limit on three registers; do not use them.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +289,7 @@ Release 2.0
 -----------
 
 Release 2.0 keeps the outline, pins, budgets, clocks, supply pins and view files of release 1.2.
-It is built again from synthesis, so every figure of its layout comes from its release run, release-2.0.
+It is built again from synthesis, so every figure of its layout comes from its release run, release-2.0b.
 ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` switch as in release 1.2, now from logic in the RTL, and bit 0 of both buses stays 0.
 The block also holds spare cell clusters, which serve no function in this release, and the 16 pairs of tie cells behind ``REVISION`` (specification, section Readiness for metal-only changes).
 A later release that changes only metal layers is meant to keep every cell and its place, the pins and the outline, so your floorplan of the block stays as it is.
@@ -331,7 +331,7 @@ Figures and estimates
 
 The figures below come from the release run, release-1.1b, one ``make signoff`` of commit 9e43901 from an empty build folder: the whole sign-off command, and the project's own scripts, ``make views_check`` and ``make hold_report`` on the same finished database. A row that names another run says so.
 Release 1.2's release run, release-1.2, gave the same figures on its database within 0.7 ps of slack and skew and 6 needed hold buffers, and the section Release 1.2 gives those that the top sees (run records, Release 1.2).
-Release 2.0 is a new layout, so these figures do not describe it, and its figures come from its release run, release-2.0 (run records, Release 2.0).
+Release 2.0 is a new layout, so these figures do not describe it, and its figures come from its release run, release-2.0b (run records, Release 2.0, second release run, and the README's table of targets).
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,9 @@
 Argent-CMP release notes
 ========================
 
-Release 1.2 is the release of ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, as a routed hard block on ASAP7 at 1,125 MHz, whose AXI4-Lite slave answers SLVERR to a mistaken access.
-It is release 1.1's routed block changed by a functional ECO, and release 1.1 was the first release signed off.
-Release 2.0, the ECO-ready respin below, is built and meets every target but one, the clock-pin slew of three registers, so it is not signed off and release 1.2 stays the release.
+Release 2.0 is the release of ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, as a routed hard block on ASAP7 at 1,125 MHz, made ready for later changes on metal layers alone.
+It was signed off by its second release run, release-2.0b, after its first, release-2.0, had missed the clock-pin slew limit on three registers.
+Release 1.2, release 1.1's routed block changed by a functional ECO so that the AXI4-Lite slave answers SLVERR to a mistaken access, was the release before it; release 1.1 was the first release signed off.
 
 Release 2.0
 -----------
@@ -28,7 +28,10 @@ The patches, scripts and sign-off configuration of release 1.2's ECO are removed
 CI now runs the faults of the base configuration with the bench, and ``tests/check_spares_bad.sh`` on the placed database beside the floorplan and scan checks.
 Release 1.2 stays buildable from its last commit, e1884b0, and was not run again for release 2.0, so its weaknesses below stand as listed.
 
-The release run, release-2.0, is one ``make signoff RUN_NAME=release-2.0`` of commit 3591574, cloned afresh with an empty build folder, at 12 threads and 12 jobs, alone on the machine (run records, Release 2.0).
+The post-route ECO splits every clock gate whose routed register clock pins read above 70 ps at SS, by one more clone for the half of its registers farther from it, and routes the gate's nets again (specification, section Clock-tree budget).
+It came after the first release run, release-2.0, missed the 60 ps clock-pin slew limit at TT with 63.3 ps on three registers of one tag row, whose clone's wire the router had chained on about 2 kohm (run records, Release 2.0, second release run).
+
+The first release run, release-2.0, is one ``make signoff RUN_NAME=release-2.0`` of commit 3591574, cloned afresh with an empty build folder, at 12 threads and 12 jobs, alone on the machine (run records, Release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -46,17 +49,36 @@ The release run, release-2.0, is one ``make signoff RUN_NAME=release-2.0`` of co
    * - ``signoff run --release``
      - not taken: stopped when the command run had failed
 
+The second release run, release-2.0b, is one ``make signoff RUN_NAME=release-2.0b`` of commit a224892, cloned afresh with an empty build folder, at 12 threads and 12 jobs, then ``signoff run --release -j 12`` on the same build (run records, Release 2.0, second release run).
+Its placement, tree and routed database before the ECO are release-2.0's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - result
+   * - ECO
+     - 5 clock gates split (worst register clock pin 71.8 to 80.8 ps at SS), 39 pads and 127 other cells; one route session to 0 violations in 750 s; 0 setup, hold, slew, capacitance and fanout misses at SS and FF in both modes
+   * - ``signoff run --record``
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; clock-pin slew 48.98 ps at TT; setup +3.4 ps at SS, hold +2.2 ps (shift, SS), IR 1.77%, power 78.4 mW
+   * - ``make checks``, ``make views_check``, ``make hold_report``
+     - every own script passed (``checks: 0 of 9 failed``): ``clk_core`` skew 56.4 ps and insertion 330.9 ps at SS, ``clk_fe`` skew 44.8 ps, ``clk_cfg`` 10.0 ps after the ``clk_core`` mean, SLVT 3.20%, hold buffers 0.59%, the spare check as in release-2.0, thinnest ``s_axi_*`` output hold +16.2 ps at FF; the views check passed; ``make signoff`` exited 0
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 30 passed, ``record`` and ``rtl`` included; not applicable: frozen, antenna, rebuilt, levels
+
 Known weaknesses of 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* The clock-pin slew of three ``clk_fe`` registers of one ingress tag row, 63.3 ps at TT against 60 ps, is open (``signoff/pending``). Their clock-gate clone drives 14 registers in a long strip; the fix is a tighter clone span at the tree stage, which needs a run from the tree stage on.
+* The clock-pin slew limit is met by the ECO on the routed wires, not by the tree: the tree stage still judges its clones with placement parasitics, which did not single out the net that missed in release-2.0, and the ECO judges the gates at SS alone with a limit of 70 ps that rests on the TT-to-SS ratios of one layout.
+* The ECO's clones move half of a gate's registers earlier, which widened the ``clk_fe`` skew from 38.3 to 44.8 ps, and the shift mode's worst hold at SS moved from +4.4 ps (``fe_tag[14]``) to +2.2 ps (``scan_in[0]``) for a reason not looked into.
 * The spare check fails on a spare gate whose inputs leave its tie net, so the first metal-only change has to tell the check which spares it uses.
 * A spare flop keeps the domain of most of the 16 registers nearest its cluster, so near the edge of a domain the nearest flop of that domain can lie more than 25 um away.
 * The spare check is seen failing on bad copies of the placed database only. On the final database it runs in ``make checks``, outside CI.
 * The spare flops cost clock power with no function until a change uses them (section Readiness for metal-only changes of the specification).
 * The views stage reads the constraints before the parasitics, as the ECO did before release 2.0, so the port budgets of its timing sessions may take another reference register than the signoff command. The views check holds the model's port slacks to the block's own, as before.
 * The tree and repair stages time the port budgets with estimated parasitics, and only the ECO stage now times them as the signoff command does.
-* The supply connection of the ``dont_touch`` cells and the ECO's new reading order were first built in the release run itself, not in a development run before it (run records, Release 2.0).
+* The supply connection of the ``dont_touch`` cells and the ECO's new reading order were first built in release-2.0 itself, not in a development run before it (run records, Release 2.0).
+* The ECO's gate split was tried on a copy of release-2.0's build folder (dev-2.0b) before release-2.0b; no development run built it from synthesis.
 
 Release 1.2
 -----------

@@ -378,6 +378,8 @@ Each clock gate is cloned so that no gate drives more than 16 registers or a clu
 The gates have a branch of the tree of their own, beside the branch of the free registers.
 A gated register sits behind a leaf buffer and a gate where a free one sits behind a leaf buffer alone, and the gated branch has fewer H-tree stages, since it has far fewer sinks, which makes up for the gate.
 The tree builder is held to 45 ps of slew on the wires that it buffers, and its sink clusters hold at most 12 pins within 25 um.
+The 60 ps limit on register clock-pin slew is met on the routed wires, not on the estimate: the post-route ECO splits every gate whose worst register clock pin reads more than 70 ps at SS with the routed parasitics, by one more clone for the half of its registers farther from it.
+The 70 ps at SS stands for 55 ps at TT, since a gate's slew at TT has been at most 0.78 of its slew at SS, and the wire of a gate's net can route far longer than its placement suggests: in release 2.0's first layout one clone's registers were chained on 2.0 kohm where gates beside it had 0.6 to 1.0 kohm.
 
 .. list-table::
    :header-rows: 1

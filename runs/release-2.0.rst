@@ -96,6 +96,7 @@ The tree stage had reported the ``clk_fe`` register pins at 68.3 ps with placeme
 The cause is the gate clones' span: a clone serves up to 16 registers within 40 um, and a tag row's registers lie in a long strip.
 The fix belongs to the tree stage, a tighter span or a second clone for such rows, and needs a run from the tree stage on, about 2 h 40 min with the sign-off, which did not fit before the release had to be recorded.
 The miss stands in ``signoff/pending`` with its best figure and cause.
+The fix that was made in the end is in the ECO stage, not the tree stage, since a closer look found the cause in the routed wire of that one net (run records, Release 2.0, second release run).
 
 Figures beside release 1.2
 --------------------------
