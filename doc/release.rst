@@ -70,6 +70,7 @@ Known weaknesses of 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * The clock-pin slew limit is met by the ECO on the routed wires, not by the tree: the tree stage still judges its clones with placement parasitics, which did not single out the net that missed in release-2.0, and the ECO judges the gates at SS alone with a limit of 70 ps that rests on the TT-to-SS ratios of one layout.
+* The ECO splits clock gates only; a clock buffer's leaf net that the router stretches is not split (the worst read 50.3 ps at TT in release-2.0).
 * The ECO's clones move half of a gate's registers earlier, which widened the ``clk_fe`` skew from 38.3 to 44.8 ps, and the shift mode's worst hold at SS moved from +4.4 ps (``fe_tag[14]``) to +2.2 ps (``scan_in[0]``) for a reason not looked into.
 * The spare check fails on a spare gate whose inputs leave its tie net, so the first metal-only change has to tell the check which spares it uses.
 * A spare flop keeps the domain of most of the 16 registers nearest its cluster, so near the edge of a domain the nearest flop of that domain can lie more than 25 um away.

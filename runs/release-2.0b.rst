@@ -18,7 +18,7 @@ So the miss is a property of the routed wire, and a fix judged with placement pa
 
 The routed parasitics do single it out.
 A session at SS with the ECO's own parasitics of release-2.0's ``route.odb`` read the gate's worst register clock pin at 80.8 ps, the next four gates at 71.8 to 73.5 ps and every other gate at 69.9 ps or less.
-The net's ratio of TT to SS slew, 63.3 to 80.8 ps (0.78), is the highest among the gates, since its slew comes more from the wire and less from the gate; the four next gates read about 50 ps at TT (0.68).
+The net's ratio of TT to SS slew, 63.3 to 80.8 ps (0.78), is the highest among the gates, since its slew comes more from the wire and less from the gate; two of the next four, tag rows 36 and 32, read 50.1 and 49.4 ps at TT (0.68).
 
 The tree-stage trial, rejected
 ------------------------------
@@ -26,7 +26,7 @@ The tree-stage trial, rejected
 The first fix split, right after the tree was built, every clock gate whose registers' estimated slew exceeded 55 ps, each by a clone for half its registers.
 It split 185 gates (clones included) and brought the estimated worst register pin from 71.1 to 55.8 ps, but the extra clock-gate inputs on the tree's leaves made ``clk_core`` later: 352.0 ps latest against the tree gate's 350.4 ps, with a spread of 53.0 ps against 43.0 in release-2.0.
 The tree gate rejected the tree, as it should, and the trial was not committed.
-It also showed that splitting halves a gate's load without halving its slew, because most of the slew at a tag-row register is the gate's own output slew.
+It also suggested that splitting halves a gate's load without halving its estimated slew, since most of that estimate at a tag-row register is the gate's own output slew.
 
 The fix: the ECO splits the gates that the routed wires show near the limit
 ---------------------------------------------------------------------------
@@ -51,7 +51,7 @@ The repair session split five gates::
     ss func: clock gate u_ingress.g_tag_row\[32\].u_row_gate.u_icg_clone_1, 14 registers, worst clock pin 80.8 ps, 7 moved to u_ingress.g_tag_row\[32\].u_row_gate.u_icg_clone_1_slew at (63.2, 99.1) um
     ss func: 5 clock gates over 70 ps split, each by one clone
 
-The clones were legalized within 2.2 um of those points.
+The clones were legalized within 3.3 um (Manhattan) of those points.
 The ECO then added the same 39 pads and 88 wide-net buffers as release-2.0's, its route session opened 240 nets and 36 nets cut on their own pins and routed them to 0 violations in 662 s, and its timing sessions found 0 setup, hold, slew, capacitance and fanout misses at SS and FF in both modes.
 
 ``signoff run --only clocks,timing`` on the finished database passed every item of both groups but one::
@@ -70,7 +70,7 @@ The release run
 Commit a224892 was cloned afresh beside the project's checkout with an empty build folder, and ``make signoff RUN_NAME=release-2.0b`` ran once at 12 threads and 12 jobs, from 16:02 to 18:23 (UTC).
 The run script then ran ``signoff run signoff/argent_cmp.toml --release -j 12`` on the same build.
 Commit a224892 differs from the commits of the trial only in that the ECO and the tree stage make their clones with one shared procedure; the tree stage of the release run wrote a ``cts_tree.odb`` the same byte for byte as release-2.0's, as a trial of that procedure had before.
-Two earlier starts of this run, at 6861f8c and dbba781, were stopped in placement and routing: the first because ``signoff/pending`` still held the row that the trial had shown to be void, the second to put in the shared procedure.
+Two earlier starts of this run, at 6861f8c and dbba781, were stopped, the first in routing because ``signoff/pending`` still held the row that the trial had shown to be void, the second in placement to put in the shared procedure.
 CI ran beside the release run from a fresh clone of a224892 with an empty home, from 16:03 to 16:25, during synthesis and placement; nothing else ran but reads of the logs.
 From 18:32 to 19:04, during the ``--release`` run, a second ``make signoff`` ran in the release clone, started by mistake by a shell command whose backquotes were taken as a command.
 It found every stage up to date, started a ``signoff run --record`` into the clone's build folder and was stopped before that run ended.
@@ -180,3 +180,5 @@ What stays open
 
 Nothing of release 2.0's targets is open; ``signoff/pending`` is empty.
 The ECO's split limit of 70 ps at SS rests on the TT-to-SS ratios of one layout, and the gates are judged at SS alone, so a later layout whose wire makes a larger share of a gate's slew could pass the ECO and still come near the TT limit; the tree stage still judges the clones with placement parasitics, which did not single out the routed miss.
+The ECO splits clock gates only: a clock buffer's leaf net that the router stretched would not be split, and the worst such net read 50.3 ps at TT in release-2.0.
+CI passed from a fresh clone of a224892 with an empty home, 12 passed and 0 failed in 1,299 s, beside the release run.

@@ -28,6 +28,7 @@ The known weaknesses of each release are listed in the release notes.
 ## Targets and results
 
 Figures come from the release run `release-2.0b`: `make signoff RUN_NAME=release-2.0b` of commit `a224892` at 12 threads and 12 jobs in a fresh clone with an empty build folder, where a row names no other run.
+The commits after `a224892` change documents and run records only, so `make signoff` on main builds the same block.
 Release 1.2's figure from its release run `release-1.2` stands beside each where it is known.
 
 | target | limit | release-2.0b | release-1.2 |
