@@ -115,3 +115,5 @@ ci:
 
 include scripts/checks.mk
 include flow/backend.mk
+include eco/metal.mk
+include eco/source.mk

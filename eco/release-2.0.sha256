@@ -1,0 +1,1 @@
+fba59be766ae3a19de2068d66cc27a39cdebfdeb87a0e06df5fb8900be6b78e9
