@@ -8,8 +8,9 @@ METAL_VIEWS := $(METAL)/views
 METAL_NET_LIST := eco/net_list.txt
 TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-.PHONY: metal_layers metal_edit metal_route metal_finish metal_views metal_base_check
+.PHONY: metal_layers metal_proof metal_edit metal_route metal_finish metal_views metal_base_check
 metal_layers: $(METAL)/reports/net_layers.txt
+metal_proof: $(METAL)/reports/tap_proof.txt
 metal_edit: $(METAL)/metal_edit.odb
 metal_route: $(METAL)/metal_route.odb
 metal_finish: $(METAL)/final.gds $(METAL)/reports/final.png $(METAL)/reports/metal_wiring.png
@@ -46,8 +47,14 @@ $(METAL)/reports/net_layers.txt: $(METAL)/layers.inputs
 	@! grep -q 'V5 or above' $@.new || { echo "metal_layers: a listed net is wired on V5 or above"; exit 1; }
 	mv $@.new $@
 
+# Prove the tapped nets on release 2.0's netlist
+$(METAL)/reports/tap_proof.txt: $(FLOW)/final.v eco/tap_proof.py | $(LIBS)
+	@mkdir -p $(@D)
+	python3 eco/tap_proof.py $(FLOW)/final.v $(FLOW)/lib > $@.new; status=$$?; cat $@.new; \
+	[ $$status -eq 0 ] && mv $@.new $@
+
 # Edit a copy of release 2.0's database by the net list
-$(METAL)/edit.inputs: FORCE $(FLOW)/final.odb $(METAL)/reports/net_layers.txt
+$(METAL)/edit.inputs: FORCE $(FLOW)/final.odb $(METAL)/reports/net_layers.txt $(METAL)/reports/tap_proof.txt
 	@mkdir -p $(METAL)/logs
 	$(call stamp,$(FLOW)/final.odb $(METAL_NET_LIST) eco/metal_edit.tcl,)
 
