@@ -119,7 +119,7 @@ signoff: finish
 	  echo "signoff: the rebuilt release 2.0 differs from its committed checksum, so it is signed off as well"; \
 	  $(MAKE) --no-print-directory signoff_base SIGNOFF_RECORD= || status=1; \
 	fi; \
-	$(MAKE) --no-print-directory metal_finish metal_views || exit 1; \
+	$(MAKE) --no-print-directory metal_synth metal_finish metal_views || exit 1; \
 	signoff run signoff/argent_cmp_eco.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(METAL)/logs/signoff.log || status=1; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(METAL)/logs/signoff.log || { echo "signoff: no passing or open verdict"; status=1; }; \
 	mkdir -p $(METAL)/checks; \

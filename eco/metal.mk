@@ -18,11 +18,6 @@ metal_views: $(METAL_VIEWS)/argent_cmp_ss.lib $(METAL_VIEWS)/argent_cmp_ff.lib $
   $(METAL_VIEWS)/argent_cmp_shift.sdc $(METAL_VIEWS)/argent_cmp.lef $(METAL_VIEWS)/argent_cmp.v \
   $(METAL_VIEWS)/argent_cmp_ss.spef $(METAL_VIEWS)/argent_cmp_ff.spef
 
-# Run-time Liberty copies of the base flow
-$(METAL)/lib: | $(LIBS)
-	@mkdir -p $(METAL)
-	ln -sfn ../flow/lib $@
-
 # Compare the start with release 2.0's committed checksum
 metal_base_check: $(FLOW)/final.odb
 	@sha256sum $(FLOW)/final.odb | cut -d' ' -f1 > $(FLOW)/final.odb.sha256
