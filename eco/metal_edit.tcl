@@ -105,6 +105,19 @@ foreach move $moved {
     incr errors
   }
 }
+
+# A net record can move a pin again after its cell's record, so every cell record is checked last.
+foreach record $spares {
+  set inst_name [lindex $record 0]
+  foreach assignment [lrange $record 1 end] {
+    lassign [split $assignment =] pin target
+    set final [net_name [find_iterm $inst_name/$pin]]
+    if {$final ne $target} {
+      puts "metal_edit: ERROR $inst_name/$pin ends on $final, but its record says $target"
+      incr errors
+    }
+  }
+}
 foreach record $net_records {
   lassign $record name change pin
   if {$change eq "new"} continue

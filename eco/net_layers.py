@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Routing layers of nets in a DEF
-# Usage: net_layers.py DEF TECH_LEF NET... ; prints one row a net and fails on a net that is missing or unrouted.
+# Usage: net_layers.py DEF TECH_LEF NET... ; prints one row a net and fails on a net that is missing, unrouted
+# or wired on V5 or above.
 import re
 import sys
 
@@ -23,7 +24,7 @@ def main():
     cuts = via_cuts(text, open(lef_path).read())
     section = text[text.index('\nNETS '):text.index('\nEND NETS')]
     order = {f'M{i}': 2 * i for i in range(1, 10)} | {f'V{i}': 2 * i + 1 for i in range(1, 10)}
-    failed = 0
+    problems = []
     print(f'{"net":40s} {"pins":>4s} {"length_um":>9s}  layers')
     for net in nets:
         escaped = net.replace('[', r'\[').replace(']', r'\]')
@@ -32,7 +33,7 @@ def main():
             match = re.search(r'\n    - ' + re.escape(net) + r' (.*?);\n', section, re.S)
         if not match:
             print(f'{net:40s} missing from the DEF')
-            failed = 1
+            problems.append(f'{net} is missing from the DEF')
             continue
         body = match.group(1)
         pins = len(re.findall(r'\( \S+ \S+ \)', body.split('+')[0]))
@@ -50,11 +51,18 @@ def main():
                 length += abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))
         if not layers:
             print(f'{net:40s} {pins:4d} {"-":>9s}  {"no wire, one pin" if pins < 2 else "unrouted"}')
-            failed = failed or pins >= 2
+            if pins >= 2:
+                problems.append(f'{net} has {pins} pins and no wire')
             continue
         upper = sorted(layer for layer in layers if order.get(layer, 99) >= order['V5'])
         listed = ' '.join(sorted(layers, key=lambda layer: order.get(layer, 99)))
         print(f'{net:40s} {pins:4d} {length / 1000:9.1f}  {listed}{"  (V5 or above: " + " ".join(upper) + ")" if upper else ""}')
-    sys.exit(failed)
+        if upper:
+            problems.append(f'{net} is wired on V5 or above ({" ".join(upper)})')
+
+    # Name each failure where make shows it, since the table goes to a file
+    for problem in problems:
+        print(f'net_layers: FAIL {problem}', file=sys.stderr)
+    sys.exit(1 if problems else 0)
 
 main()
