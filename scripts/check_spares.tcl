@@ -9,6 +9,14 @@ set place_def build/flow/place.def
 if {[info exists ::env(SPARE_PLACE_DEF)]} {
   set place_def $::env(SPARE_PLACE_DEF)
 }
+set net_list_file ""
+if {[info exists ::env(SPARE_NET_LIST)]} {
+  set net_list_file $::env(SPARE_NET_LIST)
+}
+set revision_text 0x0200
+if {[info exists ::env(SPARE_REVISION)] && $::env(SPARE_REVISION) ne ""} {
+  set revision_text $::env(SPARE_REVISION)
+}
 set checks_dir build/checks
 if {[info exists ::env(CHECKS_DIR)]} {
   set checks_dir $::env(CHECKS_DIR)
@@ -17,6 +25,8 @@ file mkdir $checks_dir
 set report_file $checks_dir/spares.rpt
 set report [open $report_file w]
 puts $report "Spare cells and revision pairs of $check_odb against $place_def, written by scripts/check_spares.tcl"
+puts $report "Database $check_odb, no netlist (the database's own connections), no parasitics"
+puts $report "Net list of the change: [expr {$net_list_file eq "" ? "none, so every spare must sit on its tie" : $net_list_file}]"
 
 set distance_limit 25.0
 set area_limit 2.0
@@ -75,11 +85,68 @@ proc plain {name} {
 }
 
 # Check the inputs
-foreach file [list $check_odb $place_def] {
+foreach file [concat [list $check_odb $place_def] [expr {$net_list_file eq "" ? {} : [list $net_list_file]}]] {
   if {![file exists $file]} {
     miss input "$file does not exist"
     finish
   }
+}
+if {![regexp {^(0[xX][0-9a-fA-F]{1,4}|0|[1-9][0-9]*)$} $revision_text] || $revision_text > 0xFFFF} {
+  miss input "SPARE_REVISION '$revision_text' is not a 16-bit value"
+  finish
+}
+set expected_revision [expr {$revision_text + 0}]
+
+# Read the net list of the change
+# A pin listed as '-' is open: on no net, or on a net with no other pin. Names are compared without
+# the database's escapes, so u_csr.g_revision[0].u_high matches u_csr.g_revision\[0\].u_high.
+set listed_spares [dict create]
+set listed_ties [dict create]
+set net_records {}
+if {$net_list_file ne ""} {
+  note "reading $net_list_file"
+  set handle [open $net_list_file]
+  set line_number 0
+  while {[gets $handle line] >= 0} {
+    incr line_number
+    set fields [regexp -all -inline {\S+} [regsub {#.*$} $line {}]]
+    if {![llength $fields]} {
+      continue
+    }
+    set where "$net_list_file line $line_number"
+    lassign $fields kind name
+    if {$kind in {spare tie} && [llength $fields] >= 3} {
+      set pins [dict create]
+      foreach field [lrange $fields 2 end] {
+        if {![regexp {^([A-Za-z][A-Za-z0-9_]*)=(\S+)$} $field -> pin net] || [dict exists $pins $pin]} {
+          miss net_list "unread or repeated pin '$field' in $where"
+          continue
+        }
+        dict set pins $pin [plain $net]
+      }
+      set table [expr {$kind eq "spare" ? "listed_spares" : "listed_ties"}]
+      if {[dict exists [set $table] [plain $name]]} {
+        miss net_list "[plain $name] is listed twice, again in $where"
+      } elseif {$kind eq "tie" && [dict size $pins] != 1} {
+        miss net_list "a tie record names one pin, not [dict size $pins], in $where"
+      } else {
+        dict set $table [plain $name] $pins
+      }
+    } elseif {$kind eq "net" && [llength $fields] == 3 && [lindex $fields 2] eq "new"} {
+      lappend net_records [list [plain $name] new {} {}]
+    } elseif {$kind eq "net" && [llength $fields] == 4 && [lindex $fields 2] in {gains loses}
+              && [regexp {^(.+)/([^/]+)$} [plain [lindex $fields 3]] -> inst_name pin]} {
+      lappend net_records [list [plain $name] [lindex $fields 2] $inst_name $pin]
+    } else {
+      miss net_list "unread record in $where: [string trim $line]"
+    }
+  }
+  close $handle
+  if {![dict size $listed_spares] && ![dict size $listed_ties] && ![llength $net_records]} {
+    miss net_list "$net_list_file holds no record"
+    finish
+  }
+  note "[dict size $listed_spares] spare cells, [dict size $listed_ties] revision ties and [llength $net_records] net records listed"
 }
 
 # Read the spare and revision cells of place.def
@@ -250,6 +317,62 @@ proc loads_of {net except} {
   return $loads
 }
 
+# Name the net on a pin, or say that the pin is open
+proc pin_text {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "no net"
+  }
+  if {![llength [loads_of $net $iterm]]} {
+    return "[plain [$net getName]] (no other pin)"
+  }
+  return [plain [$net getName]]
+}
+
+# Find an instance or net by its name as the net list writes it
+proc find_named {kind name} {
+  global block
+  set found [$block find$kind $name]
+  if {$found eq "NULL"} {
+    set found [$block find$kind [string map {[ \\[ ] \\]} $name]]
+  }
+  return $found
+}
+
+# Compare every signal pin of a listed cell with the net list
+# Returns the pins that sit, as listed, on the given tie net.
+proc compare_pins {item name inst pins tie_net} {
+  set on_tie {}
+  set seen {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$mterm getName]
+    lappend seen $pin
+    set net [$iterm getNet]
+    set now [expr {$net eq "NULL" ? "-" : [plain [$net getName]]}]
+    set open [expr {$net eq "NULL" || ![llength [loads_of $net $iterm]]}]
+    if {![dict exists $pins $pin]} {
+      miss $item "$name/$pin is on [pin_text $iterm], and the net list gives no net for it"
+      continue
+    }
+    set listed [dict get $pins $pin]
+    if {$listed ne $now && !($listed eq "-" && $open)} {
+      miss $item "$name/$pin is on [pin_text $iterm], listed on $listed"
+    } elseif {$net ne "NULL" && $net eq $tie_net} {
+      lappend on_tie $iterm
+    }
+  }
+  foreach pin [dict keys $pins] {
+    if {$pin ni $seen} {
+      miss net_list "$name has no signal pin $pin"
+    }
+  }
+  return $on_tie
+}
+
 # Trace a clock net back through buffers, inverters and clock gates to its domain's mux
 proc clock_domain {net} {
   global domain_muxes
@@ -352,6 +475,8 @@ note "$chains scan chains traced, [dict size $chain_of] flops in them"
 set flop_rows {}
 set cluster_rows {}
 set full_clusters {}
+set used_clusters {}
+set listed_seen [dict create]
 set spare_area 0.0
 set type_counts [dict create]
 foreach cluster $clusters {
@@ -370,6 +495,7 @@ foreach cluster $clusters {
   }
 
   # Tie, gates and flops
+  # A cell that the net list names is held to its record instead of its tie.
   set tie_pins {}
   set domains {}
   dict for {cell inst} $cells {
@@ -380,7 +506,17 @@ foreach cluster $clusters {
     } elseif {!$flop && ![$inst isDoNotTouch]} {
       miss dont_touch "$name has no dont_touch"
     }
-    if {$cell eq "tie"} {
+    set listed [dict exists $listed_spares $name]
+    if {$listed} {
+      dict set listed_seen $name 1
+      if {$cluster ni $used_clusters} {
+        lappend used_clusters $cluster
+      }
+      lappend tie_pins {*}[compare_pins listed_pin $name $inst [dict get $listed_spares $name] $low]
+      if {!$flop} {
+        continue
+      }
+    } elseif {$cell eq "tie"} {
       set net [pin_net $inst L]
       if {$net eq "NULL" || $net ne $low} {
         miss tie_net "$name/L is on [expr {$net eq "NULL" ? "no net" : [plain [$net getName]]}], not $low_name"
@@ -391,9 +527,9 @@ foreach cluster $clusters {
     }
     if {$flop} {
       set data_net [pin_net $inst D]
-      if {$data_net eq "NULL" || $data_net ne $low} {
+      if {!$listed && ($data_net eq "NULL" || $data_net ne $low)} {
         miss flop_data "$name/D is not on $low_name"
-      } else {
+      } elseif {!$listed} {
         lappend tie_pins [$inst findITerm D]
       }
       set clock_net [pin_net $inst CLK]
@@ -408,6 +544,30 @@ foreach cluster $clusters {
       set chain [expr {[dict exists $chain_of $inst] ? [dict get $chain_of $inst] : "none"}]
       if {$chain eq "none"} {
         miss flop_chain "$name is in no scan chain"
+      }
+
+      # Hold an unlisted flop's output to its one scan successor
+      if {$net_list_file ne "" && !$listed} {
+        set output [$inst findITerm QN]
+        set loads {}
+        set scan_load 0
+        if {[$output getNet] ne "NULL"} {
+          foreach iterm [[$output getNet] getITerms] {
+            if {$iterm eq $output} {
+              continue
+            }
+            set load "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+            lappend loads "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+            set scan_load [regexp {^(SDFH\S*/SI|DLL\S*/D|(BUF|HB)\S*/A)$} $load]
+          }
+          foreach bterm [[$output getNet] getBTerms] {
+            lappend loads [$bterm getName]
+            set scan_load [string match scan_out* [$bterm getName]]
+          }
+        }
+        if {[llength $loads] != 1 || !$scan_load} {
+          miss flop_output "$name/QN drives [llength $loads] pins ([join [lrange $loads 0 2] {, }]), not one scan successor"
+        }
       }
       lappend flop_rows [list $name $domain $chain]
       continue
@@ -440,7 +600,7 @@ foreach cluster $clusters {
   }
 
   # Centre of a full cluster
-  if {[dict size $cells] == [dict size $cell_masters]} {
+  if {[dict size $cells] == [dict size $cell_masters] && $cluster ni $used_clusters} {
     set sum_x 0.0
     set sum_y 0.0
     dict for {cell inst} $cells {
@@ -452,12 +612,23 @@ foreach cluster $clusters {
     set centre_y [expr {$sum_y / [dict size $cells] / $dbu}]
     lappend full_clusters $centre_x $centre_y
     lappend cluster_rows [format "%-8d %9.2f %9.2f  %s" $cluster $centre_x $centre_y [join [lsort -unique $domains] {, }]]
+  } elseif {$cluster in $used_clusters} {
+    lappend cluster_rows [format "%-8d %9s %9s  %s" $cluster used - [join [lsort -unique $domains] {, }]]
   } else {
     lappend cluster_rows [format "%-8d %9s %9s  %s" $cluster incomplete - [join [lsort -unique $domains] {, }]]
   }
 }
 set full_count [expr {[llength $full_clusters] / 2}]
 note "$full_count full clusters of [llength $clusters], each with its centre and flop domains in $report_file"
+if {$net_list_file ne ""} {
+  note "clusters used by the change: [expr {[llength $used_clusters] ? [join [lsort -integer $used_clusters] {, }] : "none"}]; the others stay full unless a cell is missing"
+}
+dict for {name pins} $listed_spares {
+  if {![dict exists $listed_seen $name]
+      && !([regexp {^spare_(\d+)_([a-z]+\d*)$} $name -> cluster cell] && [dict exists $cell_masters $cell] && $cluster in $clusters)} {
+    miss net_list "$name is listed but is no spare cell of $check_odb"
+  }
+}
 detail ""
 detail [format "%-8s %9s %9s  %s" cluster x_um y_um "flop domains"]
 foreach row $cluster_rows {
@@ -560,13 +731,19 @@ proc farthest_point {bands centres dbu} {
   }
   return [list $worst {*}$worst_point]
 }
+# A change that uses spares empties their clusters, so with a net list the distance is reported only.
 if {$full_count} {
   lassign [farthest_point $bands $full_clusters $dbu] farthest far_x far_y
   set distance_text [format "%.2f um at (%.2f %.2f), limit %.0f um" $farthest $far_x $far_y $distance_limit]
+  if {$net_list_file ne ""} {
+    append distance_text ", reported without a verdict since the change uses spare cells"
+  }
   note "largest Manhattan distance from the standard-cell area to a full cluster: $distance_text"
-  if {$farthest > $distance_limit} {
+  if {$farthest > $distance_limit && $net_list_file eq ""} {
     miss distance "the standard-cell area at ([format "%.2f %.2f" $far_x $far_y]) is [format %.2f $farthest] um from the nearest full cluster, over $distance_limit um"
   }
+} elseif {$net_list_file ne ""} {
+  note "no cluster stays full, reported without a verdict since the change uses spare cells"
 } else {
   miss distance "no full cluster"
 }
@@ -606,7 +783,9 @@ for {set bit 0} {$bit < 16} {incr bit} {
   }
   lassign $centres high_x high_y low_x low_y
   set distance [expr {abs($high_x - $low_x) + abs($high_y - $low_y)}]
-  if {$distance > $pair_limit} {
+  if {$distance > $pair_limit && $net_list_file ne ""} {
+    note [format "bit %d: its tie cells are %.2f um apart, over %.0f um, reported without a verdict with a net list" $bit $distance $pair_limit]
+  } elseif {$distance > $pair_limit} {
     miss pair_distance [format "bit %d: its tie cells are %.2f um apart, over %.0f um" $bit $distance $pair_limit]
   }
   if {[llength $driving] != 2} {
@@ -625,9 +804,48 @@ for {set bit 0} {$bit < 16} {incr bit} {
     [plain [[dict get $revision_insts $bit $partner] getName]] [expr {$side eq "high"}] $distance]
 }
 if {$value_known} {
-  note [format "revision value read from the tie cells: 0x%04X" $value]
+  note [format "revision value read from the tie cells: 0x%04X, expected 0x%04X" $value $expected_revision]
+  if {$value != $expected_revision} {
+    miss revision [format "the tie cells give 0x%04X, not the expected 0x%04X" $value $expected_revision]
+  }
 } else {
   note "revision value read from the tie cells: unknown, since a bit has no single driver"
+  miss revision [format "the value cannot be read, so it cannot be the expected 0x%04X" $expected_revision]
+}
+
+# Compare the listed revision ties with the net list
+dict for {name pins} $listed_ties {
+  if {![regexp {^u_csr\.g_revision\[(\d+)\]\.u_(high|low)$} $name -> bit side] || $bit > 15} {
+    miss net_list "$name is listed as a tie but is no revision cell"
+  } elseif {[dict exists $revision_insts $bit $side]} {
+    compare_pins revision_tie $name [dict get $revision_insts $bit $side] $pins NULL
+  }
+}
+
+# Compare the net records with the database
+foreach record $net_records {
+  lassign $record net_name kind inst_name pin
+  if {$kind eq "new"} {
+    if {[find_named Net $net_name] eq "NULL"} {
+      miss net_record "the new net $net_name is not in $check_odb"
+    }
+    continue
+  }
+  set inst [find_named Inst $inst_name]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+  if {$iterm eq "NULL"} {
+    miss net_record "$inst_name/$pin, which $net_name $kind in the net list, is not in $check_odb"
+    continue
+  }
+  set on [expr {[$iterm getNet] ne "NULL" && [plain [[$iterm getNet] getName]] eq $net_name}]
+  if {$kind eq "gains" && !$on} {
+    miss net_record "$net_name gains $inst_name/$pin in the net list, but the pin is on [pin_text $iterm]"
+  } elseif {$kind eq "loses" && $on} {
+    miss net_record "$net_name loses $inst_name/$pin in the net list, but the pin is still on it"
+  }
+}
+if {$net_list_file ne ""} {
+  note "[dict size $listed_spares] listed spare cells, [dict size $listed_ties] listed revision ties and [llength $net_records] net records compared with $check_odb"
 }
 
 # Clock power of the spare flops at TT
