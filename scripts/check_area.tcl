@@ -78,6 +78,7 @@ lappend results [list aspect_ratio [expr {abs($aspect - $aspect_target) <= $aspe
     $die_width $die_height $aspect $aspect_target $aspect_tolerance]]
 set report [open $report_file w]
 puts $report "Starting utilization and die shape of $check_odb, written by scripts/check_area.tcl"
+puts $report "Database $check_odb, no netlist (the database's own connections), no parasitics"
 set failures 0
 foreach result $results {
   lassign $result item ok detail

@@ -187,7 +187,7 @@ if {[llength $limit_lines] == 0} {
 # Write the report
 set report [open $report_file w]
 puts $report "Clocks of $check_odb, mode $check_mode, corner $check_corner, written by scripts/check_clocks.tcl"
-puts $report "Parasitics $parasitics"
+puts $report "Database $check_odb, no netlist (the database's own connections), parasitics $parasitics"
 set failures 0
 foreach entry $results {
   lassign $entry item ok detail

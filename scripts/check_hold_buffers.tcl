@@ -303,7 +303,8 @@ puts "$tag $needed_verdict needed_hold_buffer_area: $needed_detail"
 set ok [expr {$all_ok && $needed_ok && $spare_ok}]
 set report [open $report_file w]
 puts $report "Hold buffers of $check_odb, mode $check_mode, corner $check_corner, written by scripts/check_hold_buffers.tcl"
-puts $report "Parasitics $parasitics; each buffer is classed by the pin that its chain pads, the driver in front of it and the worst hold path to that pin"
+puts $report "Database $check_odb, no netlist (the database's own connections), parasitics $parasitics"
+puts $report "Each buffer is classed by the pin that its chain pads, the driver in front of it and the worst hold path to that pin"
 puts $report "A chain is needed where the hold slack at its padded pin less its own delay, first buffer input to last buffer output, is negative at either edge."
 puts $report "The delay is the one timed with the chain in place, so the driver's lighter load and faster slew without the chain are left out."
 puts $report [format "%-20s %8s %10s %8s %10s %14s" class buffers area_um2 needed needed_um2 worst_slack_ps]

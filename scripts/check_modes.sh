@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # Run a timing check in every mode and corner
 # Usage: scripts/check_modes.sh clocks|hold_buffers [ODB]; the default database is build/flow/final.odb.
-# CHECKS_DIR sets the output folder (default build/checks), CHECK_SDC_DIR the constraints folder.
+# CHECKS_DIR sets the output folder (default build/checks), CHECK_SDC_DIR the constraints folder, and
+# CHECK_SPEF_DIR a folder of SS.spef and FF.spef to read instead of extracting the routed wires.
 
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 check=${1:?usage: scripts/check_modes.sh clocks|hold_buffers [ODB]}
 odb=${2:-build/flow/final.odb}
 checks=${CHECKS_DIR:-build/checks}
+spef_dir=${CHECK_SPEF_DIR:-}
 mkdir -p "$checks/logs"
 summary=$checks/$check.rpt
 case $check in
@@ -21,13 +23,17 @@ esac
 failed=0
 {
   echo "$check of $odb in every mode and corner, written by scripts/check_modes.sh"
+  echo "Database $odb, no netlist (the database's own connections), parasitics" \
+    "$([[ -n $spef_dir ]] && echo "$spef_dir/SS.spef and $spef_dir/FF.spef" || echo "extracted from the routed wires in each session")"
 } > "$summary"
 declare -A pids
 for mode in func shift; do
   for corner in ss ff; do
     rm -f "$checks/${prefix}_${mode}_$corner.rpt"
     echo "check_modes: $check, mode $mode, corner $corner started"
-    CHECK_ODB=$odb CHECK_MODE=$mode CHECK_CORNER=$corner CHECKS_DIR=$checks \
+    spef=
+    [[ -n $spef_dir ]] && spef=$spef_dir/${corner^^}.spef
+    env CHECK_ODB="$odb" CHECK_MODE=$mode CHECK_CORNER=$corner CHECKS_DIR="$checks" ${spef:+CHECK_SPEF="$spef"} \
       timeout 3600 openroad -no_init -no_splash -exit scripts/check_$check.tcl > "$checks/logs/${check}_${mode}_$corner.log" 2>&1 &
     pids[$mode,$corner]=$!
   done

@@ -61,6 +61,7 @@ puts "$check_name: $corner_tag: $unannotated drivers of the design unannotated, 
 # Write the hold and setup slack of every output in ps
 # A tied output has no path and is written as untimed.
 set handle [open $report_file w]
+puts $handle "# Database $check_odb, no netlist (the database's own connections), parasitics $spef_file"
 set timed 0
 set thinnest ""
 foreach name $ports {

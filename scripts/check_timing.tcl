@@ -20,9 +20,13 @@ foreach net [$block getNets] {
 }
 
 # Annotate the parasitics: a given SPEF, an extraction of the routed wires, or placement estimates
+# A given SPEF older than the database was extracted from an earlier database.
 if {[info exists ::env(CHECK_SPEF)]} {
   if {![file exists $::env(CHECK_SPEF)]} {
     check_abort "$::env(CHECK_SPEF) does not exist"
+  }
+  if {[file mtime $::env(CHECK_SPEF)] < [file mtime $check_odb]} {
+    check_abort "$::env(CHECK_SPEF) is older than $check_odb"
   }
   read_spef $::env(CHECK_SPEF)
   set parasitics "SPEF $::env(CHECK_SPEF)"

@@ -69,6 +69,7 @@ set verdict [expr {$ok ? "PASS" : "FAIL"}]
 puts "$check_name: $verdict slvt_share: $detail"
 set report [open $report_file w]
 puts $report "Threshold flavours of $check_odb, written by scripts/check_vt.tcl"
+puts $report "Database $check_odb, no netlist (the database's own connections), no parasitics"
 puts $report $spare_detail
 puts $report "$verdict slvt_share: $detail"
 close $report

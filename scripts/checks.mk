@@ -14,11 +14,17 @@ HOLD_RUN ?= $(RUN_NAME)
 FOURSTATE_ROOT ?= .
 FOURSTATE_NETLIST ?= build/flow/final.v
 SPARE_PLACE_DEF ?= build/flow/place.def
+SPARE_NET_LIST ?=
+SPARE_REVISION ?= 0x0200
+CHECK_SPEF_DIR ?=
 PORT_SPEF_DIR ?= build/signoff/argent_cmp/parasitics
 PORT_REFERENCE ?= runs/release-1.2/port_hold.txt
 METAL_START_NETLIST ?= build/flow/final.v
 METAL_START_DEF ?= build/flow/final.def
 METAL_START_ODB ?= build/flow/final.odb
+PORT_REFERENCE_NAME ?= release 1.2
+VIEWS_CONFIG ?= signoff/argent_cmp.toml
+HOLD_REPORT_FILE ?= doc/hold_buffers.rst
 export CHECKS_DIR
 
 CHECKS := check_fourstate check_fourstate_netlist check_scan check_area check_vt check_clocks check_hold check_spares check_ports
@@ -47,18 +53,21 @@ check_vt:
 	CHECK_ODB=$(CHECK_DB) openroad -no_init -no_splash -exit scripts/check_vt.tcl
 
 # Skew, insertion delay and clock-pin slew in both modes at SS and FF
+# Without CHECK_SPEF_DIR each session extracts the routed wires itself.
 check_clocks:
-	scripts/check_modes.sh clocks $(CHECK_DB)
+	CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) scripts/check_modes.sh clocks $(CHECK_DB)
 
 # Hold-buffer area, all and needed, split by mode, corner and path
 check_hold:
-	scripts/check_modes.sh hold_buffers $(CHECK_DB)
+	CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) scripts/check_modes.sh hold_buffers $(CHECK_DB)
 
 # Spare clusters and revision pairs, against their places in place.def
+# Without a net list every spare must sit on its tie, as in release 2.0.
 check_spares:
-	CHECK_ODB=$(CHECK_DB) SPARE_PLACE_DEF=$(SPARE_PLACE_DEF) openroad -no_init -no_splash -exit scripts/check_spares.tcl
+	CHECK_ODB=$(CHECK_DB) SPARE_PLACE_DEF=$(SPARE_PLACE_DEF) SPARE_NET_LIST=$(SPARE_NET_LIST) SPARE_REVISION=$(SPARE_REVISION) \
+	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
 
-# Slack of every s_axi_* output at SS and FF beside release 1.2's
+# Slack of every s_axi_* output at SS and FF beside an earlier release's
 # The SPEF is the one that the signoff command extracted from the same database.
 check_ports:
 	@mkdir -p $(CHECKS_DIR)/logs
@@ -71,17 +80,17 @@ check_ports:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h '^check_ports:' $(CHECKS_DIR)/logs/ports_ss.log $(CHECKS_DIR)/logs/ports_ff.log; \
 	[ $$status -eq 0 ] && python3 scripts/port_table.py $(CHECKS_DIR)/ports_ss.txt $(CHECKS_DIR)/ports_ff.txt $(PORT_REFERENCE) \
-	  $(CHECKS_DIR)/port_table.txt
+	  $(CHECKS_DIR)/port_table.txt "$(PORT_REFERENCE_NAME)"
 
 # Hand-off views as the chip top reads them
 views_check:
 	@mkdir -p $(CHECKS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_GDS=$(VIEWS_GDS) openroad -no_init -no_splash -exit scripts/views_check.tcl 2>&1 | \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_GDS=$(VIEWS_GDS) VIEWS_CONFIG=$(VIEWS_CONFIG) openroad -no_init -no_splash -exit scripts/views_check.tcl 2>&1 | \
 	  tee $(CHECKS_DIR)/views_check.log | grep -E '^(views_check|\[ERROR)'
 
 # Hold-buffer report of the final database, written into doc/
 hold_report:
-	tclsh scripts/hold_report.tcl $(CHECK_DB) $(HOLD_RUN) doc/hold_buffers.rst
+	CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) tclsh scripts/hold_report.tcl $(CHECK_DB) $(HOLD_RUN) $(HOLD_REPORT_FILE)
 
 # Run every check and count the misses
 checks:

@@ -19,12 +19,19 @@ else
 fi
 out=${CHECKS_DIR:-build/checks}/$name
 report=${CHECKS_DIR:-build/checks}/$name.rpt
+if [[ $mode == rtl ]]; then
+  inputs="RTL of $rtl_root, no database, no parasitics (a zero-delay simulation)"
+else
+  inputs="Netlist $netlist, no database, no parasitics (a zero-delay simulation)"
+fi
 kit_verilog=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
 fail() {
   echo "fourstate: FAIL $*"
-  { echo "Four-state run, written by scripts/fourstate.sh"; echo "FAIL $*"; } > "$report"
+  { echo "Four-state run, written by scripts/fourstate.sh"
+    echo "$inputs"
+    echo "FAIL $*"; } > "$report"
   exit 1
 }
 
@@ -112,6 +119,7 @@ verdict=$(grep -E '^fourstate: (PASS|FAIL)' "$out/run.log" | tail -n 1)
 [[ -n $verdict ]] || fail "the run printed no verdict (log $out/run.log)"
 {
   echo "Four-state run of $source_name, written by scripts/fourstate.sh"
+  echo "$inputs"
   grep '^fourstate:' "$out/run.log" | sed 's/^fourstate: //'
 } > "$report"
 [[ $verdict == "fourstate: PASS"* ]]

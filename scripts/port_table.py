@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""AXI output slack against release 1.2
+"""AXI output slack against an earlier release
 
-Usage: scripts/port_table.py NOW_SS NOW_FF REFERENCE TABLE
-NOW_SS and NOW_FF hold lines 'corner port hold setup' in ps from scripts/check_ports.tcl. REFERENCE is
-release 1.2's committed table, whose 'after' columns are taken.
+Usage: scripts/port_table.py NOW_SS NOW_FF REFERENCE TABLE [NAME]
+NOW_SS and NOW_FF hold lines 'corner port hold setup' in ps from scripts/check_ports.tcl, after '# ' lines
+that name their inputs. REFERENCE is a committed table of the release NAME (default release 1.2): release
+1.2's ECO table, whose 'after' columns are taken, or a table that this script wrote, whose 'now' columns are.
 """
 
 import sys
@@ -23,13 +24,18 @@ def figure(text, path, line):
 
 
 def read_now(path, corner):
+    """Return {port: (hold, setup)} and the input lines."""
     slacks = {}
+    inputs = []
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         fail(error)
     for line in lines:
+        if line.startswith("# "):
+            inputs.append(line[2:])
+            continue
         fields = line.split()
         if len(fields) != 4 or fields[0] != corner or not fields[1].startswith("s_axi_"):
             fail(f"unread line in {path}: {line}")
@@ -38,23 +44,30 @@ def read_now(path, corner):
         slacks[fields[1]] = (figure(fields[2], path, line), figure(fields[3], path, line))
     if not slacks:
         fail(f"{path} lists no output")
-    return slacks
+    return slacks, inputs
 
 
 def read_reference(path):
-    """Return {port: (hold SS, hold FF, worst setup)} from the 'after' columns."""
+    """Return {port: (hold SS, hold FF, worst setup)} from the 'after' or 'now' columns."""
     slacks = {}
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         fail(error)
+    header = None
     for line in lines:
         fields = line.split()
-        if line.startswith("# ") or fields[:3] == ["port", "hold", "SS"] or \
-                line.startswith(("thinnest hold after the ECO:", "negative or lost slack after the ECO:")):
+        if fields[:3] == ["port", "hold", "SS"]:
+            header = fields
             continue
-        if not fields or not fields[0].startswith("s_axi_"):
+        if line.startswith("# ") or fields == ["PASS"] or \
+                line.startswith(("thinnest hold after the ECO:", "negative or lost slack after the ECO:",
+                                 "thinnest hold now:", "not in ")):
+            continue
+        if fields and fields[0] == "FAIL":
+            fail(f"{path} is a failed table: {line}")
+        if not fields or not fields[0].startswith("s_axi_") or header is None:
             fail(f"unread line in {path}: {line}")
         values = fields[1:]
         after = []
@@ -63,8 +76,8 @@ def read_reference(path):
                 fail(f"unread line in {path}: {line}")
             before, now = (figure(text, path, line) for text in values[:2])
             values = values[2:]
-            # Each hold pair with both figures is followed by its change
-            if pair < 2 and before is not None and now is not None:
+            # Each pair with both figures is followed by its change, except setup in release 1.2's table
+            if before is not None and now is not None and (pair < 2 or "now" in header):
                 if not values or abs(figure(values[0], path, line) - (now - before)) > 0.011:
                     fail(f"unread change in {path}: {line}")
                 values = values[1:]
@@ -96,14 +109,17 @@ def change(before, after):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 6):
         sys.exit(__doc__)
-    now_ss = read_now(sys.argv[1], "ss")
-    now_ff = read_now(sys.argv[2], "ff")
+    name = sys.argv[5] if len(sys.argv) == 6 else "release 1.2"
+    now_ss, inputs_ss = read_now(sys.argv[1], "ss")
+    now_ff, inputs_ff = read_now(sys.argv[2], "ff")
     reference = read_reference(sys.argv[3])
-    print(f"port_table: {len(now_ss)} outputs at SS, {len(now_ff)} at FF, {len(reference)} in release 1.2's table")
+    for line in inputs_ss + inputs_ff:
+        print(f"port_table: {line}")
+    print(f"port_table: {len(now_ss)} outputs at SS, {len(now_ff)} at FF, {len(reference)} in {name}'s table")
 
-    # Check that both corners and release 1.2 list the same outputs
+    # Check that both corners and the reference list the same outputs
     misses = []
     if set(now_ss) != set(now_ff):
         for port in sorted(set(now_ss) ^ set(now_ff), key=order):
@@ -112,7 +128,7 @@ def main():
         misses.append(f"{port} is missing")
     added = sorted((set(now_ss) | set(now_ff)) - set(reference), key=order)
 
-    # Compare each output with release 1.2
+    # Compare each output with the reference
     rows = []
     for port in sorted(set(now_ss) & set(now_ff), key=order):
         hold_ss, setup_ss = now_ss[port]
@@ -136,8 +152,10 @@ def main():
     thinnest = min(timed, key=lambda row: min(row[2][:2])) if timed else None
     thinnest_text = f"{thinnest[0]} {min(thinnest[2][:2]):.2f} ps" if thinnest else "none"
     with open(sys.argv[4], "w") as handle:
-        handle.write(f"# s_axi_* output slack in ps, now ({sys.argv[1]}, {sys.argv[2]}) and in release 1.2 "
-                     f"({sys.argv[3]}, after the ECO), written by scripts/port_table.py\n")
+        handle.write(f"# s_axi_* output slack in ps, now ({sys.argv[1]}, {sys.argv[2]}) and in {name} "
+                     f"({sys.argv[3]}), written by scripts/port_table.py\n")
+        for line in inputs_ss + inputs_ff:
+            handle.write(f"# {line}\n")
         handle.write(f"{'port':<18} {'hold SS':>8} {'now':>8} {'change':>7} {'hold FF':>8} {'now':>8} "
                      f"{'change':>7} {'setup':>8} {'now':>8} {'change':>7}\n")
         for port, old, new in rows:
@@ -145,12 +163,12 @@ def main():
                                                     for index in range(3)) + "\n")
         handle.write(f"thinnest hold now: {thinnest_text}\n")
         if added:
-            handle.write(f"not in release 1.2: {' '.join(added)}\n")
+            handle.write(f"not in {name}: {' '.join(added)}\n")
         for miss in misses:
             handle.write(f"FAIL {miss}\n")
         handle.write(f"{'PASS' if not misses else 'FAIL'}\n")
     for port in added:
-        print(f"port_table: {port} is new since release 1.2")
+        print(f"port_table: {port} is new since {name}")
     for miss in misses:
         print(f"port_table: FAIL {miss}")
     print(f"port_table: {len(rows)} outputs, {len(timed)} timed for hold, thinnest hold {thinnest_text}, "

@@ -271,6 +271,7 @@ def check(args):
         lines.append(line)
     with open(args.report, "w") as handle:
         handle.write(f"Scan shift of {traced['netlist']}, written by scripts/scan_chains.py\n")
+        handle.write(f"Netlist {traced['netlist']}, no database, no parasitics (a zero-delay simulation)\n")
         handle.write(f"{traced['flops']} scan flops, {cycles} test_clk cycles, pattern of {pattern_length} bits\n")
         for line in lines:
             handle.write(line + "\n")

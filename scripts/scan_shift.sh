@@ -14,7 +14,9 @@ mkdir -p "$out"
 
 fail() {
   echo "scan_shift: FAIL $*"
-  { echo "Scan shift of $netlist, written by scripts/scan_shift.sh"; echo "FAIL $*"; } > "$report"
+  { echo "Scan shift of $netlist, written by scripts/scan_shift.sh"
+    echo "Netlist $netlist, no database, no parasitics (a zero-delay simulation)"
+    echo "FAIL $*"; } > "$report"
   exit 1
 }
 

@@ -12,6 +12,10 @@ set gds_file build/flow/final.gds
 if {[info exists ::env(VIEWS_GDS)]} {
   set gds_file $::env(VIEWS_GDS)
 }
+set config_file signoff/argent_cmp.toml
+if {[info exists ::env(VIEWS_CONFIG)]} {
+  set config_file $::env(VIEWS_CONFIG)
+}
 set checks_dir build/checks
 if {[info exists ::env(CHECKS_DIR)]} {
   set checks_dir $::env(CHECKS_DIR)
@@ -156,6 +160,9 @@ if {$part eq "top"} {
 
 file mkdir $work_dir
 set failed 0
+puts "views_check: no database; netlist $view_dir/argent_cmp.v, parasitics $view_dir/argent_cmp_ss.spef and argent_cmp_ff.spef"
+puts "views_check: abstract $view_dir/argent_cmp.lef, models $view_dir/argent_cmp_ss.lib and argent_cmp_ff.lib,\
+ constraints $view_dir/argent_cmp_func.sdc and argent_cmp_shift.sdc, GDS $gds_file, feed points of $config_file"
 
 # Compare the pins of every view and write the top netlist
 # The top netlist is written in every case, since the other parts need it.
@@ -303,12 +310,15 @@ if {"place" ni $parts} {
   # Hold the vias to the feed points of the IR analysis
   # The sign-off configuration lists the points in block coordinates, so each must have a via of its rail
   # within 1 um once the block's origin is added.
-  set config [exec cat signoff/argent_cmp.toml]
+  if {![file exists $config_file]} {
+    check_abort "$config_file does not exist"
+  }
+  set config [exec cat $config_file]
   foreach rail {VDD VSS} {
     set start [string first "sources.$rail = \[" $config]
     set end [string first "\n\]" $config $start]
     if {$start < 0 || $end < 0} {
-      check_abort "no $rail feed points in signoff/argent_cmp.toml"
+      check_abort "no $rail feed points in $config_file"
     }
     set points [string range $config $start $end]
     set feeds [regexp -all -inline {\["M8", ([0-9.]+), ([0-9.]+)\]} $points]

@@ -94,4 +94,45 @@ reset_copies
 rm "$out/bad_reference.txt"
 expect_failure missing_file 'No such file'
 
+# Repeat with release 2.0b's own table as the reference, as the metal-only change reads it
+reference=runs/release-2.0b/port_table.txt
+python3 - "$reference" "$out" <<'PYTHON'
+import sys
+reference, out = sys.argv[1:3]
+rows = {"ss": ["# Database trial.odb, no netlist, parasitics trial_ss.spef"],
+        "ff": ["# Database trial.odb, no netlist, parasitics trial_ff.spef"]}
+for line in open(reference):
+    fields = line.split()
+    if not fields or not fields[0].startswith("s_axi_"):
+        continue
+    values = [value for value in fields[1:] if not value.startswith(("+", "-"))]
+    thinner = ["untimed" if value == "untimed" else f"{float(value) - 0.2:.2f}" for value in values]
+    rows["ss"].append(f"ss {fields[0]} {thinner[1]} {thinner[5]}")
+    rows["ff"].append(f"ff {fields[0]} {thinner[3]} {thinner[5]}")
+for corner, lines in rows.items():
+    with open(f"{out}/now_{corner}.txt", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+PYTHON
+echo "port_table_bad: $(grep -c '^[sf]' "$out/now_ss.txt") outputs written from $reference"
+if ! python3 scripts/port_table.py "$out/now_ss.txt" "$out/now_ff.txt" "$reference" "$out/clean_20b.txt" "release 2.0b" \
+    > "$out/clean_20b.log" 2>&1 || ! grep -q '^# Database trial.odb' "$out/clean_20b.txt"; then
+  echo "port_table_bad: the clean set against release 2.0b failed, or its table does not name its inputs"
+  cat "$out/clean_20b.log"
+  exit 1
+fi
+echo "port_table_bad: the clean set against release 2.0b passes: $(grep -m 1 'timed for hold' "$out/clean_20b.log")"
+
+# Drop an output that release 2.0b timed
+reset_copies
+sed -i '/s_axi_rdata\[16\]/d' "$out/bad_ss.txt" "$out/bad_ff.txt"
+expect_failure missing_port_20b 's_axi_rdata\[16\] is missing'
+
+# Cut the setup change of a row, and mark release 2.0b's table as failed
+reset_copies
+sed -i 's/^\(s_axi_bvalid .*\) \+[-+][0-9.]\+$/\1/' "$out/bad_reference.txt"
+expect_failure unread_setup_change_20b 'unread change.*s_axi_bvalid'
+reset_copies
+sed -i 's/^PASS$/FAIL s_axi_bvalid has negative setup SS slack/' "$out/bad_reference.txt"
+expect_failure failed_reference_20b 'is a failed table'
+
 exit $failed
