@@ -679,8 +679,15 @@ It fails on any of these:
 * a spare flop whose clock reaches no functional clock mux, whose ``SE`` is not on ``scan_en``, or which is in no chain
 * a point of the rows more than 25 um from a full cluster, or spares over 2% of the row area
 * a revision bit driven by none or both of its ties, a pair without ``dont_touch``, or a pair's cells more than 2 um apart
+* a revision value, read from the tie that drives each bit, other than ``SPARE_REVISION`` (0x0200 unless you set it)
+
+For a metal-only change you give the check the change's net list in ``SPARE_NET_LIST``.
+Each spare and revision tie that the list names must then have exactly its listed net on every signal pin, and each ``net`` record must hold in the database.
+Every other spare keeps the rules above, and an unlisted spare flop's ``QN`` must drive its one scan successor and nothing else.
+The clusters that the change uses are no longer full, so the check names them and reports the largest distance to a full cluster and the pair distances without failing on them.
 
 ``tests/check_spares_bad.sh`` shows the check failing on bad copies of the placed database, one fault a copy, and runs in CI.
+It then makes a trial change (revision bit 0 on its ``TIEHI``, and a NAND, an inverter and a flop of the cluster nearest that pair on new nets) with its net list, shows that it passes at 0x0201, and plants one fault a copy in it.
 
 Verification
 ------------
