@@ -128,7 +128,7 @@ $(VIEWS)/argent_cmp_%.lib: $(VIEWS)/views.inputs
 $(VIEWS)/argent_cmp.lef $(VIEWS)/argent_cmp.v $(VIEWS)/argent_cmp_ss.spef: $(VIEWS)/argent_cmp_ss.lib
 $(VIEWS)/argent_cmp_ff.spef: $(VIEWS)/argent_cmp_ff.lib
 
-$(VIEWS)/argent_cmp_func.sdc $(VIEWS)/argent_cmp_shift.sdc: $(VIEWS)/argent_cmp_%.sdc: $(VIEWS)/views.inputs
+$(VIEWS)/argent_cmp_func.sdc $(VIEWS)/argent_cmp_shift.sdc: $(VIEWS)/argent_cmp_%.sdc: $(VIEWS)/views.inputs $(VIEWS)/argent_cmp_ss.spef
 	FLOW_MODE=$* FLOW_CORNERS=ss openroad -no_init -exit flow/views_sdc.tcl 2>&1 | tee $(FLOW)/logs/views_$*_sdc.log | \
 	  grep -E '^(views|\[ERROR)'
 	@test -s $@

@@ -16,6 +16,17 @@ file mkdir $part_dir
 read_db $flow_dir/final.odb
 source flow/corners.tcl
 
+# Extract the routed wires, or read the functional session's SPEF
+# The parasitics come before the constraints, as in the signoff command, because the port budgets take
+# their reference register from the clock arrivals at the moment the constraints are read.
+# The kit has one set of extraction rules, so each corner's SPEF holds the same wires.
+if {$mode eq "func"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $view_dir/argent_cmp_$corner.spef
+}
+read_spef -corner $corner $view_dir/argent_cmp_$corner.spef
+
 # Read the mode's constraints without their input drivers
 # The timing model would otherwise count the driving cell into every arc, and the chip top adds its
 # own drivers, so set_driving_cell is made a no-op while the constraints are read.
@@ -27,9 +38,16 @@ rename set_driving_cell {}
 rename driving_cell_of_constraints set_driving_cell
 set_propagated_clock [all_clocks]
 
+# Read the parasitics again before a model is written
+# Reading the constraints times the block on its wires to choose the budgets' reference registers. A model
+# written after that timing gives every output arc 11 to 15 ps more at SS (5 to 7 ps at FF) than the block's
+# own timing does, and a second reading of the SPEF returns it to the block's figures.
+if {$mode ne "axi"} {
+  read_spef -corner $corner $view_dir/argent_cmp_$corner.spef
+}
+
 # Write the scan-mode model from the functional session's parasitics
 if {$mode eq "shift"} {
-  read_spef -corner $corner $view_dir/argent_cmp_$corner.spef
   write_timing_model -library_name argent_cmp_${corner}_shift -cell_name argent_cmp $part_dir/argent_cmp_${corner}_shift.lib
   puts "views: wrote $part_dir/argent_cmp_${corner}_shift.lib"
   exit
@@ -43,7 +61,6 @@ if {$mode eq "shift"} {
 # reads the written SPEF, because one that has extracted the wires itself times the forwarded clock
 # about 1 ps apart from the top's reading of the same SPEF.
 if {$mode eq "axi"} {
-  read_spef -corner $corner $view_dir/argent_cmp_$corner.spef
   unset_timing_derate
   set cfg_period [get_property [get_clocks clk_cfg_out] period]
   set setup_margin [expr {$cfg_period - 0.03 * $cfg_period - 800.0}]
@@ -89,13 +106,6 @@ if {$mode eq "axi"} {
   puts "views: wrote $part_dir/argent_cmp_${corner}_axi.tcl"
   exit
 }
-
-# Extract the routed wires
-# The kit has one set of extraction rules, so each corner's SPEF holds the same wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $view_dir/argent_cmp_$corner.spef
-read_spef -corner $corner $view_dir/argent_cmp_$corner.spef
 
 # Write the functional model of this corner
 write_timing_model -library_name argent_cmp_$corner -cell_name argent_cmp $part_dir/argent_cmp_${corner}_func.lib

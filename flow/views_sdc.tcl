@@ -1,6 +1,6 @@
 # Hand-off constraints of one mode (FLOW_MODE)
-# The mode's constraints are read on the routed block with its tree built, so the port budgets are
-# written against the registers' mean clock arrival.
+# The mode's constraints are read on the routed block with its tree built and its wires, so the port
+# budgets are written against the registers' mean clock arrival.
 set flow_dir $::env(FLOW_DIR)
 set view_dir $::env(FLOW_DIR)/views
 set part_dir $view_dir/parts
@@ -8,6 +8,11 @@ set mode $::env(FLOW_MODE)
 file mkdir $part_dir
 read_db $flow_dir/final.odb
 source flow/corners.tcl
+
+# Read the slow corner's SPEF before the constraints
+# The reference register of each port budget is chosen from the arrivals at the moment the constraints
+# are read, so it is chosen on the routed wires, as in the signoff command and the timing models.
+read_spef $view_dir/argent_cmp_ss.spef
 set ::clock_tree_built 1
 read_sdc constraints/argent_cmp_$mode.sdc
 set_propagated_clock [all_clocks]
