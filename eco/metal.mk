@@ -104,7 +104,8 @@ $(METAL_VIEWS)/argent_cmp_%.lib: $(METAL_VIEWS)/views.inputs
 $(METAL_VIEWS)/argent_cmp.lef $(METAL_VIEWS)/argent_cmp.v $(METAL_VIEWS)/argent_cmp_ss.spef: $(METAL_VIEWS)/argent_cmp_ss.lib
 $(METAL_VIEWS)/argent_cmp_ff.spef: $(METAL_VIEWS)/argent_cmp_ff.lib
 
-$(METAL_VIEWS)/argent_cmp_func.sdc $(METAL_VIEWS)/argent_cmp_shift.sdc: $(METAL_VIEWS)/argent_cmp_%.sdc: $(METAL_VIEWS)/views.inputs
+$(METAL_VIEWS)/argent_cmp_func.sdc $(METAL_VIEWS)/argent_cmp_shift.sdc: $(METAL_VIEWS)/argent_cmp_%.sdc: $(METAL_VIEWS)/views.inputs \
+  $(METAL_VIEWS)/argent_cmp_ss.spef
 	FLOW_DIR=$(METAL) FLOW_MODE=$* FLOW_CORNERS=ss openroad -no_init -exit flow/views_sdc.tcl 2>&1 | \
 	  tee $(METAL)/logs/views_$*_sdc.log | grep -E '^(views|\[ERROR)'
 	@test -s $@
