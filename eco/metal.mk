@@ -59,12 +59,24 @@ $(METAL)/metal_edit.odb $(METAL)/metal_edit.def &: $(METAL)/edit.inputs
 
 # Route the listed nets with every other wire held
 $(METAL)/route.inputs: FORCE $(METAL)/metal_edit.odb
-	$(call stamp,$(METAL)/metal_edit.odb $(METAL)/metal_edit.def $(METAL_NET_LIST) eco/metal_route.py,FLOW_THREADS=$(FLOW_THREADS))
+	$(call stamp,$(METAL)/metal_edit.odb $(METAL)/metal_edit.def $(METAL_NET_LIST) eco/metal_route.py eco/metal_check.tcl,\
+	  FLOW_THREADS=$(FLOW_THREADS))
 
+# Each route is checked in the spliced database, and a rule marker on a listed net blocks its place for the next.
 $(METAL)/metal_route.odb: $(METAL)/route.inputs
-	ECO_NET_LIST=$(METAL_NET_LIST) FLOW_DIR=$(METAL) openroad -python -no_init -exit eco/metal_route.py 2>&1 | \
-	  tee $(METAL)/logs/metal_route.log | grep -E '^(metal_route|\[ERROR|Traceback)'
-	@test -s $@
+	rm -f $@ $(METAL)/metal_route_blockages.txt
+	for attempt in 1 2 3 4 5 6; do \
+	  ECO_NET_LIST=$(METAL_NET_LIST) FLOW_DIR=$(METAL) openroad -python -no_init -exit eco/metal_route.py 2>&1 | \
+	    tee $(METAL)/logs/metal_route_$$attempt.log | grep -E '^(metal_route|\[ERROR|Traceback)'; \
+	  test -s $@ || exit 1; \
+	  ECO_NET_LIST=$(METAL_NET_LIST) FLOW_DIR=$(METAL) openroad -no_init -exit eco/metal_check.tcl 2>&1 | \
+	    tee $(METAL)/logs/metal_check_$$attempt.log | grep -E '^(metal_check|\[ERROR)'; \
+	  status=$${PIPESTATUS[0]}; \
+	  [ $$status -eq 0 ] && exit 0; \
+	  [ $$status -eq 3 ] || { rm -f $@; exit 1; }; \
+	  rm -f $@; \
+	done; \
+	echo "metal_route: rule markers on the listed nets after 6 routes"; exit 1
 
 # Write the database, DEF and netlist, and stream the GDS from a DEF in this folder
 $(METAL)/finish.inputs: FORCE $(METAL)/metal_route.odb

@@ -65,6 +65,18 @@ for net in block.getNets():
     held_nets += 1
 report(f'held {held_nets} nets as {held_shapes} special shapes in {time.time() - start:.0f} s')
 
+# Block the places where an earlier route of the change broke a rule against a held wire
+blockages = f'{flow_dir}/metal_route_blockages.txt'
+if os.path.exists(blockages):
+    count = 0
+    for line in open(blockages):
+        fields = line.split()
+        if fields:
+            layer = block.getTech().findLayer(fields[0])
+            odb.dbObstruction_create(block, layer, *[int(value) for value in fields[1:5]])
+            count += 1
+    report(f'{count} blockages from {blockages}')
+
 # Route the listed nets on M2 to M5
 drc_file = f'{flow_dir}/reports/metal_route_drc.rpt'
 os.makedirs(f'{flow_dir}/reports', exist_ok=True)
