@@ -300,7 +300,9 @@ Requests that meet on one register or resource have these outcomes:
    * - a read of a counter while it increments
      - the read returns the counter's value on the first ``clk_core`` edge after the read address handshake; increments up to that edge are included and later ones are not
    * - a write to a read-only register or an unmapped address
-     - ignored, response SLVERR
+     - ignored, response SLVERR (in release 2.1 the response sets ``AXI_ERROR`` when it is taken)
+   * - a SLVERR response taken on the edge that loads the read data of a ``STATUS`` read (release 2.1)
+     - the read returns ``AXI_ERROR`` as it was before that edge, and the flag is 1 after it
    * - a grant word while the grant pool is full
      - held in the MAP FIFO until an entry is freed (see MAP stream)
    * - the packer and the framer on one reorder-buffer bank in one cycle
@@ -340,7 +342,7 @@ Counters are 32 bits, count up from 0 after ``rst_core_n``, wrap, and are never 
      - ``STATUS``
      - RO
      -
-     - [0] ingress FIFO flushing, [1] MAP FIFO flushing, [2] uplink FIFO flushing, [3] grant pool full, [15:8] free frame slots, [24:16] grant entries in use
+     - [0] ingress FIFO flushing, [1] MAP FIFO flushing, [2] uplink FIFO flushing, [3] grant pool full, [4] ``AXI_ERROR`` from release 2.1 (see AXI error flag), [15:8] free frame slots, [24:16] grant entries in use
    * - 0x010
      - ``RATE``
      - RW
@@ -354,7 +356,7 @@ Counters are 32 bits, count up from 0 after ``rst_core_n``, wrap, and are never 
    * - 0x018
      - ``REVISION``
      - RO
-     - 0x00000200
+     - 0x00000200 in release 2.0, 0x00000201 in release 2.1
      - [7:0] minor revision, [15:8] major revision
    * - 0x020
      - ``LOOP_SETPOINT``
@@ -463,6 +465,25 @@ A release that changes only metal layers can change its value, while ``ID`` stay
 ``CH_FRAMES`` and ``UPLINK_WORDS`` count words and frames as the framer writes them, so frames cut by a flush are in ``UPLINK_WORDS`` and in ``FRAMES_DROPPED``, and not in ``CH_FRAMES``.
 A depth outside 4 to 12 in ``OVERRIDE`` is clamped to that range where it is used.
 ``LOOP_BASE`` enters the loop equation as written, and the loop clamps its result.
+
+AXI error flag
+--------------
+
+From release 2.1, ``AXI_ERROR`` (bit 4 of ``STATUS``, read-only) tells you that the slave refused an access since you last read ``STATUS``, so you need not check every response.
+It is set on each ``clk_cfg_out`` edge on which a response with SLVERR is taken, that is, on which ``s_axi_bvalid``, ``s_axi_bready`` and ``s_axi_bresp[1]`` are all 1, or ``s_axi_rvalid``, ``s_axi_rready`` and ``s_axi_rresp[1]`` are all 1.
+A response that waits several cycles for its ready sets it once, on its handshake, and not while it waits.
+
+A read of ``STATUS`` returns the flag as it was before the edge that loads the read data, which is the edge after the read address handshake, where ``s_axi_rvalid`` rises.
+The flag is cleared on that edge, unless a SLVERR response is taken on the same edge (see the table of outcomes above).
+A write to ``STATUS`` is answered with SLVERR and has no other effect, so it sets the flag.
+``rst_core_n`` clears the flag.
+
+The flag appears only in ``STATUS``.
+Every other register reads as before, a refused read returns 0, and ``s_axi_rdata`` holds while ``s_axi_rvalid`` waits for ``s_axi_rready``, whatever the flag does meanwhile.
+
+Release 2.0, whose RTL is the one in ``rtl/``, has no flag.
+Bit 4 of ``STATUS`` reads 0 there, and ``REVISION`` reads 0x00000200.
+Release 2.1 is that RTL patched by the files in ``eco/``, which ``make metal_src`` applies to a copy under ``build/metal/src``.
 
 Resets at the pins
 ------------------

@@ -745,4 +745,45 @@ Functional ECO of release 1.2
 Release 1.2 was made as a functional ECO on release 1.1's routed database.
 Its CSR change was a patch that make applied to a copy of the sources, a script built the new logic into that database, and a separate sign-off configuration held the result to the block's limits and to a ``[frozen]`` table against release 1.1.
 Its last commit, e1884b0, still builds it, with the patches in ``eco/`` and the configuration ``signoff/argent_cmp_eco.toml``.
-Release 2.0 takes the function into the RTL (section RTL freeze), so the patches, the ECO's scripts and its configuration are no longer in the repository.
+Release 2.0 takes the function into the RTL (section RTL freeze), so release 1.2's patches, the ECO's scripts and its configuration are no longer in the repository.
+``eco/`` and ``signoff/argent_cmp_eco.toml`` now hold release 2.1 (section AXI error flag of release 2.1).
+
+AXI error flag of release 2.1
+-----------------------------
+
+Release 2.1 adds the AXI error flag, ``AXI_ERROR`` in bit 4 of ``STATUS``, and moves ``REVISION`` to 0x0201, as a change of metal layers alone on release 2.0's routed database.
+Software that polls the block can then see that one of its accesses was refused without checking every response.
+The interface document, section AXI error flag, gives the flag as you see it at the bus.
+
+The flag is one ``clk_cfg`` register in ``cmp_csr``, ``axi_error``, with the CSR's synchronous reset.
+On each edge it takes set OR (flag AND NOT clear), or 0 while the CSR is in reset.
+The set term is a write or read response handshake with bit 1 of its response at 1.
+The clear term is the ``read_due`` cycle of a read of word 0x003 (``STATUS``), so the flag is cleared on the edge that loads the read data, and a response taken on that edge sets it again.
+The flag enters the read data only through the ``STATUS`` word of the read select, so every other word, a refused read and data that waits for ``s_axi_rready`` read as in release 2.0.
+It adds no crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``REVISION``
+     - ``STATUS[4]``
+     - sources
+   * - 2.0
+     - 0x00000200
+     - 0
+     - ``rtl/``, ``model/`` and ``tb/``
+   * - 2.1
+     - 0x00000201
+     - ``AXI_ERROR``
+     - the copy under ``build/metal/src`` that ``make metal_src`` patches with ``eco/cmp_csr.patch``, ``eco/model.patch`` and ``eco/bench.patch``
+
+The RTL, the model and the testbench in the repository stay release 2.0's, so make still builds release 2.0's database, from which the change starts.
+That RTL reads 0x0200 and has no flag.
+Release 2.1 is the patched copy, which ``make metal_synth`` synthesizes with the base synthesis script into ``build/metal/synth.v``, and its sign-off configuration is ``signoff/argent_cmp_eco.toml``.
+Its faults are release 2.0's, planted in the copy with the revision fault set to 0x0200, and five on the flag: a clear that never clears, a clear that wins over a set on the same edge, a set on a valid without its ready, and the flag ORed into every read's data or into data that waits.
+
+The patched model states 0x0201 and the flag's next state on its own.
+The patched testbench follows the flag from the bus in every run and checks bit 4 of every ``STATUS`` read against it.
+Its registers run sets the flag with refused reads and writes, with a write to ``STATUS``, with responses held for five cycles and with a write response taken on the edge that loads ``STATUS``, and it reads ``STATUS`` while a refused write response waits.
+It clears the flag by reads of ``STATUS`` and by ``rst_core_n``, and it reads ``CTRL``, ``LOOP_SETPOINT`` and unmapped words while the flag is set, once with a refused write response taken while the read data waits.
