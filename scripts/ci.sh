@@ -64,20 +64,25 @@ step lock signoff lock
 # Synthesize alone, so that the compiles of the bench do not slow it
 step synth make synth
 
-# Run the testbench, its mutants, its coverage and the faults, the four-state run and the ECO's limit count beside placement
-# Placement runs on eight threads.
+# Run the testbench, its mutants, its coverage and the faults, the four-state run and the ECO's limit count beside
+# placement, then the testbench, mutants, coverage and faults of release 2.1 on its patched copy
+# Placement runs on eight threads. The two sign-off runs take the other jobs in turn, because each keeps all of
+# them busy, and side by side the one that ends first would leave its share idle.
 bench_jobs=$(( jobs > 8 ? jobs - 8 : 1 ))
 {
   step bench signoff_run -j "$bench_jobs" signoff/argent_cmp.toml --only lock,design,bench,mutants,coverage,faults
   step fourstate make --no-print-directory check_fourstate
   step eco_limits bash tests/eco_limits_bad.sh
   step port_table bash tests/port_table_bad.sh
+  step metal_src make --no-print-directory metal_src
+  step metal_bench signoff_run -j "$bench_jobs" signoff/argent_cmp_eco.toml --only lock,design,bench,mutants,coverage,faults
 } &
 step place make place
-wait
 
 # Hold the constraints, the floorplan, the scan chains and the spare cells to the placed database, side by side
-step early signoff_run -j 6 signoff/argent_cmp.toml --early build/flow/place.odb &
+# They start when placement ends, beside what is left of the sign-off runs above, so the early run writes to a
+# folder of its own rather than to the one of the bench run of the same configuration.
+step early signoff_run -j 6 signoff/argent_cmp.toml --early build/flow/place.odb --out build/signoff/argent_cmp_early &
 step spares_faults bash tests/check_spares_bad.sh build/flow/place.odb build/flow/place.def &
 {
   step floorplan openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -86,7 +91,8 @@ step spares_faults bash tests/check_spares_bad.sh build/flow/place.odb build/flo
 step scan make --no-print-directory check_scan SCAN_NETLIST=build/flow/place.v
 wait
 
-count lock synth bench fourstate eco_limits port_table place early spares_faults floorplan floorplan_faults scan
+count lock synth bench metal_src metal_bench fourstate eco_limits port_table place early spares_faults floorplan floorplan_faults \
+  scan
 echo "ci: logs in $log_dir"
 echo "$passed passed, $failed failed" | tee "$log_dir/summary.txt"
 [[ $failed -eq 0 ]]
