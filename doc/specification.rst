@@ -781,6 +781,8 @@ It adds no crossing.
 The RTL, the model and the testbench in the repository stay release 2.0's, so make still builds release 2.0's database, from which the change starts.
 That RTL reads 0x0200 and has no flag.
 Release 2.1 is the patched copy, which ``make metal_synth`` synthesizes with the base synthesis script into ``build/metal/synth.v``, and its sign-off configuration is ``signoff/argent_cmp_eco.toml``.
+That netlist has 76,229 cells and 20,039 flip-flops, against 76,273 and 20,038 in release 2.0's.
+The one more flip-flop is ``u_csr.axi_error``, and the other differences come from the logic mapping, which chooses differently across the whole block when any input changes.
 Its faults are release 2.0's, planted in the copy with the revision fault set to 0x0200, and five on the flag: a clear that never clears, a clear that wins over a set on the same edge, a set on a valid without its ready, and the flag ORed into every read's data or into data that waits.
 
 The patched model states 0x0201 and the flag's next state on its own.

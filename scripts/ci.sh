@@ -65,7 +65,7 @@ step lock signoff lock
 step synth make synth
 
 # Run the testbench, its mutants, its coverage and the faults, the four-state run and the ECO's limit count beside
-# placement, then the testbench, mutants, coverage and faults of release 2.1 on its patched copy
+# placement, then the four-state run, testbench, mutants, coverage and faults of release 2.1 on its patched copy
 # Placement runs on eight threads. The two sign-off runs take the other jobs in turn, because each keeps all of
 # them busy, and side by side the one that ends first would leave its share idle.
 bench_jobs=$(( jobs > 8 ? jobs - 8 : 1 ))
@@ -75,6 +75,7 @@ bench_jobs=$(( jobs > 8 ? jobs - 8 : 1 ))
   step eco_limits bash tests/eco_limits_bad.sh
   step port_table bash tests/port_table_bad.sh
   step metal_src make --no-print-directory metal_src
+  step metal_fourstate make --no-print-directory check_fourstate FOURSTATE_ROOT=build/metal/src CHECKS_DIR=build/metal/checks
   step metal_bench signoff_run -j "$bench_jobs" signoff/argent_cmp_eco.toml --only lock,design,bench,mutants,coverage,faults
 } &
 step place make place
@@ -91,7 +92,7 @@ step spares_faults bash tests/check_spares_bad.sh build/flow/place.odb build/flo
 step scan make --no-print-directory check_scan SCAN_NETLIST=build/flow/place.v
 wait
 
-count lock synth bench metal_src metal_bench fourstate eco_limits port_table place early spares_faults floorplan floorplan_faults \
+count lock synth bench metal_src metal_fourstate metal_bench fourstate eco_limits port_table place early spares_faults floorplan floorplan_faults \
   scan
 echo "ci: logs in $log_dir"
 echo "$passed passed, $failed failed" | tee "$log_dir/summary.txt"

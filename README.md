@@ -64,8 +64,10 @@ Release 1.2's figure from its release run `release-1.2` stands beside each where
 
 The test command is `make ci`, which `.ci/run` calls.
 It compares the locked limits, synthesizes, then builds the flow through placement while the testbench, its mutants, its coverage and the seven faults run under `signoff`, beside the four-state run, the ECO's limit-count test and the output-slack table's bad-input test.
+The four-state run and the same `signoff` run on release 2.1's patched copy (`make metal_src`, `signoff/argent_cmp_eco.toml`, twelve faults) follow the base run at the same jobs.
 On the placed database it holds the constraints to their limits with `signoff run --early`, checks the floorplan and scan targets, shows the floorplan and spare checks failing on bad copies, and shifts a pattern through every chain.
 Its aim is under 30 minutes. A fresh-clone run of `.ci/run` with an empty home at commit `a224892` gave 12 passed, 0 failed in 1,299 s (22 minutes), beside the release run `release-2.0b`, which was in synthesis and placement at the time.
+That was before the release 2.1 step, which has not yet run in CI. Alone at 3 jobs, its sign-off run took 1,323 s (3,888 CPU-seconds) against 1,175 s (3,165 CPU-seconds) for the base run, so at CI's 7 jobs it should add about 9 minutes to the chain beside placement and a few minutes to CI.
 
 | target | what it builds |
 |---|---|
@@ -76,6 +78,7 @@ Its aim is under 30 minutes. A fresh-clone run of `.ci/run` with an empty home a
 | `make finish`, `make views` | GDS and picture, hand-off views (Liberty per corner, LEF, netlist, SPEF, SDC per mode) under `build/flow/views` |
 | `make checks`, `make views_check`, `make hold_report` | the project's own sign-off scripts, the chip top's reading of the views, and the hold-buffer report `doc/hold_buffers.rst` |
 | `make checks_bad` | each own script shown failing on a bad input |
+| `make metal_src`, `make metal_synth` | release 2.1's sources, `rtl/`, `model/` and `tb/` patched by `eco/*.patch` under `build/metal/src`, and their netlist `build/metal/synth.v` by the base synthesis script |
 | `make signoff` | the block to GDS and views, the whole `signoff` run with `--record`, `make checks`, and `make views_check` and `make hold_report` beside them |
 
 `make signoff` took 2 hours 21 minutes in the release run `release-2.0b` at 12 threads from an empty build folder: placement 17 minutes, routing 30, the ECO 22, the command run 37 and the own scripts with the views check and the hold-buffer report 13.
