@@ -782,10 +782,11 @@ The RTL, the model and the testbench in the repository stay release 2.0's, so ma
 That RTL reads 0x0200 and has no flag.
 Release 2.1 is the patched copy, which ``make metal_synth`` synthesizes with the base synthesis script into ``build/metal/synth.v``, and its sign-off configuration is ``signoff/argent_cmp_eco.toml``.
 That netlist has 76,229 cells and 20,039 flip-flops, against 76,273 and 20,038 in release 2.0's.
-The one more flip-flop is ``u_csr.axi_error``, and the other differences come from the logic mapping, which chooses differently across the whole block when any input changes.
-Its faults are release 2.0's, planted in the copy with the revision fault set to 0x0200, and five on the flag: a clear that never clears, a clear that wins over a set on the same edge, a set on a valid without its ready, and the flag ORed into every read's data or into data that waits.
+The one more flip-flop is ``u_csr.axi_error``, and the other differences are spread over the block, where the logic mapping chose other cells.
+The configuration's faults are release 2.0's, planted in the copy with the revision fault set to 0x0200, and five on the flag: a clear that never clears, a clear that wins over a set on the same edge, a set on a valid without its ready, and the flag ORed into every read's data or into data that waits.
 
 The patched model states 0x0201 and the flag's next state on its own.
 The patched testbench follows the flag from the bus in every run and checks bit 4 of every ``STATUS`` read against it.
 Its registers run sets the flag with refused reads and writes, with a write to ``STATUS``, with responses held for five cycles and with a write response taken on the edge that loads ``STATUS``, and it reads ``STATUS`` while a refused write response waits.
 It clears the flag by reads of ``STATUS`` and by ``rst_core_n``, and it reads ``CTRL``, ``LOOP_SETPOINT`` and unmapped words while the flag is set, once with a refused write response taken while the read data waits.
+On the patched copy the testbench covers 98.9% of the lines and 98.2% of the branches, catches 28 of 30 mutants over all modules and 17 of 20 in control logic (the survivors are release 2.0's, in long counters and the token bucket), and catches all 12 faults.

@@ -67,7 +67,8 @@ It compares the locked limits, synthesizes, then builds the flow through placeme
 The four-state run and the same `signoff` run on release 2.1's patched copy (`make metal_src`, `signoff/argent_cmp_eco.toml`, twelve faults) follow the base run at the same jobs.
 On the placed database it holds the constraints to their limits with `signoff run --early`, checks the floorplan and scan targets, shows the floorplan and spare checks failing on bad copies, and shifts a pattern through every chain.
 Its aim is under 30 minutes. A fresh-clone run of `.ci/run` with an empty home at commit `a224892` gave 12 passed, 0 failed in 1,299 s (22 minutes), beside the release run `release-2.0b`, which was in synthesis and placement at the time.
-That was before the release 2.1 step, which has not yet run in CI. Alone at 3 jobs, its sign-off run took 1,323 s (3,888 CPU-seconds) against 1,175 s (3,165 CPU-seconds) for the base run, so at CI's 7 jobs it should add about 9 minutes to the chain beside placement and a few minutes to CI.
+That was before the release 2.1 step, which has not yet run in CI.
+At 3 jobs on a machine busy with other work, two of its sign-off runs took 985 and 1,323 s (2,836 and 3,888 CPU-seconds) and one of the base configuration 1,175 s (3,165 CPU-seconds), so at CI's 7 jobs the step should take 7 to 10 minutes of the chain beside placement and add a few minutes to CI.
 
 | target | what it builds |
 |---|---|
