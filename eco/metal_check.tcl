@@ -17,20 +17,20 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Check the box of the listed wires and 2 um round it
+# Check the box of the listed nets' cells and 5 um round it
 set box {}
 foreach name $listed {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL"} continue
-  set bounds [$wire getBBox]
-  if {$box eq {}} {
-    set box [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
-  } else {
-    set box [list [expr {min([lindex $box 0], [$bounds xMin])}] [expr {min([lindex $box 1], [$bounds yMin])}] \
-      [expr {max([lindex $box 2], [$bounds xMax])}] [expr {max([lindex $box 3], [$bounds yMax])}]]
+  foreach iterm [[$block findNet $name] getITerms] {
+    set bounds [[$iterm getInst] getBBox]
+    if {$box eq {}} {
+      set box [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+    } else {
+      set box [list [expr {min([lindex $box 0], [$bounds xMin])}] [expr {min([lindex $box 1], [$bounds yMin])}] \
+        [expr {max([lindex $box 2], [$bounds xMax])}] [expr {max([lindex $box 3], [$bounds yMax])}]]
+    }
   }
 }
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set margin [expr {5 * [$block getDbUnitsPerMicron]}]
 set box [list [expr {[lindex $box 0] - $margin}] [expr {[lindex $box 1] - $margin}] \
   [expr {[lindex $box 2] + $margin}] [expr {[lindex $box 3] + $margin}]]
 set report $flow_dir/reports/metal_check.rpt
@@ -39,7 +39,7 @@ puts "metal_check: checked ([join $box {, }]) nm"
 
 # Turn each marker on a listed net into a blockage
 set units [$block getDbUnitsPerMicron]
-set pad 50
+set pad 0
 set found 0
 set other 0
 set blockages [open $flow_dir/metal_route_blockages.txt a]
