@@ -85,6 +85,7 @@ step place make place
 # folder of its own rather than to the one of the bench run of the same configuration.
 step early signoff_run -j 6 signoff/argent_cmp.toml --early build/flow/place.odb --out build/signoff/argent_cmp_early &
 step spares_faults bash tests/check_spares_bad.sh build/flow/place.odb build/flow/place.def &
+step tap_proof_faults bash tests/tap_proof_bad.sh build/flow/place.v build/flow/lib &
 {
   step floorplan openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
   step floorplan_faults bash tests/check_floorplan_bad.sh
@@ -92,8 +93,8 @@ step spares_faults bash tests/check_spares_bad.sh build/flow/place.odb build/flo
 step scan make --no-print-directory check_scan SCAN_NETLIST=build/flow/place.v
 wait
 
-count lock synth bench metal_src metal_fourstate metal_bench fourstate eco_limits port_table place early spares_faults floorplan floorplan_faults \
-  scan
+count lock synth bench metal_src metal_fourstate metal_bench fourstate eco_limits port_table place early spares_faults \
+  tap_proof_faults floorplan floorplan_faults scan
 echo "ci: logs in $log_dir"
 echo "$passed passed, $failed failed" | tee "$log_dir/summary.txt"
 [[ $failed -eq 0 ]]
