@@ -3,7 +3,7 @@ Argent-CMP design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, and who reported only faults that they could show with a failing case.
 A second review of the plan added cases R1 to R6, and R7 and R8 were found while the RTL was written.
-Cases 19 to 22 come from the same kind of review of the clock-tree plan for release 1.1, cases 23 to 27 from that of the functional ECO plan for release 1.2, and cases 28 to 35 from that of the plan for release 2.0.
+Cases 19 to 22 come from the same kind of review of the clock-tree plan for release 1.1, cases 23 to 27 from that of the functional ECO plan for release 1.2, cases 28 to 35 from that of the plan for release 2.0, and cases 36 to 47 from that of the plan for release 2.1.
 Each row gives the case, its severity, the fix now in the specification, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -231,3 +231,63 @@ Bench runs are named by their ``+test=`` argument.
      - low
      - The entry names bit 0 of each bus, which stays 0 because the slave answers only OKAY and SLVERR.
      - ``signoff`` structure check on the base configuration
+   * - 36
+     - The read-data register of bit 4 loads through an enable mux fed back from its own output, so an OR of the flag ahead of its ``D`` forces ``rdata[4]`` to 1 on every read while the flag is set: a read of ``CONTROL`` returns 0x10, a refused read returns 0x10 with SLVERR, and ``rdata[4]`` changes under a waiting ``rvalid``.
+     - high
+     - The flag joins the ``D`` of ``s_axi_rdata[4]`` as flag AND ``read_due`` AND the ``STATUS`` select, through ``spare_21_nor0``, ``spare_21_inv0``, ``spare_21_nor1`` and ``spare_21_or0`` (specification, section Readiness for metal-only changes).
+     - ``registers`` run on the patched sources (a read of ``CONTROL`` and a refused read with the flag set, a B SLVERR while an R waits); faults ``axi_error_in_read_data`` and ``axi_error_in_held_read_data``; ``equiv`` and ``rtl`` on the ECO database
+   * - 37
+     - Every existing net that gains a pin is rerouted whole on M2 to M5, so any of its wiring on V5, M6 or M7 disappears and the held layers fail.
+     - high
+     - The layers of every listed existing net are printed from the start DEF before the edit, and the edit stops if any of them is wired on V5 or above. None of the 13 is.
+     - ``build/metal/reports/net_layers.txt`` (``make metal_layers``) in the run record; ``tests/net_layers_bad.sh``; the ``[frozen]`` layer items
+   * - 38
+     - The plan fits a session only if nothing fails: a development pass of about 2 h 20 plus a release run of about 4 h 25 that signs off release 2.0 again, although its sources and database are release-2.0b's.
+     - high
+     - ``make signoff`` compares the rebuilt ``final.odb`` with release-2.0b's committed checksum and signs off only the ECO configuration; release 2.0's sign-off is ``make signoff_base``. The development build of 2.0 started at the first minute.
+     - the release run's stage times in the run record of release 2.1
+   * - 39
+     - The ECO's ``.odb`` read back from the spliced DEF loses FIRM places and ``dont_touch``, so the spare check fails on all 930 spares and 32 revision cells.
+     - high
+     - The routed wires are copied into the edited copy of ``final.odb`` shape by shape, and each copy is compared with its route. The edit lifts and restores ``dont_touch`` where it reconnects a pin.
+     - the spare check on the ECO database (``make metal_checks``)
+   * - 40
+     - Release 2.0's faults edit ``rtl/``, which the ECO design does not read, and the revision fault plants 0x0201, the new correct value, so ``faults`` fails under ``--release``.
+     - high
+     - Every fault of the ECO configuration is planted in the patched copy under ``build/metal/src``, and the revision fault plants 0x0200.
+     - ``faults`` on the ECO configuration
+   * - 41
+     - Routing on M1 departs from the base flow (M2 to M7) and can add a DRC class that the block lacks.
+     - low
+     - The change is routed on M2 to M5. Whether M1 changed was read once with M1 added to the ``[frozen]`` layers.
+     - ``routing`` and ``drc`` on the ECO database; the M1 reading in the run record
+   * - 42
+     - The spare gates' outputs were never routed, and held wires may cover their access points, so the route can fail or need more nets than listed.
+     - medium
+     - Pin access is tried by the route itself with every other net held, before the list is fixed. The first trial left one short at ``spare_22_oai0/Y`` under the scan-enable net ``net8669`` on M2, so the change uses cluster 21's ``OAI22`` instead. Because the scratch router does not check corner spacing against held special wires, each route is checked again in the spliced database (``eco/metal_check.tcl``), and a marker on a listed net blocks its box for the next route.
+     - the route and check logs of the release run; ``routing`` and ``drc`` on the ECO database; ``nets_rerouted`` at most the list's 21 nets
+   * - 43
+     - Release 2.0's farthest point from a full cluster (24.35 um) lies beside the CSR, so using those clusters breaks the 25 um item of the spare check.
+     - medium
+     - With a net list the spare check reports which clusters stay full and the farthest point from a full cluster without failing on it.
+     - the spare check's report on the ECO database
+   * - 44
+     - The own scripts' defaults read release 2.0's netlist, parasitics and port reference, which would pass the ECO database falsely.
+     - medium
+     - ``make metal_checks``, ``metal_views_check`` and ``metal_hold_report`` point every input at ``build/metal`` and the ECO configuration's parasitics, and each report names the files that it read.
+     - the headers of the own scripts' reports in the run record of release 2.1
+   * - 45
+     - The base flow already has a post-route ``eco`` stage, ``eco.odb`` and its report.
+     - low
+     - The metal-only stage is ``metal_*`` in ``build/metal``.
+     - the make targets
+   * - 46
+     - The held tree is not unchanged to the picosecond once new wires couple to it.
+     - low
+     - The clock figures of the ECO database are reported beside release 2.0's, with the difference explained.
+     - the own clock check on both databases, in the run record of release 2.1
+   * - 47
+     - Tapping a response bit after its port buffer puts a branch on the output port net.
+     - low
+     - The set term takes ``net8551`` and ``net8585``, the nets ahead of the output buffers of ``s_axi_bresp[1]`` and ``s_axi_rresp[1]``, and the two ready inputs after their input buffers.
+     - ``eco/tap_proof.py`` on release 2.0's netlist; the net list

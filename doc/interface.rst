@@ -300,9 +300,9 @@ Requests that meet on one register or resource have these outcomes:
    * - a read of a counter while it increments
      - the read returns the counter's value on the first ``clk_core`` edge after the read address handshake; increments up to that edge are included and later ones are not
    * - a write to a read-only register or an unmapped address
-     - ignored, response SLVERR (in release 2.1 the response sets ``AXI_ERROR`` when it is taken)
+     - ignored, response SLVERR (in release 2.1 the response sets ``AXI_ERR`` when it is taken)
    * - a SLVERR response taken on the edge that loads the read data of a ``STATUS`` read (release 2.1)
-     - the read returns ``AXI_ERROR`` as it was before that edge, and the flag is 1 after it
+     - the read returns ``AXI_ERR`` as it was before that edge, and the flag is 1 after it
    * - a grant word while the grant pool is full
      - held in the MAP FIFO until an entry is freed (see MAP stream)
    * - the packer and the framer on one reorder-buffer bank in one cycle
@@ -342,7 +342,7 @@ Counters are 32 bits, count up from 0 after ``rst_core_n``, wrap, and are never 
      - ``STATUS``
      - RO
      -
-     - [0] ingress FIFO flushing, [1] MAP FIFO flushing, [2] uplink FIFO flushing, [3] grant pool full, [4] ``AXI_ERROR`` from release 2.1 (see AXI error flag), [15:8] free frame slots, [24:16] grant entries in use
+     - [0] ingress FIFO flushing, [1] MAP FIFO flushing, [2] uplink FIFO flushing, [3] grant pool full, [4] ``AXI_ERR`` from release 2.1 (see AXI error flag), [15:8] free frame slots, [24:16] grant entries in use
    * - 0x010
      - ``RATE``
      - RW
@@ -469,7 +469,7 @@ A depth outside 4 to 12 in ``OVERRIDE`` is clamped to that range where it is use
 AXI error flag
 --------------
 
-From release 2.1, ``AXI_ERROR`` (bit 4 of ``STATUS``, read-only) tells you that the slave refused an access since you last read ``STATUS``, so you need not check every response.
+From release 2.1, ``AXI_ERR`` (bit 4 of ``STATUS``, read-only) tells you that the slave refused an access since you last read ``STATUS``, so you need not check every response.
 It is set on each ``clk_cfg_out`` edge on which a response with SLVERR is taken, that is, on which ``s_axi_bvalid``, ``s_axi_bready`` and ``s_axi_bresp[1]`` are all 1, or ``s_axi_rvalid``, ``s_axi_rready`` and ``s_axi_rresp[1]`` are all 1.
 A response that waits several cycles for its ready sets it once, on its handshake, and not while it waits.
 

@@ -666,6 +666,76 @@ A spare flop keeps the clock domain that it was given, and ``scripts/check_spare
 Only metal and via layers change.
 The cells, their places and the fill stay as in release 2.0, and the sign-off configuration of such a change holds them with ``base_layers`` in the ``keep`` list of its ``[frozen]`` table, against release 2.0's final database.
 
+The change of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 (section AXI error flag of release 2.1) is made on release 2.0's ``final.odb`` with nine spare cells of clusters 21 and 22 and revision pair 0.
+Cluster 21 stands beside the CSR's read logic, and cluster 22 holds the two spare flops on ``clk_cfg``, about 45 um to its right.
+The change is written once, as the net list ``eco/net_list.txt``, which the edit, the route and the spare check all read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - function
+     - inputs
+     - output net
+   * - ``spare_21_nor0``
+     - clear = ``read_due`` AND ``STATUS`` select
+     - ``_000235_`` (``read_due``'s ``QN``), ``_071887_`` (NOT ``read_word`` == 0x003)
+     - ``axi_error_clear``
+   * - ``spare_21_inv0``
+     - NOT clear
+     - ``axi_error_clear``
+     - ``axi_error_clear_n``
+   * - ``spare_21_nor1``
+     - flag AND clear
+     - ``spare_22_flop0_qn``, ``axi_error_clear_n``
+     - ``axi_error_read``
+   * - ``spare_21_or0``
+     - new ``D`` of ``s_axi_rdata[4]``
+     - ``_026852_`` (the old ``D``), ``axi_error_read``
+     - ``axi_error_rdata4``
+   * - ``spare_21_aoi0``
+     - NOT set
+     - ``net8502`` (``s_axi_bready``), ``net8551`` (``s_axi_bresp[1]``), ``net8503`` (``s_axi_rready``), ``net8585`` (``s_axi_rresp[1]``)
+     - ``axi_error_set_n``
+   * - ``spare_21_oai0``
+     - set OR (flag AND NOT clear)
+     - ``spare_22_flop0_qn``, ``axi_error_clear``, ``axi_error_set_n`` on both B pins
+     - ``axi_error_next``
+   * - ``spare_22_inv0``
+     - NOT next
+     - ``axi_error_next``
+     - ``axi_error_next_n``
+   * - ``spare_22_nor0``
+     - next AND NOT reset
+     - ``_071256_`` (the CSR's reset, active high), ``axi_error_next_n``
+     - ``axi_error_d``
+   * - ``spare_22_flop0``
+     - the flag, on ``clk_cfg``, with its ``SE``, ``SI`` and chain place kept
+     - ``axi_error_d`` on ``D``
+     - ``spare_22_flop0_qn`` (NOT flag), which also drives its scan successor
+
+The flag enters the read data only as flag AND clear, ORed into the ``D`` of ``s_axi_rdata[4]``, whose old ``D`` reads 0 in a ``STATUS`` read, so every other read and data that waits for ``s_axi_rready`` are as before.
+The response terms are taken inside the port buffers, and the ready terms after the input buffers.
+``eco/tap_proof.py`` proves on release 2.0's netlist that ``_071887_`` is NOT (``read_word`` == 0x003) for all 1,024 values of ``read_word`` and reads nothing else, and checks the other taps by structure.
+Revision bit 0's net, ``u_csr.g_revision[0].low``, moves from its ``TIELO`` to its ``TIEHI``, and the ``TIELO`` takes the ``TIEHI``'s open net, so ``REVISION`` reads 0x0201.
+
+The list moves 30 pins and names 21 nets: 8 new ones, the 13 existing nets that gain or lose a pin, and the two revision nets among them.
+Before the edit, ``eco/net_layers.py`` prints the layers of every listed existing net from release 2.0's DEF, and the edit stops if any is wired on V5 or above, since a net is routed again whole.
+None is: the 13 nets use M1 to M4 and V1 to V3.
+
+``make metal_route`` routes the listed nets in a scratch design read from the edit's DEF, where every other net is held as special wires, on M2 to M5.
+Their wires are then copied into the edited copy of ``final.odb``, which keeps the FIRM places and ``dont_touch``, and each copy is compared with its route shape by shape.
+The scratch router does not check corner spacing against special wires, so ``eco/metal_check.tcl`` runs the router's rule check on the spliced database round the change.
+A marker on a listed net blocks its box on its layer for the next route, which runs again from the same edit.
+The first route of the change, with cluster 22's ``OAI22``, shorted its output to the scan-enable net on M2, which covers that pin, so the change uses cluster 21's ``OAI22``.
+
+Only metal and via layers change, and of those only M2 to M5 and V1 to V4, with the ``M1`` enclosures of the new ``V1`` cuts on the cells' pins.
+The cells, their places, the fill, the clock tree, V5 and every layer above are release 2.0's, and the ECO configuration holds them with ``base_layers`` and its ``[frozen]`` layers against release 2.0's ``final.odb``.
+Every wire of a net that is not listed stays as release 2.0 routed it.
+
 Spare check
 ~~~~~~~~~~~
 
@@ -751,7 +821,7 @@ Release 2.0 takes the function into the RTL (section RTL freeze), so release 1.2
 AXI error flag of release 2.1
 -----------------------------
 
-Release 2.1 adds the AXI error flag, ``AXI_ERROR`` in bit 4 of ``STATUS``, and moves ``REVISION`` to 0x0201, as a change of metal layers alone on release 2.0's routed database.
+Release 2.1 adds the AXI error flag, ``AXI_ERR`` in bit 4 of ``STATUS``, and moves ``REVISION`` to 0x0201, as a change of metal layers alone on release 2.0's routed database.
 Software that polls the block can then see that one of its accesses was refused without checking every response.
 The interface document, section AXI error flag, gives the flag as you see it at the bus.
 
@@ -775,7 +845,7 @@ It adds no crossing.
      - ``rtl/``, ``model/`` and ``tb/``
    * - 2.1
      - 0x00000201
-     - ``AXI_ERROR``
+     - ``AXI_ERR``
      - the copy under ``build/metal/src`` that ``make metal_src`` patches with ``eco/cmp_csr.patch``, ``eco/model.patch`` and ``eco/bench.patch``
 
 The RTL, the model and the testbench in the repository stay release 2.0's, so make still builds release 2.0's database, from which the change starts.

@@ -54,8 +54,8 @@ response is taken beside it.
 +      if (status_data_due && slave_rvalid && s_axi_rready) begin
 +        status_data_due = 0;
 +        status_reads_checked++;
-+        if (checks_on && ((slave_rdata & STATUS_AXI_ERROR) != 0) != status_data_flag)
-+          fail($sformatf("STATUS reads %08h, expected AXI_ERROR %0d", slave_rdata, status_data_flag));
++        if (checks_on && ((slave_rdata & STATUS_AXI_ERR) != 0) != status_data_flag)
++          fail($sformatf("STATUS reads %08h, expected AXI_ERR %0d", slave_rdata, status_data_flag));
 +      end
 +      error_taken = (slave_bvalid && s_axi_bready && slave_bresp[1]) || (slave_rvalid && s_axi_rready && slave_rresp[1]);
 +      status_loaded = status_address_taken;
@@ -75,7 +75,7 @@ response is taken beside it.
    endtask
  
    task automatic pass_run();
-+    note($sformatf("AXI_ERROR checked on %0d STATUS reads", status_reads_checked));
++    note($sformatf("AXI_ERR checked on %0d STATUS reads", status_reads_checked));
      if (error_count == 0)
        $display("BENCH PASS");
      else
@@ -87,8 +87,8 @@ response is taken beside it.
 +  task automatic expect_axi_error(bit expected, string where);
 +    logic [31:0] value;
 +    read_register(REG_STATUS, value);
-+    if (((value & STATUS_AXI_ERROR) != 0) != expected)
-+      fail($sformatf("STATUS reads %08h %s, expected AXI_ERROR %0d", value, where, expected));
++    if (((value & STATUS_AXI_ERR) != 0) != expected)
++      fail($sformatf("STATUS reads %08h %s, expected AXI_ERR %0d", value, where, expected));
 +  endtask
 +
 +  // Present a write and leave its response waiting with bready at 0
@@ -201,7 +201,7 @@ response is taken beside it.
 +    bit done;
 +
 +    // OKAY responses, prompt and late, leave the flag at 0
-+    note("AXI_ERROR: OKAY responses, SLVERR reads and writes, reads of STATUS");
++    note("AXI_ERR: OKAY responses, SLVERR reads and writes, reads of STATUS");
 +    read_register(REG_STATUS, value);
 +    expect_axi_error(0, "on a second read with no SLVERR between");
 +    write_register(REG_LOOP_SETPOINT, 32'h0AA);
@@ -224,25 +224,25 @@ response is taken beside it.
 +    expect_axi_error(0, "after the read of STATUS that returned the flag");
 +
 +    // While it is set, other reads return their own data and OKAY responses leave it set
-+    note("AXI_ERROR set: CTRL, LOOP_SETPOINT and refused reads return their own data");
++    note("AXI_ERR set: CTRL, LOOP_SETPOINT and refused reads return their own data");
 +    axi_write(12'hFFC, 32'hFFFFFFFF, 4'hF, 0, 0, done);
 +    write_register(REG_CTRL, SHAPE_EN);
-+    expect_register(REG_CTRL, 32'hFFFFFFFF, SHAPE_EN, "CTRL with AXI_ERROR set");
-+    expect_register(REG_LOOP_SETPOINT, 32'hFFFFFFFF, 32'h0AA, "LOOP_SETPOINT with AXI_ERROR set");
++    expect_register(REG_CTRL, 32'hFFFFFFFF, SHAPE_EN, "CTRL with AXI_ERR set");
++    expect_register(REG_LOOP_SETPOINT, 32'hFFFFFFFF, 32'h0AA, "LOOP_SETPOINT with AXI_ERR set");
 +    axi_read(12'h0C0, 0, value, handshake_time, done);
 +    if (value != 32'h0)
-+      fail($sformatf("refused read with AXI_ERROR set gives %08h", value));
++      fail($sformatf("refused read with AXI_ERR set gives %08h", value));
 +    axi_response_delay = 3;
 +    axi_read(REG_CTRL, 0, value, handshake_time, done);
 +    axi_response_delay = 0;
 +    if (value != SHAPE_EN)
-+      fail($sformatf("CTRL read with rready late and AXI_ERROR set gives %08h", value));
++      fail($sformatf("CTRL read with rready late and AXI_ERR set gives %08h", value));
 +    write_register(REG_CTRL, 32'h0);
 +    expect_axi_error(1, "after OKAY responses with the flag set");
 +    expect_axi_error(0, "after the read of STATUS that returned the flag");
 +
 +    // A response that waits for its ready sets the flag once, on its handshake
-+    note("AXI_ERROR: SLVERR responses held for 5 cycles, STATUS read while a write response waits");
++    note("AXI_ERR: SLVERR responses held for 5 cycles, STATUS read while a write response waits");
 +    axi_response_delay = 5;
 +    axi_read(12'h21C, 0, value, handshake_time, done);
 +    axi_response_delay = 0;
@@ -271,21 +271,21 @@ response is taken beside it.
 +    expect_axi_error(0, "after the read of STATUS that returned the flag");
 +
 +    // A SLVERR response taken on the edge that loads STATUS sets the flag again
-+    note("AXI_ERROR: SLVERR write response taken on the edge that loads STATUS");
++    note("AXI_ERR: SLVERR write response taken on the edge that loads STATUS");
 +    write_error_on_status_load(value);
-+    if (value & STATUS_AXI_ERROR)
-+      fail($sformatf("STATUS read beside a write response gives %08h, expected AXI_ERROR 0", value));
++    if (value & STATUS_AXI_ERR)
++      fail($sformatf("STATUS read beside a write response gives %08h, expected AXI_ERR 0", value));
 +    expect_axi_error(1, "after a SLVERR response on the edge that loaded STATUS");
 +    expect_axi_error(0, "after the read of STATUS that returned the flag");
 +    axi_read(12'h030, 0, value, handshake_time, done);
 +    write_error_on_status_load(value);
-+    if (!(value & STATUS_AXI_ERROR))
-+      fail($sformatf("STATUS read beside a write response gives %08h, expected AXI_ERROR 1", value));
++    if (!(value & STATUS_AXI_ERR))
++      fail($sformatf("STATUS read beside a write response gives %08h, expected AXI_ERR 1", value));
 +    expect_axi_error(1, "after a SLVERR response on the edge that loaded and cleared STATUS");
 +    expect_axi_error(0, "after the read of STATUS that returned the flag");
 +
 +    // rdata holds while a write is answered SLVERR beside a waiting read
-+    note("AXI_ERROR: SLVERR write response taken while a read of CTRL waits");
++    note("AXI_ERR: SLVERR write response taken while a read of CTRL waits");
 +    write_register(REG_CTRL, SHAPE_EN);
 +    write_error_while_read_waits(REG_CTRL, 12'h01C, value);
 +    if (value != SHAPE_EN)
@@ -297,11 +297,11 @@ response is taken beside it.
 +    expect_axi_error(1, "after SLVERR writes beside waiting reads");
 +
 +    // The core reset clears it
-+    note("AXI_ERROR: set, then rst_core_n");
++    note("AXI_ERR: set, then rst_core_n");
 +    axi_read(12'h01C, 0, value, handshake_time, done);
 +    pulse_reset(RESET_CORE, minimum_length(RESET_CORE));
 +    expect_axi_error(0, "after rst_core_n");
-+    recover(RESET_CORE, "rst_core_n with AXI_ERROR set");
++    recover(RESET_CORE, "rst_core_n with AXI_ERR set");
 +  endtask
 +
    task automatic run_registers();
@@ -312,7 +312,7 @@ response is taken beside it.
      check_read_only(REG_ID, 32'hFFFFFFFF, "ID");
      check_read_only(REG_CONFIG, 32'hFFFFFFFF, "CONFIG");
 -    check_read_only(REG_STATUS, 32'hFFFFFFFF, "STATUS");
-+    check_read_only(REG_STATUS, ~STATUS_AXI_ERROR, "STATUS");
++    check_read_only(REG_STATUS, ~STATUS_AXI_ERR, "STATUS");
      check_read_only(REG_DEPTH + 12'h4, 32'hFFFFFFFF, "DEPTH[1]");
      check_read_only(REG_CH_BEATS + 12'h30, 32'hFFFFFFFF, "CH_BEATS[3]");
      check_read_only(REG_GRANTS, 32'hFFFFFFFF, "GRANTS");
@@ -330,7 +330,7 @@ response is taken beside it.
          if (words_after[word] <= words_before[word])
            fail($sformatf("CYCLES went from %0d to %0d across writes", words_before[word], words_after[word]));
 +      end else if (address == REG_STATUS) begin
-+        if ((words_after[word] & ~STATUS_AXI_ERROR) != (words_before[word] & ~STATUS_AXI_ERROR))
++        if ((words_after[word] & ~STATUS_AXI_ERR) != (words_before[word] & ~STATUS_AXI_ERR))
 +          fail($sformatf("STATUS went from %08h to %08h across writes to read-only and unmapped words",
 +                         words_before[word], words_after[word]));
        end else if (words_after[word] != words_before[word]) begin

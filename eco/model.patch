@@ -13,7 +13,7 @@ The flag's next state over one clk_cfg edge and its STATUS bit, as the interface
 +  localparam logic [31:0] REVISION_VALUE = 32'h0000_0201;
 +
 +  // STATUS bit of the AXI error flag
-+  localparam logic [31:0] STATUS_AXI_ERROR = 32'h0000_0010;
++  localparam logic [31:0] STATUS_AXI_ERR = 32'h0000_0010;
  
    // Words that a read answers with OKAY, with address bits [1:0] ignored
    function automatic bit register_mapped(logic [11:0] address);
