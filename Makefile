@@ -111,7 +111,7 @@ signoff_base: eco finish views
 # Builds release 2.0 to its final database and compares it with release 2.0's checksum; if they differ, the
 # base is signed off too (without recording its figures). Then it builds the metal-only change, signs off
 # its configuration with --record, and runs the own scripts, the views check and the hold-buffer report on
-# the change's database. Any miss fails the target.
+# the change's database and compares its mask layers with release 2.0's. Any miss fails the target.
 .PHONY: signoff
 signoff: finish
 	@status=0; \
@@ -125,11 +125,14 @@ signoff: finish
 	mkdir -p $(METAL)/checks; \
 	$(MAKE) --no-print-directory metal_views_check > $(METAL)/checks/views_check.out 2>&1 & views=$$!; \
 	$(MAKE) --no-print-directory metal_hold_report HOLD_RUN=$(RUN_NAME) > $(METAL)/checks/hold_report.out 2>&1 & hold=$$!; \
+	$(MAKE) --no-print-directory metal_masks > $(METAL)/checks/masks.out 2>&1 & masks=$$!; \
 	$(MAKE) --no-print-directory metal_checks || status=1; \
 	wait $$views || status=1; \
 	cat $(METAL)/checks/views_check.out; \
 	wait $$hold || status=1; \
 	cat $(METAL)/checks/hold_report.out; \
+	wait $$masks || status=1; \
+	cat $(METAL)/checks/masks.out; \
 	exit $$status
 
 # Continuous integration

@@ -733,6 +733,8 @@ A marker on a listed net blocks its box on its layer for the next route, which r
 The first route of the change, with cluster 22's ``OAI22``, shorted its output to the scan-enable net on M2, which covers that pin, so the change uses cluster 21's ``OAI22``.
 
 Only metal and via layers change, and of those only M2 to M5 and V1 to V4, with the ``M1`` enclosures of the new ``V1`` cuts on the cells' pins.
+``make metal_masks`` (part of ``make signoff``) compares the change's GDS with release 2.0's layer by layer with ``eco/mask_diff.py`` and writes ``build/metal/checks/masks.txt``: it fails on a difference in any layer but M1 to M5 and V1 to V4, and on an ``M1`` difference farther than 20 nm from a changed ``V1`` cut.
+So ``M1`` is a changed mask in release 2.1, though only by the bottom enclosures of the new vias on the cells' pins; ``tests/mask_diff_bad.sh`` shows the comparison failing on small layouts with an ``M1`` shape away from the cuts, an ``M1`` enclosure wider than the margin, a shape on ``M6`` and ``M1`` left out of the allowed layers, and runs in CI.
 The cells, their places, the fill, the clock tree, V5 and every layer above are release 2.0's, and the ECO configuration holds them with ``base_layers`` and its ``[frozen]`` layers against release 2.0's ``final.odb``.
 Every wire of a net that is not listed stays as release 2.0 routed it.
 

@@ -28,3 +28,16 @@ metal_views_check: $(METAL_VIEW_FILES) $(METAL)/final.gds
 # Hold-buffer report of the change's database, written into doc/ as the released one
 metal_hold_report: $(METAL)/final.odb
 	$(MAKE) --no-print-directory hold_report $(METAL_CHECK_VARS)
+
+# Mask layers of the change against release 2.0's GDS
+# Only the layers that the route may use change: V1 to V4 and M2 to M5, and M1 only as the bottom enclosure
+# of a changed V1 cut (within 20 nm of it), since a new via on a cell's M1 pin brings its own M1 pad.
+METAL_MASKS_ALLOWED := M1 V1 M2 V2 M3 V3 M4 V4 M5
+.PHONY: metal_masks
+metal_masks: $(METAL)/checks/masks.txt
+$(METAL)/checks/masks.txt: build/flow/final.gds $(METAL)/final.gds eco/mask_diff.py
+	@mkdir -p $(@D) $(METAL)/logs; rm -f $@.tmp
+	klayout -zz -r eco/mask_diff.py -rd before=build/flow/final.gds -rd after=$(METAL)/final.gds \
+	  -rd out_file=$@.tmp -rd allowed="$(METAL_MASKS_ALLOWED)" -rd enclosed="M1:V1:0.02" 2>&1 | \
+	  tee $(METAL)/logs/masks.log | grep -E '^mask_diff: (read|M1 |[0-9]+ rows)'
+	@grep -qE 'changed|CHANGED|OUTSIDE|FAILED|held' $@.tmp && ! grep -qE 'CHANGED|OUTSIDE|FAILED' $@.tmp && mv $@.tmp $@

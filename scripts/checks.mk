@@ -29,7 +29,7 @@ export CHECKS_DIR
 
 CHECKS := check_fourstate check_fourstate_netlist check_scan check_area check_vt check_clocks check_hold check_spares check_ports
 CHECKS_BAD := bad_fourstate bad_scan bad_area bad_vt bad_clocks bad_hold bad_views bad_eco_limits bad_port_table bad_fourstate_netlist \
-  bad_spares bad_tap_proof bad_net_layers bad_metal_edit
+  bad_spares bad_tap_proof bad_net_layers bad_metal_edit bad_mask_diff
 .PHONY: checks checks_bad $(CHECKS) $(CHECKS_BAD) views_check hold_report
 
 # Four-state run of the RTL
@@ -145,6 +145,9 @@ bad_net_layers:
 
 bad_metal_edit:
 	tests/metal_edit_bad.sh $(METAL_START_ODB)
+
+bad_mask_diff:
+	tests/mask_diff_bad.sh
 
 checks_bad:
 	@failed=0; for target in $(CHECKS_BAD); do \

@@ -74,6 +74,7 @@ bench_jobs=$(( jobs > 8 ? jobs - 8 : 1 ))
   step fourstate make --no-print-directory check_fourstate
   step eco_limits bash tests/eco_limits_bad.sh
   step port_table bash tests/port_table_bad.sh
+  step mask_diff bash tests/mask_diff_bad.sh
   step metal_src make --no-print-directory metal_src
   step metal_fourstate make --no-print-directory check_fourstate FOURSTATE_ROOT=build/metal/src CHECKS_DIR=build/metal/checks
   step metal_bench signoff_run -j "$bench_jobs" signoff/argent_cmp_eco.toml --only lock,design,bench,mutants,coverage,faults

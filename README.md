@@ -80,7 +80,10 @@ At 3 jobs on a machine busy with other work, two of its sign-off runs took 985 a
 | `make checks`, `make views_check`, `make hold_report` | the project's own sign-off scripts, the chip top's reading of the views, and the hold-buffer report `doc/hold_buffers.rst` |
 | `make checks_bad` | each own script shown failing on a bad input |
 | `make metal_src`, `make metal_synth` | release 2.1's sources, `rtl/`, `model/` and `tb/` patched by `eco/*.patch` under `build/metal/src`, and their netlist `build/metal/synth.v` by the base synthesis script |
-| `make signoff` | the block to GDS and views, the whole `signoff` run with `--record`, `make checks`, and `make views_check` and `make hold_report` beside them |
+| `make metal_edit`, `make metal_route`, `make metal_finish`, `make metal_views` | release 2.1's metal-only change on release 2.0's `final.odb` by `eco/net_list.txt`: the edit, the route of the listed nets with its rule-check loop, the database, DEF, netlist, GDS and pictures, and the views under `build/metal/views` |
+| `make metal_checks`, `make metal_views_check`, `make metal_hold_report`, `make metal_masks` | the own scripts, the views check and the hold-buffer report on the change's database, and its mask layers against release 2.0's GDS |
+| `make signoff_base` | release 2.0's sign-off: the whole `signoff/argent_cmp.toml` run with `--record` and the own scripts on `build/flow` |
+| `make signoff` | release 2.1: release 2.0 to its `final.odb` (checked against its committed checksum), the metal-only change and its views, the whole `signoff/argent_cmp_eco.toml` run with `--record`, and the change's own scripts, views check, hold-buffer report and mask comparison |
 
 `make signoff` took 2 hours 21 minutes in the release run `release-2.0b` at 12 threads from an empty build folder: placement 17 minutes, routing 30, the ECO 22, the command run 37 and the own scripts with the views check and the hold-buffer report 13.
 It exits with an error while any own check misses or the verdict is neither PASS nor OPEN.
