@@ -273,8 +273,11 @@ package cmp_model_pkg;
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
-  // Release 2.0: major 2, minor 0
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0200;
+  // Release 2.1: major 2, minor 1
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0201;
+
+  // STATUS bit of the AXI error flag
+  localparam logic [31:0] STATUS_AXI_ERR = 32'h0000_0010;
 
   // Words that a read answers with OKAY, with address bits [1:0] ignored
   function automatic bit register_mapped(logic [11:0] address);
@@ -305,6 +308,13 @@ package cmp_model_pkg;
 
   function automatic logic [1:0] write_response(logic [11:0] address);
     return register_writable(address) ? RESPONSE_OKAY : RESPONSE_SLVERR;
+  endfunction
+
+  // AXI error flag after one clk_cfg edge
+  // A SLVERR response taken on the edge sets the flag, and the edge that loads the read data of STATUS
+  // clears it. When both fall on one edge the flag is set.
+  function automatic bit axi_error_next(bit flag, bit error_taken, bit status_loaded);
+    return error_taken || (flag && !status_loaded);
   endfunction
 
   // Value of a register after a write of its strobed bytes, under the mask of its bits

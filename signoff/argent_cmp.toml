@@ -166,7 +166,7 @@ sources.VSS = [
   ["M8", 30.0, 164.56], ["M8", 70.0, 164.56], ["M8", 110.0, 164.56], ["M8", 150.0, 164.56], ["M8", 190.0, 164.56], ["M8", 230.0, 164.56]
 ]
 
-# Deliberate bugs in the SLVERR logic and the revision, each planted in the copy's RTL
+# Deliberate bugs in the SLVERR logic, the revision and the AXI error flag, each planted in the copy's RTL
 [[fault]]
 name = "rresp_without_valid"
 build = "sed -i 's/read_error && s_axi_rvalid, 1/read_error, 1/' rtl/cmp_csr.sv"
@@ -198,6 +198,31 @@ build = "sed -i 's/end else if (read_due) begin/end else if (rvalid) begin/' rtl
 fails = "bench"
 
 [[fault]]
-name = "revision_minor_one"
-build = "sed -i \"s/16'h0200/16'h0201/\" rtl/cmp_csr.sv"
+name = "revision_left_at_2_0"
+build = "sed -i \"s/16'h0201/16'h0200/\" rtl/cmp_csr.sv"
+fails = "bench"
+
+[[fault]]
+name = "axi_error_never_cleared"
+build = "sed -i 's/axi_error_set || (axi_error && !axi_error_clear)/axi_error_set || axi_error/' rtl/cmp_csr.sv"
+fails = "bench"
+
+[[fault]]
+name = "axi_error_clear_over_set"
+build = "sed -i 's/axi_error_set || (axi_error && !axi_error_clear)/(axi_error_set || axi_error) \\&\\& !axi_error_clear/' rtl/cmp_csr.sv"
+fails = "bench"
+
+[[fault]]
+name = "axi_error_without_ready"
+build = "sed -i 's/(b_take && s_axi_bresp\\[1\\])/(s_axi_bvalid \\&\\& s_axi_bresp[1])/' rtl/cmp_csr.sv"
+fails = "bench"
+
+[[fault]]
+name = "axi_error_in_read_data"
+build = "sed -i \"s/s_axi_rdata <= read_value;/s_axi_rdata <= read_value | {27'd0, axi_error, 4'd0};/\" rtl/cmp_csr.sv"
+fails = "bench"
+
+[[fault]]
+name = "axi_error_in_held_read_data"
+build = "sed -i -z 's/      s_axi_rdata <= read_value;\\n    end/      s_axi_rdata <= read_value;\\n    end else begin\\n      s_axi_rdata[4] <= s_axi_rdata[4] || axi_error;\\n    end/' rtl/cmp_csr.sv"
 fails = "bench"
