@@ -94,7 +94,7 @@ step tap_proof_faults bash tests/tap_proof_bad.sh build/flow/place.v build/flow/
 step scan make --no-print-directory check_scan SCAN_NETLIST=build/flow/place.v
 wait
 
-count lock synth bench metal_src metal_fourstate metal_bench fourstate eco_limits port_table place early spares_faults \
+count lock synth bench metal_src metal_fourstate metal_bench fourstate eco_limits port_table mask_diff place early spares_faults \
   tap_proof_faults floorplan floorplan_faults scan
 echo "ci: logs in $log_dir"
 echo "$passed passed, $failed failed" | tee "$log_dir/summary.txt"
