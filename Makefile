@@ -83,19 +83,18 @@ $(FLOW)/place.odb: $(FLOW)/place.inputs
 $(FLOW)/reports/place.png: $(FLOW)/place_image.inputs
 	klayout -zz -r flow/place_image.py 2>&1 | tee $(FLOW)/logs/place_image.log
 
-# Sign-off of release 2.0
+# Sign-off
 # Builds the block to GDS and its views, runs every check of the signoff command in both modes and at every
 # corner, records the figures in runs/signoff.csv, then runs the project's own scripts, the views check and
 # the hold-buffer report on the final database, the last two beside the checks. Open items of the signoff
 # command are listed in signoff/pending, so its open run ends with SIGNOFF OPEN; a miss of the project's own
 # scripts fails the target.
 SIGNOFF_JOBS ?= 12
-SIGNOFF_RECORD ?= --record
 RUN_NAME ?= signoff-h
-.PHONY: signoff_base
-signoff_base: eco finish views
+.PHONY: signoff
+signoff: eco finish views
 	@status=0; \
-	signoff run signoff/argent_cmp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(FLOW)/logs/signoff.log || status=1; \
+	signoff run signoff/argent_cmp.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(FLOW)/logs/signoff.log || status=1; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(FLOW)/logs/signoff.log || { echo "signoff: no passing or open verdict"; status=1; }; \
 	mkdir -p $(CHECKS_DIR); \
 	$(MAKE) --no-print-directory views_check > $(CHECKS_DIR)/views_check.out 2>&1 & views=$$!; \
@@ -107,34 +106,6 @@ signoff_base: eco finish views
 	cat $(CHECKS_DIR)/hold_report.out; \
 	exit $$status
 
-# Sign-off of release 2.1
-# Builds release 2.0 to its final database and compares it with release 2.0's checksum; if they differ, the
-# base is signed off too (without recording its figures). Then it builds the metal-only change, signs off
-# its configuration with --record, and runs the own scripts, the views check and the hold-buffer report on
-# the change's database and compares its mask layers with release 2.0's. Any miss fails the target.
-.PHONY: signoff
-signoff: finish
-	@status=0; \
-	if ! $(MAKE) --no-print-directory metal_base_check; then \
-	  echo "signoff: the rebuilt release 2.0 differs from its committed checksum, so it is signed off as well"; \
-	  $(MAKE) --no-print-directory signoff_base SIGNOFF_RECORD= || status=1; \
-	fi; \
-	$(MAKE) --no-print-directory metal_synth metal_finish metal_views || exit 1; \
-	signoff run signoff/argent_cmp_eco.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(METAL)/logs/signoff.log || status=1; \
-	grep -qE '^SIGNOFF (PASS|OPEN)' $(METAL)/logs/signoff.log || { echo "signoff: no passing or open verdict"; status=1; }; \
-	mkdir -p $(METAL)/checks; \
-	$(MAKE) --no-print-directory metal_views_check > $(METAL)/checks/views_check.out 2>&1 & views=$$!; \
-	$(MAKE) --no-print-directory metal_hold_report HOLD_RUN=$(RUN_NAME) > $(METAL)/checks/hold_report.out 2>&1 & hold=$$!; \
-	$(MAKE) --no-print-directory metal_masks > $(METAL)/checks/masks.out 2>&1 & masks=$$!; \
-	$(MAKE) --no-print-directory metal_checks || status=1; \
-	wait $$views || status=1; \
-	cat $(METAL)/checks/views_check.out; \
-	wait $$hold || status=1; \
-	cat $(METAL)/checks/hold_report.out; \
-	wait $$masks || status=1; \
-	cat $(METAL)/checks/masks.out; \
-	exit $$status
-
 # Continuous integration
 # Runs the lock, design and bench checks, the flow through placement, the early sign-off on the placed
 # database and the floorplan check, and counts them.
@@ -144,6 +115,3 @@ ci:
 
 include scripts/checks.mk
 include flow/backend.mk
-include eco/metal.mk
-include eco/source.mk
-include eco/checks.mk

@@ -87,19 +87,21 @@ foreach domain {clk_core clk_cfg clk_fe clk_mac} {
     $skew [llength $late] [lindex $late 0] [lindex $late end] [lindex $early 0] [lindex $early end] $latest $skew_limit]
 }
 
-# Judge the insertion delay from the clock port at SS in functional mode
-if {$check_mode eq "func" && $check_corner eq "ss"} {
-  foreach {domain limit} $insertion_limits {
-    if {![info exists late_arrivals($domain)]} {
-      result insertion_$domain 0 "no register clock pin in the domain"
-      continue
-    }
-    set late [lsort -real $late_arrivals($domain)]
-    set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
-    result insertion_$domain [expr {[lindex $late end] <= $limit}] [format \
-      "latest %.1f ps, mean %.1f ps, earliest %.1f ps from the clk_core port, limit %.0f ps" \
-      [lindex $late end] $mean [lindex $late 0] $limit]
+# Judge the insertion delay in every mode and corner
+# In functional mode clk_core and the divided clk_cfg start at the clk_core port; in shift mode both
+# start at the test_clk port, through the clock muxes.
+set insertion_source [expr {$check_mode eq "shift" ? "test_clk" : "clk_core"}]
+foreach {domain limit} $insertion_limits {
+  if {![info exists late_arrivals($domain)]} {
+    result insertion_$domain 0 "no register clock pin in the domain"
+    continue
   }
+  set late [lsort -real $late_arrivals($domain)]
+  set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  set latest $worst_pin($domain,[lindex $late end])
+  result insertion_$domain [expr {[lindex $late end] <= $limit}] [format \
+    "latest %.1f ps, mean %.1f ps, earliest %.1f ps from the %s port (latest %s), limit %.0f ps" \
+    [lindex $late end] $mean [lindex $late 0] $insertion_source $latest $limit]
 }
 
 # Find the clock-path slew limit in the constraints

@@ -13,7 +13,7 @@ set net_list_file ""
 if {[info exists ::env(SPARE_NET_LIST)]} {
   set net_list_file $::env(SPARE_NET_LIST)
 }
-set revision_text 0x0200
+set revision_text 0x0201
 if {[info exists ::env(SPARE_REVISION)] && $::env(SPARE_REVISION) ne ""} {
   set revision_text $::env(SPARE_REVISION)
 }

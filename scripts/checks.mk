@@ -19,9 +19,6 @@ SPARE_REVISION ?= 0x0201
 CHECK_SPEF_DIR ?=
 PORT_SPEF_DIR ?= build/signoff/argent_cmp/parasitics
 PORT_REFERENCE ?= runs/release-1.2/port_hold.txt
-METAL_START_NETLIST ?= build/flow/final.v
-METAL_START_DEF ?= build/flow/final.def
-METAL_START_ODB ?= build/flow/final.odb
 PORT_REFERENCE_NAME ?= release 1.2
 VIEWS_CONFIG ?= signoff/argent_cmp.toml
 HOLD_REPORT_FILE ?= doc/hold_buffers.rst
@@ -29,7 +26,7 @@ export CHECKS_DIR
 
 CHECKS := check_fourstate check_fourstate_netlist check_scan check_area check_vt check_clocks check_hold check_spares check_ports
 CHECKS_BAD := bad_fourstate bad_scan bad_area bad_vt bad_clocks bad_hold bad_views bad_eco_limits bad_port_table bad_fourstate_netlist \
-  bad_spares bad_tap_proof bad_net_layers bad_metal_edit bad_mask_diff
+  bad_spares
 .PHONY: checks checks_bad $(CHECKS) $(CHECKS_BAD) views_check hold_report
 
 # Four-state run of the RTL
@@ -135,19 +132,6 @@ bad_port_table:
 
 bad_spares:
 	tests/check_spares_bad.sh $(BAD_PLACE_ODB) $(SPARE_PLACE_DEF)
-
-# Metal-only change's own checks on release 2.0's final database
-bad_tap_proof:
-	tests/tap_proof_bad.sh $(METAL_START_NETLIST) build/flow/lib
-
-bad_net_layers:
-	tests/net_layers_bad.sh $(METAL_START_DEF)
-
-bad_metal_edit:
-	tests/metal_edit_bad.sh $(METAL_START_ODB)
-
-bad_mask_diff:
-	tests/mask_diff_bad.sh
 
 checks_bad:
 	@failed=0; for target in $(CHECKS_BAD); do \

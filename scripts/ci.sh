@@ -65,19 +65,14 @@ step lock signoff lock
 step synth make synth
 
 # Run the testbench, its mutants, its coverage and the faults, the four-state run and the ECO's limit count beside
-# placement, then the four-state run, testbench, mutants, coverage and faults of release 2.1 on its patched copy
-# Placement runs on eight threads. The two sign-off runs take the other jobs in turn, because each keeps all of
-# them busy, and side by side the one that ends first would leave its share idle.
+# placement
+# Placement runs on eight threads and the sign-off run takes the other jobs.
 bench_jobs=$(( jobs > 8 ? jobs - 8 : 1 ))
 {
   step bench signoff_run -j "$bench_jobs" signoff/argent_cmp.toml --only lock,design,bench,mutants,coverage,faults
   step fourstate make --no-print-directory check_fourstate
   step eco_limits bash tests/eco_limits_bad.sh
   step port_table bash tests/port_table_bad.sh
-  step mask_diff bash tests/mask_diff_bad.sh
-  step metal_src make --no-print-directory metal_src
-  step metal_fourstate make --no-print-directory check_fourstate FOURSTATE_ROOT=build/metal/src CHECKS_DIR=build/metal/checks
-  step metal_bench signoff_run -j "$bench_jobs" signoff/argent_cmp_eco.toml --only lock,design,bench,mutants,coverage,faults
 } &
 step place make place
 
@@ -86,7 +81,6 @@ step place make place
 # folder of its own rather than to the one of the bench run of the same configuration.
 step early signoff_run -j 6 signoff/argent_cmp.toml --early build/flow/place.odb --out build/signoff/argent_cmp_early &
 step spares_faults bash tests/check_spares_bad.sh build/flow/place.odb build/flow/place.def &
-step tap_proof_faults bash tests/tap_proof_bad.sh build/flow/place.v build/flow/lib &
 {
   step floorplan openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
   step floorplan_faults bash tests/check_floorplan_bad.sh
@@ -94,8 +88,18 @@ step tap_proof_faults bash tests/tap_proof_bad.sh build/flow/place.v build/flow/
 step scan make --no-print-directory check_scan SCAN_NETLIST=build/flow/place.v
 wait
 
-count lock synth bench metal_src metal_fourstate metal_bench fourstate eco_limits port_table mask_diff place early spares_faults \
-  tap_proof_faults floorplan floorplan_faults scan
+counted=(lock synth bench fourstate eco_limits port_table place early spares_faults floorplan floorplan_faults scan)
+count "${counted[@]}"
+
+# Fail on a step that ran but is not in the count
+for result in "$log_dir"/*.result; do
+  [[ -e $result ]] || continue
+  name=$(basename "$result" .result)
+  if [[ " ${counted[*]} " != *" $name "* ]]; then
+    echo "ci: $name ran but is not counted"
+    failed=$((failed + 1))
+  fi
+done
 echo "ci: logs in $log_dir"
 echo "$passed passed, $failed failed" | tee "$log_dir/summary.txt"
 [[ $failed -eq 0 ]]

@@ -84,9 +84,9 @@ sed '/^COMPONENTS/,$!b;n;n;n;q' "$def" > "$out/cut.def"
 expect_failure cut_def "$good" "$out/cut.def" "FAIL input: .* has no complete COMPONENTS section"
 
 # Expect the revision to be read against the expected value
-expect_failure revision_expected "$good" "$def" "FAIL revision: the tie cells give 0x0200, not the expected 0x0201" "" 0x0201
+expect_failure revision_expected "$good" "$def" "FAIL revision: the tie cells give 0x0201, not the expected 0x0203" "" 0x0203
 
-# Make a trial change: revision bit 0 on its TIEHI, and a NAND, an inverter and a flop of the nearest cluster
+# Make a trial change: revision bit 1 on its TIEHI, and a NAND, an inverter and a flop of the nearest cluster
 eco=$out/eco.odb
 net_list=$out/net_list.txt
 if ! plant eco "$good"; then
@@ -95,9 +95,9 @@ if ! plant eco "$good"; then
 fi
 sed 's/^/check_spares_bad:   /' "$net_list"
 
-# Expect the trial change to pass with its net list and revision 0x0201
-if run_check eco_good "$eco" "$def" "$net_list" 0x0201; then
-  echo "check_spares_bad: eco_good: passes with the net list and revision 0x0201, as expected"
+# Expect the trial change to pass with its net list and revision 0x0203
+if run_check eco_good "$eco" "$def" "$net_list" 0x0203; then
+  echo "check_spares_bad: eco_good: passes with the net list and revision 0x0203, as expected"
   grep -E '^check_spares: (clusters used|largest Manhattan|revision value|[0-9]+ listed)' "$out/eco_good.log" | \
     sed 's/^check_spares:/check_spares_bad:  /'
 else
@@ -106,13 +106,13 @@ else
   failed=1
 fi
 
-# Expect the trial change to fail without its net list, or against revision 0x0200
+# Expect the trial change to fail without its net list, or against revision 0x0201
 expect_failure eco_without_list "$eco" "$def" "FAIL gate_input: spare_[0-9]*_nand0/A is on"
-expect_failure eco_revision_0200 "$eco" "$def" "FAIL revision: the tie cells give 0x0201, not the expected 0x0200" "$net_list"
+expect_failure eco_revision_0201 "$eco" "$def" "FAIL revision: the tie cells give 0x0203, not the expected 0x0201" "$net_list" 0x0201
 
 # Plant each fault in a copy of the trial change
 while read -r name pattern; do
-  plant "$name" "$eco" && expect_failure "$name" "$out/$name.odb" "$def" "$pattern" "$net_list" 0x0201
+  plant "$name" "$eco" && expect_failure "$name" "$out/$name.odb" "$def" "$pattern" "$net_list" 0x0203
 done <<'CASES'
 eco_gate_unlisted FAIL gate_input: spare_[0-9]*_nor0/A is on trial_flag_n
 eco_pin_differs FAIL listed_pin: spare_[0-9]*_nand0/A is on s_axi_bready, listed on s_axi_rready
@@ -123,7 +123,7 @@ eco_resized FAIL resized: spare_[0-9]*_inv0 is a INVx3
 eco_touch FAIL dont_touch: spare_[0-9]*_nand0 has no dont_touch
 eco_revision_missing FAIL missing: u_csr.g_revision\[3\].u_high is not in
 eco_revision_moved FAIL moved: u_csr.g_revision\[5\].u_low stands at
-eco_revision_unflipped FAIL revision_tie: u_csr.g_revision\[0\].u_high/H is on
+eco_revision_unflipped FAIL revision_tie: u_csr.g_revision\[1\].u_high/H is on
 CASES
 
 # Expect a bad net list to fail on the trial change
@@ -131,12 +131,12 @@ cp "$net_list" "$out/net_list_record.txt"
 echo "net s_axi_bready gains $(awk '$1 == "spare" {print $2; exit}' "$net_list")/B" >> "$out/net_list_record.txt"
 echo "check_spares_bad: list_net_record: a net record that the database does not hold added to the net list"
 expect_failure list_net_record "$eco" "$def" "FAIL net_record: s_axi_bready gains spare_[0-9]*_nand0/B" \
-  "$out/net_list_record.txt" 0x0201
+  "$out/net_list_record.txt" 0x0203
 cp "$net_list" "$out/net_list_unread.txt"
 echo "$(awk '$1 == "spare" {print $2; exit}' "$net_list") A=trial_flag" >> "$out/net_list_unread.txt"
 echo "check_spares_bad: list_unread: a record without its kind added to the net list"
-expect_failure list_unread "$eco" "$def" "FAIL net_list: unread record" "$out/net_list_unread.txt" 0x0201
-expect_failure list_missing "$eco" "$def" "FAIL input: $out/none.txt does not exist" "$out/none.txt" 0x0201
+expect_failure list_unread "$eco" "$def" "FAIL net_list: unread record" "$out/net_list_unread.txt" 0x0203
+expect_failure list_missing "$eco" "$def" "FAIL input: $out/none.txt does not exist" "$out/none.txt" 0x0203
 
 if [[ $failed -ne 0 ]]; then
   echo "check_spares_bad: FAIL a case did not go as expected"

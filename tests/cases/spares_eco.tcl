@@ -8,15 +8,15 @@ proc plain {name} {
   return [string map {\\ {}} $name]
 }
 
-# Find revision bit 0 and the tie that drives it
+# Find revision bit 1 and the tie that drives it
 set cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_csr\.g_revision\\?\[0\\?\]\.u_(high|low)$} [$inst getName] -> side]} {
+  if {[regexp {^u_csr\.g_revision\\?\[1\\?\]\.u_(high|low)$} [$inst getName] -> side]} {
     dict set cells $side $inst
   }
 }
 if {[dict size $cells] != 2} {
-  error "make_bad: bit 0 has [dict size $cells] revision cells"
+  error "make_bad: bit 1 has [dict size $cells] revision cells"
 }
 set low [dict get $cells low]
 set high [dict get $cells high]
@@ -24,7 +24,7 @@ set low_pin [$low findITerm L]
 set high_pin [$high findITerm H]
 set bit_net [$low_pin getNet]
 if {$bit_net eq "NULL" || [llength [$bit_net getITerms]] < 2} {
-  error "make_bad: bit 0 is not driven by its TIELO, so the copy is not at 0x0200"
+  error "make_bad: bit 1 is not driven by its TIELO, so the copy is not at 0x0201"
 }
 set open_net [$high_pin getNet]
 
@@ -68,13 +68,13 @@ foreach {inst pin net} [list $nand A $tap $nand Y $flag_n $inverter A $flag_n $i
 puts "make_bad: spare_${best}_nand0 A on [plain [$tap getName]], Y on trial_flag_n; spare_${best}_inv0 from trial_flag_n to trial_flag;\
  spare_${best}_flop0/D on trial_flag ([format %.1f [expr {double($best_distance) / $dbu}]] um from revision pair 0)"
 
-# Move bit 0's net to its TIEHI
+# Move bit 1's net to its TIEHI
 $low_pin disconnect
 if {$open_net ne "NULL"} {
   $high_pin disconnect
 }
 $high_pin connect $bit_net
-puts "make_bad: [plain [$bit_net getName]] moved from [plain [$low getName]]/L to [plain [$high getName]]/H, revision 0x0201"
+puts "make_bad: [plain [$bit_net getName]] moved from [plain [$low getName]]/L to [plain [$high getName]]/H, revision 0x0203"
 
 # Restore dont_touch
 foreach object [list $nand $inverter $tie_net $low $high $bit_net] {

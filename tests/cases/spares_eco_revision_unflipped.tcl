@@ -1,24 +1,24 @@
-# Trial change with revision bit 0 moved back to its TIELO
+# Trial change with revision bit 1 moved back to its TIELO
 
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 
-# Find the cells of bit 0 and the TIEHI's old open net
+# Find the cells of bit 1 and the TIEHI's old open net
 set cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_csr\.g_revision\\?\[0\\?\]\.u_(high|low)$} [$inst getName] -> side]} {
+  if {[regexp {^u_csr\.g_revision\\?\[1\\?\]\.u_(high|low)$} [$inst getName] -> side]} {
     dict set cells $side $inst
   }
 }
 if {[dict size $cells] != 2} {
-  error "make_bad: bit 0 has [dict size $cells] revision cells"
+  error "make_bad: bit 1 has [dict size $cells] revision cells"
 }
 set high_pin [[dict get $cells high] findITerm H]
 set low_pin [[dict get $cells low] findITerm L]
 set bit_net [$high_pin getNet]
-set open_net [$block findNet [string map {[ \\[ ] \\]} {u_csr.g_revision[0].high}]]
+set open_net [$block findNet [string map {[ \\[ ] \\]} {u_csr.g_revision[1].high}]]
 if {$bit_net eq "NULL"} {
-  error "make_bad: bit 0 is not on its TIEHI"
+  error "make_bad: bit 1 is not on its TIEHI"
 }
 
 # Put the bit's net back on the TIELO, as release 2.0 has it
