@@ -66,7 +66,9 @@ module cmp_uplink_fifo_tb;
   int          frame_id = 1;
   int          word_index = 0;
   int          frame_words = 2;
+  int          fixed_words = 0;
   int          completed [$];
+  real         completed_at [$];
   int          phase_completed = 0;
 
   function automatic logic [63:0] word_of(input int id, input int index, input int words);
@@ -77,10 +79,14 @@ module cmp_uplink_fifo_tb;
     if (uw_valid && uw_ready) begin
       if (uw_last) begin
         completed.push_back(frame_id);
+        completed_at.push_back($realtime);
         phase_completed++;
         frame_id++;
         word_index = 0;
         frame_words = ($urandom_range(9) == 0) ? 34 + $urandom_range(31) : 2 + $urandom_range(31);
+        if (fixed_words > 0) begin
+          frame_words = fixed_words;
+        end
       end else begin
         word_index++;
       end
@@ -115,6 +121,14 @@ module cmp_uplink_fifo_tb;
   real last_mac_edge = 0.0;
 
   real mac_reset_at = -1.0;
+
+  // Frames stored before a core reset whose first word was not presented on
+  // up_* by the time the read side decides are never sent
+  int  presented_id = 0;
+  int  stale_first = 0;
+  int  stale_last = 0;
+  int  stale_sent = 0;
+  int  stop_index = -1;
 
   always @(negedge rst_mac_n) begin
     mac_reset_at = $realtime;
@@ -151,6 +165,7 @@ module cmp_uplink_fifo_tb;
         end
         while (completed.size() > 0 && completed[0] != id) begin
           void'(completed.pop_front());
+          void'(completed_at.pop_front());
           skipped++;
           if (!flush_window) begin
             $display("ERROR %0t: frame before %0d lost outside a flush", $time, id);
@@ -162,6 +177,13 @@ module cmp_uplink_fifo_tb;
           errors++;
         end else begin
           void'(completed.pop_front());
+          void'(completed_at.pop_front());
+        end
+        if (id > stale_first && id <= stale_last) begin
+          $display("ERROR %0t: frame %0d was stored before a core reset but not presented, and is sent after it",
+                   $time, id);
+          errors++;
+          stale_sent++;
         end
         in_frame     = 1'b1;
         current_id   = id;
@@ -190,8 +212,33 @@ module cmp_uplink_fifo_tb;
         $display("ERROR %0t: gap inside frame %0d while up_ready is 1", $time, current_id);
         errors++;
       end
+    end else if (!in_frame && up_ready && !up_valid && completed.size() > 0
+                 && completed_at[0] < $realtime - 20.0) begin
+      if (!flush_window) begin
+        $display("ERROR %0t: gap before frame %0d, stored %0.1f ns ago, while up_ready is 1",
+                 $time, completed[0], $realtime - completed_at[0]);
+        errors++;
+      end
     end
-    up_ready <= ($urandom_range(99) < take_percent);
+    up_ready <= ($urandom_range(99) < take_percent)
+                && !(stop_index >= 0 && expect_words == fixed_words && expect_index >= stop_index);
+  end
+
+  always @(posedge clk_mac) begin
+    if (rst_mac_n && up_valid && up_data[31:16] == 16'd0 && int'(up_data[63:32]) > presented_id) begin
+      presented_id = int'(up_data[63:32]);
+    end
+  end
+
+  // Allow the frames presented in the first 5 clk_mac edges after the reset
+  // asserts, the most that the flush request takes to be seen
+  always @(negedge rst_core_n) begin
+    int stored_last;
+    stored_last = frame_id - 1;
+    repeat (5) @(posedge clk_mac);
+    #0.001;
+    stale_first = presented_id;
+    stale_last  = stored_last;
   end
 
   // Force up_valid low at once on rst_mac_n
@@ -292,6 +339,7 @@ module cmp_uplink_fifo_tb;
     take_percent = 100;
     wait_mac(100);
     completed.delete();
+    completed_at.delete();
     phase_completed = 0;
     phase_received = 0;
     flush_window = 1'b0;
@@ -307,6 +355,44 @@ module cmp_uplink_fifo_tb;
     end
   endtask
 
+  // Fill the FIFO with up_ready at 0, take the first frames up to a stop
+  // point, and assert rst_core_n while the MAC holds the port
+  task automatic stopped_frame_reset(input int words, input int stop);
+    int held_id;
+    settle();
+    fixed_words  = words;
+    take_percent = 0;
+    send_percent = 100;
+    #300.0;
+    stop_index   = stop;
+    take_percent = (stop > 0) ? 100 : 0;
+    wait_mac(150);
+    held_id      = presented_id;
+    flush_window = 1'b1;
+    rst_core_n   = 1'b0;
+    #(8.0 * 0.888889 + $urandom_range(20000) / 1000.0);
+    rst_core_n   = 1'b1;
+    released_at  = $realtime;
+    #300.0;
+    stop_index   = -1;
+    take_percent = 100;
+    wait_flush_end(released_at);
+    wait_mac(300);
+    send_percent = 0;
+    wait_mac(100);
+    fixed_words  = 0;
+    $display("stop at word %0d of %0d-word frames: frame %0d on up_* at the reset, frames %0d to %0d dropped, %0d received",
+             stop, words, held_id, stale_first + 1, stale_last, received);
+    if (last_id < held_id) begin
+      $display("ERROR: frame %0d, presented before the core reset, was not finished", held_id);
+      errors++;
+    end
+    if (last_id <= stale_last) begin
+      $display("ERROR: no frame written after the core reset was received");
+      errors++;
+    end
+  endtask
+
   initial begin
     $display("uplink FIFO test: %0d phases", PHASES);
     #50.0;
@@ -314,6 +400,15 @@ module cmp_uplink_fifo_tb;
     rst_core_n = 1'b1;
     released_at = $realtime;
     wait_flush_end(released_at);
+
+    // Reset while the MAC holds a stored frame at a stop point
+    stopped_frame_reset(17, 16);
+    stopped_frame_reset(17, 15);
+    stopped_frame_reset(17, 8);
+    stopped_frame_reset(17, 1);
+    stopped_frame_reset(17, 0);
+    stopped_frame_reset(4, 3);
+    stopped_frame_reset(4, 0);
 
     for (int phase = 0; phase < PHASES; phase++) begin
       settle();
@@ -341,6 +436,7 @@ module cmp_uplink_fifo_tb;
     $display("uplink FIFO test: %0d frames received, %0d skipped across flushes, %0d cut by rst_mac_n",
              received, skipped, cut);
     $display("frames finished through a core reset alone: %0d", finished_through_core_reset);
+    $display("stored frames sent after a core reset without being presented before it: %0d", stale_sent);
     $display("longest flush after the last reset release: %0.1f ns", flush_max);
     if (finished_through_core_reset == 0 || cut == 0) begin
       $display("ERROR: no frame was finished through a core reset or cut by rst_mac_n");
