@@ -60,6 +60,8 @@ module cmp_uplink_fifo (
   logic read_clear;
   logic read_active;
   logic in_frame;
+  logic frame_started;
+  logic read_hold;
 
   cmp_fifo_flush u_write_flush (
     .clk      (clk_wr),
@@ -76,7 +78,7 @@ module cmp_uplink_fifo (
   cmp_fifo_flush u_read_flush (
     .clk      (clk_rd),
     .rst_n    (rst_rd_n),
-    .hold_ack (in_frame),
+    .hold_ack (read_hold),
     .req_in   (write_req),
     .ack_in   (write_ack),
     .req_out  (read_req),
@@ -170,7 +172,9 @@ module cmp_uplink_fifo (
   );
 
   // Start a frame only when it is stored whole, then read one word per cycle
-  // while the port register and the skid register keep room for it
+  // while the port register and the skid register keep room for it.
+  // The next frame is read ahead while the last word waits on the port, so
+  // frames go back to back
   logic [FRAME_BITS-1:0] frames_read;
   logic [FRAME_BITS-1:0] frames_read_next;
   logic                  frame_stored;
@@ -190,7 +194,7 @@ module cmp_uplink_fifo (
   assign send             = up_valid && up_ready;
   assign port_free        = !port_valid || send;
   assign held_after       = 2'(port_valid) + 2'(skid_valid) + 2'(read_pending) - 2'(send);
-  assign read_issue       = (in_frame || (read_active && frame_stored)) && (held_after < 2'd2);
+  assign read_issue       = read_active && (in_frame || frame_stored) && (held_after < 2'd2);
   assign rd_ptr_next      = rd_ptr + PTR_BITS'(read_issue);
   assign frames_read_next = frames_read + FRAME_BITS'(read_issue && issue_last);
 
@@ -211,10 +215,25 @@ module cmp_uplink_fifo (
       in_frame     <= 1'b0;
       read_pending <= 1'b0;
     end else begin
-      in_frame     <= read_issue ? !issue_last : in_frame;
+      in_frame     <= read_issue ? !issue_last : (in_frame && read_active);
       read_pending <= read_issue;
     end
   end
+
+  // A frame counts as started once its first word is on up_*. Hold the flush
+  // only while the words still to read belong to that frame; a word read
+  // ahead of a frame not yet presented is dropped by the flush.
+  // The port never empties inside a frame, because the frame is stored whole
+  // before its first read.
+  logic ahead_kept;
+  logic skid_kept;
+  logic pending_kept;
+
+  assign frame_started = port_valid && !up_last;
+  assign read_hold     = in_frame && frame_started;
+  assign ahead_kept    = read_active || frame_started;
+  assign skid_kept     = skid_valid && ahead_kept;
+  assign pending_kept  = read_pending && ahead_kept;
 
   always_ff @(posedge clk_rd) begin
     if (read_issue) begin
@@ -228,10 +247,10 @@ module cmp_uplink_fifo (
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (port_free) begin
-      port_valid <= skid_valid || read_pending;
-      skid_valid <= skid_valid && read_pending;
+      port_valid <= skid_kept || pending_kept;
+      skid_valid <= skid_kept && pending_kept;
     end else begin
-      skid_valid <= skid_valid || read_pending;
+      skid_valid <= skid_kept || pending_kept;
     end
   end
 
@@ -246,9 +265,9 @@ module cmp_uplink_fifo (
   always_ff @(posedge clk_rd) begin
     if (!rst_rd_n) begin
       up_last <= 1'b0;
-    end else if (port_free && skid_valid) begin
+    end else if (port_free && skid_kept) begin
       up_last <= skid_last;
-    end else if (port_free && read_pending) begin
+    end else if (port_free && pending_kept) begin
       up_last <= pending_last;
     end
   end
