@@ -116,11 +116,20 @@ module cmp_map_fifo_tb;
   int          skipped = 0;
   bit          flush_window = 1'b1;
   logic [63:0] last_id = '0;
+  logic [63:0] flushed_below = '0;
+  int          stale_taken = 0;
 
+  // A word taken on the edge on which the flush is first seen is still
+  // delivered; every word accepted before that edge is lost from then on
   always @(posedge clk_core) begin
     if (grant_valid && grant_ready) begin
       received++;
       phase_received++;
+      if (grant_data < flushed_below) begin
+        $display("ERROR %0t: grant %0d, accepted before a flush, left the FIFO after it", $time, grant_data);
+        errors++;
+        stale_taken++;
+      end
       if (grant_data <= last_id) begin
         $display("ERROR %0t: grant %0d arrived after grant %0d", $time, grant_data, last_id);
         errors++;
@@ -140,6 +149,9 @@ module cmp_map_fifo_tb;
       end else begin
         void'(accepted.pop_front());
       end
+    end
+    if (map_flushing) begin
+      flushed_below = next_id;
     end
     grant_ready <= ($urandom_range(99) < take_percent);
   end
@@ -236,6 +248,32 @@ module cmp_map_fifo_tb;
     end
   end
 
+  // Fill the FIFO and its output register while the pool side takes
+  // nothing, then assert rst_mac_n
+  task automatic full_mac_reset();
+    int received_before;
+    int skipped_before;
+    settle();
+    take_percent = 0;
+    send_percent = 100;
+    wait_core(200);
+    received_before = received;
+    skipped_before  = skipped;
+    flush_window = 1'b1;
+    rst_mac_n    = 1'b0;
+    #(2.0 * 2.56 + $urandom_range(5000) / 1000.0);
+    rst_mac_n    = 1'b1;
+    released_at  = $realtime;
+    wait_core(100);
+    take_percent = 100;
+    wait_flush_end(released_at);
+    wait_core(200);
+    send_percent = 0;
+    wait_core(100);
+    $display("rst_mac_n with the FIFO full: %0d grants accepted, %0d received after the reset, %0d lost",
+             phase_accepted, received - received_before, skipped - skipped_before);
+  endtask
+
   initial begin
     $display("MAP FIFO test: %0d phases", PHASES);
     #50.0;
@@ -243,6 +281,11 @@ module cmp_map_fifo_tb;
     rst_core_n = 1'b1;
     released_at = $realtime;
     wait_flush_end(released_at);
+
+    // Reset the MAC side with every entry and the output register full
+    for (int i = 0; i < 4; i++) begin
+      full_mac_reset();
+    end
 
     for (int phase = 0; phase < PHASES; phase++) begin
       settle();
@@ -268,6 +311,7 @@ module cmp_map_fifo_tb;
     $display("MAP FIFO test: %0d grants received, %0d skipped across flushes, %0d clk_mac cycles held back by a full FIFO",
              received, skipped, full_cycles);
     $display("longest flush after the last reset release: %0.1f ns", flush_max);
+    $display("grants accepted before a flush and delivered after it: %0d", stale_taken);
     if (full_cycles == 0) begin
       $display("ERROR: the FIFO never filled, so backpressure went untested");
       errors++;
