@@ -211,8 +211,10 @@ module cmp_map_fifo (
     end
   end
 
+  // Drop the word in the output register with the flush, so that every
+  // word the pool has not taken is lost
   always_ff @(posedge clk_rd) begin
-    if (!rst_rd_n) begin
+    if (read_clear) begin
       grant_valid <= 1'b0;
     end else begin
       grant_valid <= load || (grant_valid && !grant_ready);
