@@ -9,22 +9,25 @@ cd "$root"
 rtl=${RTL:-rtl}
 mkdir -p "$build/unit"
 status=0
-for name in ${UNITS:-cmp_ingress_fifo cmp_map_fifo cmp_uplink_fifo cmp_csr}; do
+for name in ${UNITS:-cmp_ingress_fifo cmp_map_fifo cmp_uplink_fifo cmp_grant_table cmp_csr}; do
+  top=${name}_tb
   case $name in
-    cmp_csr) sources="$rtl/cmp_sync.sv $rtl/cmp_csr.sv $rtl/cmp_stats.sv" ;;
-    *)       sources="tb/unit/cmp_sync_jitter.sv tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv $rtl/cmp_fifo_flush.sv $rtl/$name.sv" ;;
+    cmp_csr)         sources="$rtl/cmp_sync.sv $rtl/cmp_csr.sv $rtl/cmp_stats.sv" ;;
+    cmp_grant_table) sources="tb/models/fakeram_256x64.sv $rtl/cmp_sram_256x64.sv $rtl/cmp_grant_table.sv"
+                     top=tb_grant_table ;;
+    *)               sources="tb/unit/cmp_sync_jitter.sv tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv $rtl/cmp_fifo_flush.sv $rtl/$name.sv" ;;
   esac
   echo "== $name: building"
   obj="$build/unit/$name"
   if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-       --top-module ${name}_tb -Mdir "$obj" -I$rtl -y $rtl \
-       tb/unit/kit_cells.sv $sources tb/unit/${name}_tb.sv > "$obj.build.log" 2>&1; then
+       --top-module $top -Mdir "$obj" -I$rtl -y $rtl \
+       tb/unit/kit_cells.sv $sources tb/unit/$top.sv > "$obj.build.log" 2>&1; then
     echo "== $name: BUILD FAIL (see $obj.build.log)"
     status=1
     continue
   fi
   echo "== $name: running"
-  "$obj/V${name}_tb" +verilator+seed+${SEED:-1} | tee "$obj.run.log"
+  "$obj/V$top" +verilator+seed+${SEED:-1} | tee "$obj.run.log"
   if grep -q "ERROR\|UNIT FAIL" "$obj.run.log" || ! grep -q "^UNIT PASS" "$obj.run.log"; then
     echo "== $name: FAIL"
     status=1

@@ -41,7 +41,8 @@ module tb_grant_table;
   logic [47:0] queue [16][$];
   int          expect_channel [$];
   int          accepted;
-  int          stored;
+  int          counted;
+  bit          accept_seen;
   int          popped;
   int          errors;
   int          serial;
@@ -68,6 +69,11 @@ module tb_grant_table;
   always @(posedge clk) begin
     cycle++;
     if (rst_n) begin
+      if (stat_grant != accept_seen) begin
+        $display("FAIL stat_grant %0b on the edge after an accept of %0b", stat_grant, accept_seen);
+        errors++;
+      end
+      accept_seen = grant_valid && grant_ready;
       if (grant_valid && grant_ready) begin
         queue[grant_data[3:0]].push_back(grant_data[47:0]);
         accepted++;
@@ -78,7 +84,7 @@ module tb_grant_table;
         last_accept = cycle;
       end
       if (stat_grant) begin
-        stored++;
+        counted++;
       end
       if (pop_valid && pop_ready) begin
         expect_channel.push_back(int'(pop_channel));
@@ -98,10 +104,11 @@ module tb_grant_table;
     end
   end
 
-  // Check the entry count one cycle after each edge
+  // Check the entry count half a cycle after each edge; a word in the input
+  // register is taken but holds no entry yet
   always @(negedge clk) begin
-    if (rst_n && entries_used != 9'(stored + int'(stat_grant) - popped)) begin
-      $display("FAIL entries_used %0d, expected %0d", entries_used, stored + int'(stat_grant) - popped);
+    if (rst_n && entries_used != 9'(accepted - int'(dut.input_valid) - popped)) begin
+      $display("FAIL entries_used %0d, expected %0d", entries_used, accepted - int'(dut.input_valid) - popped);
       errors++;
     end
   end
@@ -169,6 +176,7 @@ module tb_grant_table;
   initial begin
     errors        = 0;
     serial        = 0;
+    accept_seen   = 1'b0;
     grant_percent = 0;
     pop_percent   = 0;
     channel_span  = 16;
@@ -191,11 +199,12 @@ module tb_grant_table;
     run(600);
     grant_percent = 0;
     run(20);
-    if (stored - popped != 256 || entries_used != 9'd256) begin
-      $display("FAIL fill: %0d grants stored, entries_used %0d", stored - popped, entries_used);
+    if (entries_used != 9'd256 || !dut.input_valid || counted != accepted) begin
+      $display("FAIL fill: entries_used %0d, input register %0b, %0d grants taken, %0d counted",
+               entries_used, dut.input_valid, accepted, counted);
       errors++;
     end else begin
-      $display("fill: pool holds 256 grants, map side waits");
+      $display("fill: pool holds 256 grants and one waits counted in the input register");
     end
 
     // Mix grants and pops around the full mark
@@ -219,8 +228,9 @@ module tb_grant_table;
     pop_percent   = 100;
     run(3000);
     quiet();
-    if (stored != popped || list_nonempty != 0) begin
-      $display("FAIL drain: %0d grants left, list_nonempty %h", stored - popped, list_nonempty);
+    if (accepted != popped || counted != accepted || list_nonempty != 0) begin
+      $display("FAIL drain: %0d grants left, %0d counted of %0d, list_nonempty %h", accepted - popped,
+               counted, accepted, list_nonempty);
       errors++;
     end
     $display("phase: intake from the free list");
@@ -234,8 +244,8 @@ module tb_grant_table;
     pop_percent = 100;
     run(1000);
     quiet();
-    if (stored != popped || expect_channel.size() != 0) begin
-      $display("FAIL final drain: %0d grants left", stored - popped);
+    if (accepted != popped || counted != accepted || expect_channel.size() != 0) begin
+      $display("FAIL final drain: %0d grants left, %0d counted of %0d", accepted - popped, counted, accepted);
       errors++;
     end
     for (int c = 0; c < 16; c++) begin
@@ -245,11 +255,11 @@ module tb_grant_table;
       end
     end
 
-    $display("grants accepted %0d, stored %0d, popped %0d", accepted, stored, popped);
+    $display("grants accepted %0d, counted %0d, popped %0d", accepted, counted, popped);
     if (errors == 0) begin
-      $display("PASS tb_grant_table");
+      $display("UNIT PASS");
     end else begin
-      $display("FAIL tb_grant_table: %0d errors", errors);
+      $display("UNIT FAIL: %0d errors", errors);
     end
     $finish;
   end
