@@ -298,6 +298,17 @@ module cmp_grant_table (
   assign input_consume    = append;
   assign input_valid_next = input_accept | (input_valid & ~input_consume);
 
+  // Count a word when the input register takes it. Only rst_core_n clears
+  // that register, so a word waiting there while the pool is full is never
+  // lost and is counted at once
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_grant <= 1'b0;
+    end else begin
+      stat_grant <= input_accept;
+    end
+  end
+
   // Update the pool state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -313,7 +324,6 @@ module cmp_grant_table (
       used               <= '0;
       used_up            <= 9'd1;
       used_down          <= 9'h1ff;
-      stat_grant         <= 1'b0;
     end else begin
       state              <= state_next;
       input_valid        <= input_valid_next;
@@ -321,7 +331,6 @@ module cmp_grant_table (
       free_read_issued   <= take_free;
       free_read_returned <= free_read_issued;
       free_more          <= push | free_more_now;
-      stat_grant         <= append;
 
       if (append_pair) begin
         fresh <= fresh + 9'd2;
