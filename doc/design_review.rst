@@ -4,6 +4,7 @@ Argent-CMP design review
 The plan was reviewed before design work by readers who had only the requirements and the plan, and who reported only faults that they could show with a failing case.
 A second review of the plan added cases R1 to R6, and R7 and R8 were found while the RTL was written.
 Cases 19 to 22 come from the same kind of review of the clock-tree plan for release 1.1, cases 23 to 27 from that of the functional ECO plan for release 1.2, cases 28 to 35 from that of the plan for release 2.0, and cases 36 to 47 from that of the plan for release 2.1.
+Cases 48 and 49 were found by top-level simulation of release 2.1.
 Each row gives the case, its severity, the fix now in the specification, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -291,3 +292,13 @@ Bench runs are named by their ``+test=`` argument.
      - low
      - The set term takes ``net8551`` and ``net8585``, the nets ahead of the output buffers of ``s_axi_bresp[1]`` and ``s_axi_rresp[1]``, and the two ready inputs after their input buffers.
      - ``eco/tap_proof.py`` on release 2.0's netlist; the net list
+   * - 48
+     - A ``rst_core_n`` while a frame's last word waits on ``up_*`` sends the next stored frame after the reset, with its old sequence numbers. Its header was already read ahead into the skid register, which marked the read side as inside a frame, and the flush waited for that whole frame.
+     - high
+     - A frame counts as started once its first word is presented on ``up_*``. The read side's flush reads on only for a started frame and drops a word read ahead of a frame not yet presented. The read-ahead stays, so frames go back to back.
+     - uplink FIFO unit test: ``rst_core_n`` with the MAC stopped at words 16, 15, 8, 1 and 0 of 17-word frames and 3 and 0 of 4-word frames, a check for stored frames sent after every core reset without having been presented, and a check for idle cycles between stored frames while ``up_ready`` is 1
+   * - 49
+     - A ``rst_mac_n`` with the grant pool full keeps two grant words that ``GRANTS`` did not count, so a MAP source that resends what ``GRANTS`` shows as lost sends them twice. The word in the MAP FIFO's output register survived the flush, and the word in the pool's input register was counted only at its append.
+     - medium
+     - The MAP FIFO's flush clears its output register, and the pool counts a word in ``GRANTS`` when its input register takes it.
+     - MAP FIFO unit test: ``rst_mac_n`` with every entry and the output register full, and a check for words delivered after every flush that were taken before it; grant pool unit test: ``stat_grant`` on the edge after every take, and the waiting word counted while the pool is full

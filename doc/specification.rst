@@ -216,6 +216,8 @@ Grant pool
 The pool holds 256 grants in one SRAM entry each, with the entry's successor index in the word's spare bits.
 Free entries form a free list, and each channel's grants form a linked list in arrival order, with head and tail in registers.
 A grant word from the MAP FIFO takes the free-list head and is appended to its channel's list.
+The word is counted in ``GRANTS`` when the pool's input register takes it, which is before the append when the pool is full.
+Only ``rst_core_n`` clears that register, so after a ``rst_mac_n`` the words taken on ``map_*`` and not counted in ``GRANTS`` are exactly the words that the MAP FIFO's flush lost.
 The gate pops a channel's head when it needs that channel's next grant, which returns the entry to the free list.
 ``map_ready`` falls only when all 256 entries are in use, so a channel sent many grants ahead does not block the others.
 The pool takes one grant word per two ``clk_core`` cycles.
@@ -314,7 +316,12 @@ Uplink FIFO
 The FIFO holds 128 words in the regfile and a last flag per word in flops.
 The write side publishes a count of whole frames written in Gray code, and the read side returns its read pointer the same way.
 The read side starts a frame only when the frame count shows it stored whole, then sends it word by word through the port registers, so the frame count and the last flags qualify every read and no write pointer needs to cross.
+The next stored frame is read ahead while a frame's last word waits on ``up_*``, so frames go back to back at one word per ``clk_mac`` cycle while ``up_ready`` is 1.
 A frame holds 1 + 2 W words at most (33 at 64 slots, 65 at 32 slots), so the FIFO always has room for one frame beside a stored one.
+
+A frame counts as started once its first word is presented on ``up_*``.
+When the read side sees the write side's flush request, it reads on only while words of a started frame remain, and drops a word read ahead of a frame that is not yet presented.
+It sees the request at most one ``clk_core`` cycle and three ``clk_mac`` cycles after ``rst_core_n`` asserts, so a frame whose first word reaches ``up_*`` within that time is finished as well.
 
 Clocks
 ------
@@ -446,10 +453,10 @@ What a reset of one domain alone does:
      - the ingress FIFO is flushed on both sides; blocks already past the FIFO go on; each open slot closes on the time gap when its channel's next block arrives
    * - ``rst_mac_n``
      - the MAP write side and the uplink read side, including a frame being sent
-     - the MAP and uplink FIFOs are flushed on both sides; grants in the MAP FIFO are lost; the framer drops the slot it was sending, counts it in ``FRAMES_DROPPED``, and restarts at the next slot's header
+     - the MAP and uplink FIFOs are flushed on both sides; grants in the MAP FIFO, its output register included, are lost; the framer drops the slot it was sending, counts it in ``FRAMES_DROPPED``, and restarts at the next slot's header
    * - ``rst_core_n``
      - every core and cfg register: grant pool, slots, loop, counters and registers
-     - all three FIFOs are flushed on both sides; the uplink read side first finishes a started frame
+     - all three FIFOs are flushed on both sides; the uplink read side first finishes a frame whose first word is on ``up_*`` (section Uplink FIFO)
 
 A flush uses a four-phase handshake between the two sides of each FIFO.
 The side whose reset asserted raises a request level, which crosses through a ``cmp_sync``.

@@ -50,6 +50,7 @@ MAP FIFO to grant pool
 ----------------------
 
 ``grant_valid``, ``grant_ready``, ``grant_data[63:0]``, and ``map_flushing`` (``STATUS[1]``).
+A flush of the MAP FIFO clears ``grant_valid`` without a take, so the word in the FIFO's output register is lost with the rest.
 
 Grant pool and burst gate
 -------------------------
@@ -92,7 +93,7 @@ Grant pool and burst gate
    * - ``stat_grant``
      - 1
      - pool
-     - a grant word was taken into the pool
+     - the pool's input register took a grant word
 
 Burst gate to quantizer
 -----------------------
