@@ -80,13 +80,13 @@
       "+test=grants",
       "+test=grants +seed=2",
       "+test=backpressure",
-      "+test=reset_fe",
-      "+test=reset_mac",
-      "+test=reset_core",
+      "+test=reset_each",
       "+test=reset_all",
       "+test=reset_sweep",
       "+test=registers",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=full_grant",
+      "+test=reset_flush"
     ]
   },
   "spec": "doc/specification.rst",

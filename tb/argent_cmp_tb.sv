@@ -147,9 +147,12 @@ module argent_cmp_tb;
     $display("BENCH FAIL [%0t] %s", $realtime, message);
   endfunction
 
-  // End the run soon after the first failure, with the verdict as the last line
+  // End the run soon after the first failure, with the verdict as the last line.
+  // Runs made of several cases clear finish_on_failure so that every case reports.
+  bit finish_on_failure = 1;
+
   initial begin
-    wait (error_count > 0);
+    wait (error_count > 0 && finish_on_failure);
     #2000;
     $display("BENCH FAIL %0d checks failed", error_count);
     $finish;
@@ -428,6 +431,16 @@ module argent_cmp_tb;
     return p;
   endfunction
 
+  // Grants whose last block is still ahead, capped when grant_outstanding_limit is set
+  int grant_outstanding_limit = 0;
+  logic [23:0] outstanding_end [$];
+
+  function automatic int grants_outstanding();
+    while (outstanding_end.size() > 0 && time_diff(outstanding_end[0], fe_time) <= 0)
+      void'(outstanding_end.pop_front());
+    return outstanding_end.size();
+  endfunction
+
   function automatic bit next_grant(int channel);
     grant_t g;
     int length;
@@ -435,6 +448,8 @@ module argent_cmp_tb;
     grant_policy_t p;
     p = policy[channel];
     if (!p.active || time_diff(grant_next[channel], fe_time) >= p.lead)
+      return 0;
+    if (grant_outstanding_limit > 0 && grants_outstanding() >= grant_outstanding_limit)
       return 0;
     length = random_range(p.length_min, p.length_max);
     if (random_chance(p.zero_percent))
@@ -500,6 +515,8 @@ module argent_cmp_tb;
     g.start = start;
     g.length = 16'(length);
     map_queue.push_back(g);
+    if (grant_outstanding_limit > 0)
+      outstanding_end.push_back(start + 24'(length));
     if (!latest_grant_set || time_diff(start + 24'(length), latest_grant_end) > 0)
       latest_grant_end = start + 24'(length);
     latest_grant_set = 1;
@@ -517,6 +534,7 @@ module argent_cmp_tb;
   grant_t grant_log [$];
   realtime grant_accepted [$];
   bit grant_certain [$];
+  bit grant_lost [$];
   int grant_received [$];
   int grant_index [16][$];
   realtime map_last_accept = 0;
@@ -526,6 +544,7 @@ module argent_cmp_tb;
     grant_log.push_back(g);
     grant_accepted.push_back($realtime);
     grant_certain.push_back(1);
+    grant_lost.push_back(0);
     grant_received.push_back(0);
     map_last_accept = $realtime;
   endfunction
@@ -717,6 +736,7 @@ module argent_cmp_tb;
   // Uplink receiver
   int up_ready_percent = 100;
   bit up_hold = 0;
+  int up_stop_words = -1;
   bit up_valid_sample = 0;
   bit up_last_sample = 0;
   logic [63:0] up_data_sample = '0;
@@ -748,6 +768,10 @@ module argent_cmp_tb;
       up_valid_sample = up_valid;
       up_data_sample = up_data;
       up_last_sample = up_last;
+      if (up_stop_words >= 0 && frame_buffer.size() >= up_stop_words) begin
+        up_hold = 1;
+        up_stop_words = -1;
+      end
       up_ready = up_hold ? 1'b0 : random_chance(up_ready_percent);
     end
   end
@@ -922,6 +946,35 @@ module argent_cmp_tb;
                    channel, p.last_time, grant_log[p.grant].start, grant_log[p.grant].length));
   endfunction
 
+  // Frames after a core reset: only the frame started on up_* may come from before it, and the next frame
+  // opens the new segment
+  bit stale_check_on = 0;
+  int stale_grant_limit = 0;
+  logic [63:0] started_header = '0;
+  bit started_pending = 0;
+  bit segment_start_due = 0;
+
+  function automatic void check_stale_frame(header_t h, int grant);
+    if (!stale_check_on)
+      return;
+    if (started_pending && frame_buffer[0] == started_header) begin
+      started_pending = 0;
+      note($sformatf("started frame of channel %0d at %06h finished after rst_core_n", h.channel, h.time_first));
+      return;
+    end
+    if (grant < stale_grant_limit) begin
+      fail($sformatf("frame of channel %0d at %06h (sequence %0d/%0d) was stored before rst_core_n, not presented on up_*, and sent after it",
+                     h.channel, h.time_first, h.channel_seq, h.global_seq));
+      return;
+    end
+    if (segment_start_due) begin
+      segment_start_due = 0;
+      if (h.global_seq != 0 || h.channel_seq != 0)
+        fail($sformatf("first frame after rst_core_n (channel %0d at %06h) has sequence %0d/%0d, expected 0/0",
+                       h.channel, h.time_first, h.channel_seq, h.global_seq));
+    end
+  endfunction
+
   // Override registers before the latest change; a block sent inside the change may carry either setting
   bit override_en_before [16];
   int override_depth_before [16];
@@ -1035,6 +1088,10 @@ module argent_cmp_tb;
     end
     g = grant_log[grant];
     grant_received[grant] += blocks;
+    if (grant_lost[grant])
+      fail($sformatf("frame of channel %0d at %06h lies in grant word %0d (%06h+%0d), taken before rst_mac_n but not counted in GRANTS",
+                     h.channel, h.time_first, grant, g.start, g.length));
+    check_stale_frame(h, grant);
     if (!time_in_grant(g, last_time))
       fail($sformatf("frame of channel %0d at %06h runs past its grant %06h+%0d", h.channel, h.time_first, g.start, g.length));
     if (h.burst_type != g.burst_type)
@@ -2460,9 +2517,7 @@ module argent_cmp_tb;
     map_stall_limit = 200;
   endtask
 
-  task automatic run_reset_fe();
-    reset_traffic_setup();
-    wait_rounds(30);
+  task automatic fe_reset_pulses();
     /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       #(real'(random_range(0, 4000)) / 100.0);
@@ -2470,15 +2525,10 @@ module argent_cmp_tb;
       fe_reset_with_access(minimum_length(RESET_FE));
       wait_rounds(20);
     end
-    wait_rounds(20);
-    finish_run(0, 1);
   endtask
 
-  task automatic run_reset_mac();
+  task automatic mac_reset_pulses();
     logic [31:0] dropped;
-    reset_traffic_setup();
-    up_ready_percent = 100;
-    wait_rounds(30);
     /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       up_ready_percent = (i % 2) ? 70 : 100;
@@ -2489,14 +2539,10 @@ module argent_cmp_tb;
     end
     read_register(REG_FRAMES_DROPPED, dropped);
     note($sformatf("FRAMES_DROPPED %0d after 4 MAC resets", dropped));
-    wait_rounds(20);
-    finish_run(0, 1);
   endtask
 
-  task automatic run_reset_core();
+  task automatic core_reset_pulses();
     int frames_before;
-    reset_traffic_setup();
-    wait_rounds(30);
     /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) begin
       wait_frame_half_sent();
@@ -2507,6 +2553,44 @@ module argent_cmp_tb;
         fail("frame in progress at rst_core_n was not finished");
       wait_rounds(20);
     end
+  endtask
+
+  task automatic run_reset_fe();
+    reset_traffic_setup();
+    wait_rounds(30);
+    fe_reset_pulses();
+    wait_rounds(20);
+    finish_run(0, 1);
+  endtask
+
+  task automatic run_reset_mac();
+    reset_traffic_setup();
+    up_ready_percent = 100;
+    wait_rounds(30);
+    mac_reset_pulses();
+    wait_rounds(20);
+    finish_run(0, 1);
+  endtask
+
+  task automatic run_reset_core();
+    reset_traffic_setup();
+    wait_rounds(30);
+    core_reset_pulses();
+    wait_rounds(20);
+    finish_run(0, 1);
+  endtask
+
+  // The three resets above in turn, in one stream of traffic
+  task automatic run_reset_each();
+    reset_traffic_setup();
+    wait_rounds(30);
+    fe_reset_pulses();
+    up_ready_percent = 100;
+    wait_rounds(10);
+    mac_reset_pulses();
+    up_ready_percent = 100;
+    wait_rounds(10);
+    core_reset_pulses();
     wait_rounds(20);
     finish_run(0, 1);
   endtask
@@ -2619,6 +2703,346 @@ module argent_cmp_tb;
     sweep(RESET_CORE, 2, mac_period, "rst_core_n after a frame start");
     wait_rounds(20);
     finish_run(0, 1);
+  endtask
+
+  // Scoreboard cleared for another case in the same run
+  function automatic void clear_scoreboard();
+    fe_run = 0;
+    fe_skip.delete();
+    sent_at.delete();
+    map_queue.delete();
+    outstanding_end.delete();
+    grant_log.delete();
+    grant_accepted.delete();
+    grant_certain.delete();
+    grant_lost.delete();
+    grant_received.delete();
+    received.delete();
+    frame_buffer.delete();
+    doubt_from.delete();
+    doubt_to.delete();
+    sequence_restarts.delete();
+    frame_payload = -1;
+    frames_received = 0;
+    words_received = 0;
+    blocks_received = 0;
+    lost_blocks = 0;
+    global_seq_next = 0;
+    global_seq_mode = 2;
+    grant_end_on = 0;
+    latest_grant_set = 0;
+    stale_check_on = 0;
+    started_pending = 0;
+    segment_start_due = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 16; c++) begin
+      grant_index[c].delete();
+      policy[c].active = 0;
+      beats_sent[c] = 0;
+      channel_frames[c] = 0;
+      channel_blocks[c] = 0;
+      channel_seq_next[c] = 0;
+      channel_seq_mode[c] = 2;
+      previous[c].valid = 0;
+      depth_count[c] = 0;
+    end
+  endfunction
+
+  // All three resets together, then the start of a run, for a further case after a drained one
+  task automatic restart_run();
+    logic [31:0] value;
+    clear_scoreboard();
+    wait_clear_of_edges();
+    rst_core_n = 0;
+    rst_fe_n = 0;
+    rst_mac_n = 0;
+    core_reset_asserted = $realtime;
+    #50;
+    wait_clear_of_edges();
+    rst_fe_n = 1;
+    rst_mac_n = 1;
+    #3.1;
+    wait_clear_of_edges();
+    rst_core_n = 1;
+    core_reset_released = $realtime;
+    cfg_edges_after_release = 0;
+    read_register(REG_ID, value);
+    if (value != 32'h41434D50)
+      fail($sformatf("ID reads %08h", value));
+    program_registers();
+    align_cycles();
+    wait_flush_done("the restart");
+  endtask
+
+  // Full grant with short grants, the loop on from reset
+  function automatic int rate_increment(int rate_gbps);
+    return int'($floor(real'(rate_gbps) * 1.0e9 * 65536.0 / (64.0 * CORE_HZ)));
+  endfunction
+
+  task automatic full_grant_case(int blocks, int rate_gbps, int cycles, bit first, output int overflow_final);
+    grant_policy_t p;
+    logic [31:0] overflow;
+    realtime start;
+    string label;
+    int polls;
+    bit reported;
+
+    label = $sformatf("%0d-block grants at %0d Gb/s", blocks, rate_gbps);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 16; c++)
+      sample_level[c] = 9 + c % 6;
+    corner_percent = 1;
+    config_ctrl = 0;
+    config_rate = 32'(rate_increment(rate_gbps));
+    if (first)
+      start_run();
+    else
+      restart_run();
+    note($sformatf("%s: %0d frame slots, RATE %0d (%0.3f Gb/s), other registers at their reset values; %0.3f words a block at m = 4",
+                   label, frame_slots, config_rate, programmed_rate_bps(int'(config_rate)) / 1.0e9,
+                   grant_words_per_block(blocks, DEPTH_MIN, slot_bits)));
+
+    // Grants back to back, 30 block times ahead, at most 230 outstanding
+    p = make_policy(blocks, blocks, 0, 0, 30);
+    set_all_policies(p);
+    grant_outstanding_limit = 230;
+    start_grants_at(fe_time + 24'd2);
+    generate_grants();
+    while (map_queue.size() != 0)
+      #20;
+
+    // Core, loop, shaper and monitor on together, then a beat on every clk_fe edge
+    config_ctrl = CORE_EN | LOOP_EN | SHAPE_EN | MON_EN;
+    write_register(REG_CTRL, config_ctrl);
+    depth_exact = 0;
+    #(block_margin);
+    fe_run = 1;
+    start = $realtime;
+
+    // Poll INGRESS_OVERFLOW every 10,000 clk_core cycles
+    reported = 0;
+    overflow = 0;
+    polls = (cycles + 9999) / 10000;
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= polls; k++) begin
+      #(start + real'(k) * 10000.0 * core_period - $realtime);
+      read_register(REG_INGRESS_OVERFLOW, overflow);
+      note($sformatf("%s: INGRESS_OVERFLOW %0d after %0d clk_core cycles, %0d grants outstanding",
+                     label, overflow, 10000 * k, grants_outstanding()));
+      if (overflow != 0 && !reported) begin
+        reported = 1;
+        fail($sformatf("%s: INGRESS_OVERFLOW %0d after %0d clk_core cycles of full grant", label, overflow, 10000 * k));
+      end
+    end
+    overflow_final = int'(overflow);
+    grant_outstanding_limit = 0;
+    finish_run(1, 1);
+  endtask
+
+  task automatic run_full_grant();
+    int blocks_list [$];
+    int rate_list [$];
+    int overflow_list [$];
+    int blocks;
+    int rate;
+    int cycles;
+    int overflow;
+
+    // One case from the plusargs, else all five
+    cycles = 120000;
+    void'($value$plusargs("full_grant_cycles=%d", cycles));
+    if ($value$plusargs("grant_blocks=%d", blocks) || $value$plusargs("rate_gbps=%d", rate)) begin
+      blocks = 4;
+      rate = 20;
+      void'($value$plusargs("grant_blocks=%d", blocks));
+      void'($value$plusargs("rate_gbps=%d", rate));
+      blocks_list.push_back(blocks);
+      rate_list.push_back(rate);
+    end else begin
+      blocks_list = '{4, 8, 12, 3, 6};
+      rate_list = '{20, 20, 20, 25, 25};
+    end
+    finish_on_failure = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < blocks_list.size(); i++) begin
+      full_grant_case(blocks_list[i], rate_list[i], cycles, i == 0, overflow);
+      overflow_list.push_back(overflow);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < blocks_list.size(); i++)
+      note($sformatf("%0d-block grants at %0d Gb/s: INGRESS_OVERFLOW %0d after %0d clk_core cycles",
+                     blocks_list[i], rate_list[i], overflow_list[i], cycles));
+  endtask
+
+  // Core reset while the first stored frame waits on the uplink after words_taken of its words
+  task automatic core_reset_frame_waiting(int words_taken);
+    logic [23:0] first_time;
+    logic [31:0] value;
+    int stored;
+    int written_before;
+    realtime start;
+
+    // Four 5-block grants apart on each of channels 0 to 3, stored with up_ready held at 0
+    written_before = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 4; c++) begin
+      read_register(REG_CH_FRAMES + 12'(16 * c), value);
+      written_before += int'(value);
+    end
+    up_hold = 1;
+    first_time = fe_time + 24'd8;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 4; c++) begin
+      /*verilator unroll_disable*/
+      for (int g = 0; g < 4; g++)
+        push_grant(c, first_time + 24'(8 * g), 5);
+    end
+    while (map_queue.size() != 0)
+      #20;
+    while (time_diff(fe_time, first_time + 24'd32) < 4)
+      @(negedge fe_clock);
+    #2000;
+    stored = -written_before;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 4; c++) begin
+      read_register(REG_CH_FRAMES + 12'(16 * c), value);
+      stored += int'(value);
+    end
+    read_register(REG_STATUS, value);
+    stored += frame_slots - int'(value[15:8]);
+    note($sformatf("%0d frames stored: %0d in the uplink FIFO, %0d in closed slots", stored,
+                   stored - frame_slots + int'(value[15:8]), frame_slots - int'(value[15:8])));
+    if (stored != 16)
+      fail($sformatf("%0d frames stored with up_ready held at 0, expected 16", stored));
+
+    // Take words_taken words of the first frame, then hold its next word on up_*
+    if (words_taken > 0) begin
+      up_stop_words = words_taken;
+      up_hold = 0;
+      start = $realtime;
+      while (up_stop_words >= 0 && $realtime - start < 2000.0)
+        @(negedge mac_clock);
+    end
+    repeat (8)
+      @(negedge mac_clock);
+    if (!up_valid || frame_buffer.size() != words_taken)
+      fail($sformatf("up_valid %b with %0d words of the first frame taken, expected 1 with %0d", up_valid,
+                     frame_buffer.size(), words_taken));
+    started_header = (words_taken > 0) ? frame_buffer[0] : up_data;
+    note($sformatf("rst_core_n with %0d words of the first frame taken, up_last %b waiting", words_taken, up_last));
+
+    // Reset, then let the MAC take the rest.
+    // Beats stop until CORE_EN is written again, because they would overflow the ingress FIFO meanwhile.
+    fe_run = 0;
+    stale_check_on = 1;
+    stale_grant_limit = grant_log.size();
+    started_pending = 1;
+    segment_start_due = 1;
+    pulse_reset(RESET_CORE, minimum_length(RESET_CORE));
+    #300;
+    up_hold = 0;
+    recover(RESET_CORE, "rst_core_n");
+    fe_run = 1;
+    start = $realtime;
+    while (started_pending && $realtime - start < 5000.0)
+      #50;
+    if (started_pending)
+      fail($sformatf("frame started on up_* with %0d words taken was not finished after rst_core_n", words_taken));
+    #3000;
+
+    // One frame on each of two channels opens the new segment
+    push_grant(0, fe_time + 24'd8, 5);
+    push_grant(1, fe_time + 24'd8, 5);
+    start = $realtime;
+    while (segment_start_due && $realtime - start < 5000.0)
+      #50;
+    if (segment_start_due)
+      fail("no frame of the new segment after rst_core_n");
+    #1500;
+    stale_check_on = 0;
+  endtask
+
+  // MAC reset with the grant pool full and words waiting in the MAP FIFO
+  task automatic mac_reset_pool_full();
+    logic [23:0] first_time;
+    logic [31:0] status;
+    logic [31:0] counted_before;
+    logic [31:0] counted_after;
+    int taken_before;
+    int taken_after;
+    int lost_passed;
+    int length;
+    int c;
+
+    // 330 grant words far ahead, 1 or 2 blocks each, the channels in turn
+    fe_run = 0;
+    first_time = fe_time + 24'd200;
+    start_grants_at(first_time);
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 330; w++) begin
+      c = w % 16;
+      length = random_range(1, 2);
+      push_grant(c, grant_next[c], length);
+      grant_next[c] = grant_next[c] + 24'(length + random_range(0, 1));
+    end
+    map_gap_percent = 0;
+    while (map_stall_cycles < 400)
+      @(posedge mac_clock);
+    taken_before = grant_log.size();
+    read_register(REG_GRANTS, counted_before);
+    read_register(REG_STATUS, status);
+    note($sformatf("grant pool full: %0d words taken, GRANTS %0d, STATUS entries %0d, pool full %b, map_ready held at 0",
+                   taken_before, counted_before, status[24:16], status[3]));
+    if (!status[3] || status[24:16] != 9'd256)
+      fail($sformatf("STATUS %08h with map_ready held at 0, expected a full pool", status));
+    if (int'(counted_before) > taken_before)
+      fail($sformatf("GRANTS %0d above the %0d words taken", counted_before, taken_before));
+
+    // Words taken and not counted are lost with the MAP FIFO's flush
+    /*verilator unroll_disable*/
+    for (int i = int'(counted_before); i < taken_before; i++) begin
+      grant_lost[i] = 1;
+      grant_certain[i] = 0;
+    end
+    note($sformatf("rst_mac_n for %0.3f ns: %0d words taken but not counted must be lost", minimum_length(RESET_MAC),
+                   taken_before - int'(counted_before)));
+    pulse_reset(RESET_MAC, minimum_length(RESET_MAC));
+    recover(RESET_MAC, "rst_mac_n");
+
+    // Beats of every channel through every grant
+    finish_run(0, 1);
+    taken_after = grant_log.size() - taken_before;
+    lost_passed = 0;
+    /*verilator unroll_disable*/
+    for (int i = int'(counted_before); i < taken_before; i++)
+      lost_passed += grant_received[i];
+    read_register(REG_GRANTS, counted_after);
+    note($sformatf("%0d words taken after the reset, GRANTS %0d, %0d blocks passed in the lost words",
+                   taken_after, counted_after, lost_passed));
+    if (int'(counted_after) != int'(counted_before) + taken_after)
+      fail($sformatf("GRANTS %0d at the end, expected %0d counted before rst_mac_n and %0d taken after",
+                     counted_after, counted_before, taken_after));
+  endtask
+
+  task automatic run_reset_flush();
+    int words_taken [4];
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 16; c++)
+      sample_level[c] = random_range(6, 16);
+    finish_on_failure = 0;
+    config_ctrl = CORE_EN;
+    config_base = 12;
+    start_run();
+    fe_time = 24'(random_next());
+    fe_run = 1;
+    words_taken = '{1, 8, 0, 16};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++)
+      core_reset_frame_waiting(words_taken[i]);
+    finish_run(0, 1);
+    config_base = 8;
+    restart_run();
+    mac_reset_pool_full();
   endtask
 
   // Register access
@@ -3681,6 +4105,12 @@ module argent_cmp_tb;
         run_selected = 11;
         watchdog_ns = 1.5e6;
       end
+      "reset_each": run_selected = 12;
+      "full_grant": begin
+        run_selected = 13;
+        watchdog_ns = 1.2e6;
+      end
+      "reset_flush": run_selected = 14;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL %0d checks failed", error_count);
@@ -3754,6 +4184,24 @@ module argent_cmp_tb;
   initial begin
     wait (run_selected == 11);
     run_test_mode();
+    pass_run();
+  end
+
+  initial begin
+    wait (run_selected == 12);
+    run_reset_each();
+    pass_run();
+  end
+
+  initial begin
+    wait (run_selected == 13);
+    run_full_grant();
+    pass_run();
+  end
+
+  initial begin
+    wait (run_selected == 14);
+    run_reset_flush();
     pass_run();
   end
 
