@@ -2840,6 +2840,8 @@ module argent_cmp_tb;
   endtask
 
   task automatic run_full_grant();
+    int case_blocks [5] = '{4, 8, 12, 3, 6};
+    int case_rate [5] = '{20, 20, 20, 25, 25};
     int blocks_list [$];
     int rate_list [$];
     int overflow_list [$];
@@ -2847,20 +2849,23 @@ module argent_cmp_tb;
     int rate;
     int cycles;
     int overflow;
+    bit blocks_given;
+    bit rate_given;
 
-    // One case from the plusargs, else all five
+    // The five cases, or those that +grant_blocks and +rate_gbps select; a pair outside them runs alone
     cycles = 120000;
     void'($value$plusargs("full_grant_cycles=%d", cycles));
-    if ($value$plusargs("grant_blocks=%d", blocks) || $value$plusargs("rate_gbps=%d", rate)) begin
-      blocks = 4;
-      rate = 20;
-      void'($value$plusargs("grant_blocks=%d", blocks));
-      void'($value$plusargs("rate_gbps=%d", rate));
-      blocks_list.push_back(blocks);
-      rate_list.push_back(rate);
-    end else begin
-      blocks_list = '{4, 8, 12, 3, 6};
-      rate_list = '{20, 20, 20, 25, 25};
+    blocks_given = $value$plusargs("grant_blocks=%d", blocks);
+    rate_given = $value$plusargs("rate_gbps=%d", rate);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 5; i++)
+      if ((!blocks_given || case_blocks[i] == blocks) && (!rate_given || case_rate[i] == rate)) begin
+        blocks_list.push_back(case_blocks[i]);
+        rate_list.push_back(case_rate[i]);
+      end
+    if (blocks_list.size() == 0) begin
+      blocks_list.push_back(blocks_given ? blocks : 4);
+      rate_list.push_back(rate_given ? rate : 20);
     end
     finish_on_failure = 0;
     /*verilator unroll_disable*/
