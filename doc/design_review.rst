@@ -44,7 +44,7 @@ Bench runs are named by their ``+test=`` argument.
    * - 6
      - A full per-channel grant ring stops the MAP stream and starves other channels.
      - high
-     - One pool of 256 grants with a free list and a list per channel; ``map_ready`` falls only when the pool is full.
+     - One pool of 256 grants with a free list and a list per channel. ``map_ready`` stays low only while the pool is full, and falls for a few ``clk_mac`` cycles while the gate loads grants, because the pool serves the gate's loads first.
      - ``grants`` run with one channel more than 16 grants ahead
    * - 7
      - The flow constraints time ``test_clk`` against every functional clock through the muxes, so repair chases paths that exist in no mode.
@@ -139,7 +139,7 @@ Bench runs are named by their ``+test=`` argument.
    * - R7
      - A MAP FIFO of 4 entries drops ``map_ready`` on a stream of one grant word per ``clk_mac`` cycle, because a word's round trip through the two pointer synchronizers takes about 4.4 cycles.
      - low
-     - The MAP FIFO has 8 entries.
+     - The MAP FIFO has 8 entries, so such a stream keeps ``map_ready`` at 1 except while the gate loads grants from the pool or 240 or more entries are in use.
      - MAP FIFO unit bench; ``backpressure`` run
    * - R8
      - With the loop on from start-up, the full token bucket lets the uplink run at the MAC's rate, the integrator winds down to a depth of 12, and 1,109 granted blocks are lost once the bucket drains.

@@ -138,7 +138,7 @@ A reset shorter than its minimum length can leave a clock, a synchronous reset o
    * - ``rst_mac_n``
      - east
      - the MAP write side and the uplink read side
-     - 2 ``clk_mac`` cycles (5.1 ns)
+     - 2 ``clk_mac`` cycles (5.12 ns)
 
 The interface document, section Resets at the pins, gives what each output does during and after a reset.
 

@@ -225,20 +225,21 @@ There is no ready: the block stores the beat in its ingress FIFO, or drops it wh
 Beats presented while the ingress FIFO is being flushed after a reset are discarded and not counted.
 Channels are expected round-robin, one beat of each channel per 16 beats, with the block time of each channel rising by one from beat to beat.
 The block time is the index of the channel's eight-sample block (12.8 MHz), modulo 2^24.
+Every channel's block time counts the same 12.8 MHz blocks, so the times of one round differ by at most one.
 
 MAP stream
 ----------
 
 A grant word is taken on every ``clk_mac`` edge on which ``map_valid`` and ``map_ready`` are both 1.
 ``map_ready`` is 0 while ``rst_mac_n`` or ``rst_core_n`` is asserted, while the MAP FIFO is flushed, and while the crossing FIFO is full.
-The FIFO fills only while the grant pool holds all 256 entries, because the core takes one grant word per two ``clk_core`` cycles otherwise.
+The FIFO fills while the grant pool holds all 256 entries, and briefly while the gate loads grants from the pool or 240 or more entries are in use (specification, section Grant pool).
 A grant written while the pool is full stays in the FIFO and is taken when an entry is freed: no grant is lost.
 
 Uplink stream
 -------------
 
 A word is transferred on every ``clk_mac`` edge on which ``up_valid`` and ``up_ready`` are both 1.
-``up_data`` and ``up_last`` hold while ``up_valid`` is 1 and ``up_ready`` is 0.
+Once ``up_valid`` is 1, ``up_valid``, ``up_data`` and ``up_last`` hold while ``up_ready`` is 0, until ``rst_mac_n``.
 A frame starts on ``up_*`` only when all its words are stored in the uplink FIFO, so a frame is sent without gaps whenever the MAC keeps ``up_ready`` at 1.
 A started frame is finished through ``up_last`` through any reset but ``rst_mac_n``.
 ``rst_mac_n`` forces ``up_valid`` to 0 at once, and the frame that was being sent is cut.
@@ -255,7 +256,7 @@ The slave takes the write address and the write data in any order, each on its o
 ``s_axi_bvalid`` rises on the edge after the write and stays 1 until ``s_axi_bready`` is 1.
 ``s_axi_awready`` and ``s_axi_wready`` are 0 from the handshake of their channel until the write response is taken.
 
-``s_axi_arready`` is 1 while no read response is waiting.
+``s_axi_arready`` is 0 from a read address handshake until its response is taken.
 On the edge after a read address handshake the slave presents the read data with ``s_axi_rvalid`` = 1, and holds both until ``s_axi_rready`` is 1.
 
 Every access is answered with OKAY (00) or SLVERR (10), as the table below gives.
@@ -367,7 +368,7 @@ Counters are 32 bits, count up from 0 after ``rst_core_n``, wrap, and are never 
      - ``LOOP_GAIN``
      - RW
      - 0x00080140
-     - [7:0] ``KP``, [15:8] ``KI``, [20:16] ``SHIFT``
+     - [7:0] ``KP``, [15:8] ``KI``, [20:16] ``SHIFT``. ``KP`` and ``KI`` are unsigned
    * - 0x028
      - ``LOOP_BASE``
      - RW
@@ -422,7 +423,7 @@ Counters are 32 bits, count up from 0 after ``rst_core_n``, wrap, and are never 
      - ``FRAMES_DROPPED``
      - counter
      -
-     - frames cut by an uplink FIFO flush
+     - frames that the framer was writing when an uplink flush began, and not whole frames lost from the FIFO
    * - 0x210
      - ``UPLINK_WORDS``
      - counter
@@ -460,9 +461,10 @@ Counters are 32 bits, count up from 0 after ``rst_core_n``, wrap, and are never 
      - ``CYCLES`` value at the latest of those blocks
 
 The three monitor registers hold 0 while ``MON_EN`` is 0.
+They read 0 from the second ``clk_cfg_out`` edge after the write that clears ``MON_EN``, counting from the write's last handshake to the read's address handshake.
 ``REVISION`` is set in the layout, so neither a reset nor a write changes it.
 A release that changes only metal layers can change its value, while ``ID`` stays the same, so you read ``REVISION`` to tell the releases apart.
-``CH_FRAMES`` and ``UPLINK_WORDS`` count words and frames as the framer writes them, so frames cut by a flush are in ``UPLINK_WORDS`` and in ``FRAMES_DROPPED``, and not in ``CH_FRAMES``.
+``CH_FRAMES`` and ``UPLINK_WORDS`` count words and frames as the framer writes them, so the words of a frame that the framer was writing when a flush began are in ``UPLINK_WORDS`` and the frame is in ``FRAMES_DROPPED`` and not in ``CH_FRAMES``, while whole frames lost from the FIFO stay in both.
 A depth outside 4 to 12 in ``OVERRIDE`` is clamped to that range where it is used.
 ``LOOP_BASE`` enters the loop equation as written, and the loop clamps its result.
 
@@ -500,7 +502,7 @@ The handshake outputs of a domain are forced to 0 as soon as its reset asserts, 
      - minimum length
    * - ``rst_core_n``
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid``, ``s_axi_bresp``, ``s_axi_rresp``, ``map_ready``
-     - the fourth ``clk_cfg_out`` rising edge after the clock restarts (AXI), the end of the MAP flush (``map_ready``)
+     - the AXI outputs are 0 on the first four rising edges of ``clk_cfg_out`` after it restarts, so a handshake can complete on the fifth. ``map_ready`` is 0 until the MAP flush ends
      - 8 ``clk_core`` cycles (7.2 ns)
    * - ``rst_fe_n``
      - none (the front end has no ready)
@@ -509,7 +511,7 @@ The handshake outputs of a domain are forced to 0 as soon as its reset asserts, 
    * - ``rst_mac_n``
      - ``map_ready``, ``up_valid``
      - the MAP and uplink flushes end
-     - 2 ``clk_mac`` cycles (5.1 ns)
+     - 2 ``clk_mac`` cycles (5.12 ns)
 
 ``clk_cfg_out`` stops low during a core reset.
 It completes its current high phase before it stops, so it never carries a pulse shorter than one ``clk_core`` period.

@@ -119,7 +119,7 @@ Bits of the last payload word beyond L are 0.
    * - [45]
      - burst start: the frame holds the block at the grant's start time
    * - [46]
-     - burst end: the frame is the last frame of its grant
+     - burst end: the slot was closed by its grant's last block or by a close command
    * - [47]
      - 0
    * - [55:48]
@@ -129,7 +129,8 @@ Bits of the last payload word beyond L are 0.
 
 The blocks of a frame have consecutive block times, so the header dates every block.
 Both sequence numbers are given when the slot closes, so the global number rises by one from frame to frame on the uplink.
-A frame cut by a flush keeps its number, so the uplink then skips it (see Resets).
+Both numbers start at 0 after ``rst_core_n``.
+A frame lost to a flush keeps its number, so the uplink then skips it (see Resets).
 
 Units
 -----
@@ -217,8 +218,9 @@ The pool holds 256 grants in one SRAM entry each, with the entry's successor ind
 Free entries form a free list, and each channel's grants form a linked list in arrival order, with head and tail in registers.
 A grant word from the MAP FIFO takes the free-list head and is appended to its channel's list.
 The gate pops a channel's head when it needs that channel's next grant, which returns the entry to the free list.
-``map_ready`` falls only when all 256 entries are in use, so a channel sent many grants ahead does not block the others.
-The pool takes one grant word per two ``clk_core`` cycles.
+The pool takes one grant word per two ``clk_core`` cycles, plus three cycles for each grant that the gate loads, and loads go first, so ``map_ready`` can fall for a few ``clk_mac`` cycles while the gate loads grants.
+``map_ready`` stays low only while all 256 entries are in use, so a channel sent many grants ahead does not block the others.
+A grant word can take up to four cycles more while 240 or more entries are in use, and when it is a channel's first grant since ``rst_core_n`` and follows 240 or more grant words.
 The MAP FIFO has 8 entries because a word's round trip through the two pointer synchronizers takes about 4.4 ``clk_mac`` cycles, so 4 entries would drop ``map_ready`` on a stream of one grant word per cycle.
 
 Burst gate
@@ -254,7 +256,7 @@ A block of channel c is handled as follows.
 2. If c has no open slot, a free slot is opened, dated T, with the block's burst type, and with burst start set from the block's start flag.
 3. The block is appended at the bit offset.
    Every 128-bit word that this completes is written to the slot.
-4. The slot is closed after the block if the block has the end flag, or if the slot is full.
+4. The slot is closed after the block if the block has the end flag, or if the slot is full (every bit used).
 
 A close command closes c's open slot with burst end set, and does nothing when c has no open slot.
 Closing writes the partial word, zero-filled, and puts the slot on the release queue.
@@ -298,7 +300,7 @@ Its level is kept in units of 2^-16 word.
 While ``SHAPE_EN`` is 0 the level is held at ``CAPACITY`` words and words pass unmetered.
 While ``SHAPE_EN`` is 1, ``INC`` is added on every ``clk_core`` cycle up to ``CAPACITY`` words, a word is written only when the level holds at least one word, and each word written takes one word from the level.
 The programmed rate is ``INC`` x 64 x 1.125 GHz / 65,536, which is 1.0986 Mb/s per unit (``INC`` = 18,204 for 20 Gb/s).
-The bucket starts full, so the programmed rate holds over any window that starts after the bucket has drained.
+The bucket starts full, so with ``CAPACITY`` of 2 words or more the programmed rate holds over any window that starts after the bucket has drained.
 
 Carried load
 ~~~~~~~~~~~~
@@ -471,7 +473,7 @@ A reset must last long enough for every clock that it must stop, every synchrono
 * ``rst_mac_n``: 2 ``clk_mac`` cycles, for the same reason.
 
 The flush requests are held by the requesting side until acknowledged, so no reset has to cover the other domain's clock.
-A flush ends within about 8 cycles of the slower clock after the reset ends, and a ``rst_core_n`` flush of the uplink waits, beyond that, for the MAC to take the rest of a started frame.
+A flush ends at most 10 cycles of the slower clock after the reset ends, and a ``rst_core_n`` flush of the uplink waits, beyond that, for the MAC to take the rest of a started frame.
 
 Floorplan
 ---------
