@@ -4,6 +4,7 @@ Argent-CMP design review
 The plan was reviewed before design work by readers who had only the requirements and the plan, and who reported only faults that they could show with a failing case.
 A second review of the plan added cases R1 to R6, and R7 and R8 were found while the RTL was written.
 Cases 19 to 22 come from the same kind of review of the clock-tree plan for release 1.1, cases 23 to 27 from that of the functional ECO plan for release 1.2, cases 28 to 35 from that of the plan for release 2.0, and cases 36 to 47 from that of the plan for release 2.1.
+That plan was for the metal-only form of release 2.1 (specification, section Metal-only form of release 2.1), so the fixes, covering runs and scripts of cases 36 to 47 are those of commit a9d7744.
 Cases 48 and 49 were found by top-level simulation of release 2.1.
 Each row gives the case, its severity, the fix now in the specification, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
@@ -41,7 +42,7 @@ Bench runs are named by their ``+test=`` argument.
      - A reset of one domain corrupts a FIFO: the other side keeps stale pointers and overwrites, or re-reads consumed words.
      - high
      - Every reset flushes both sides of each FIFO with a side in its domain by a four-phase handshake; the uplink forwards whole frames and finishes a started one unless ``rst_mac_n`` asserts.
-     - ``reset_fe``, ``reset_mac``, ``reset_core`` and ``reset_sweep`` runs
+     - ``reset_each`` and ``reset_sweep`` runs
    * - 6
      - A full per-channel grant ring stops the MAP stream and starves other channels.
      - high
@@ -96,12 +97,12 @@ Bench runs are named by their ``+test=`` argument.
      - The divider stops during a core reset, so cfg registers with synchronous reset are never reset.
      - medium
      - The cfg reset is stretched to 4 ``clk_cfg`` cycles after the clock restarts.
-     - ``reset_core`` run with a register access on the first cycle after; four-state run
+     - ``reset_each`` run, whose ``rst_core_n`` pulses are each followed by a register access on the first cycle after; four-state run
    * - 17
      - A synchronous reset lets a handshake complete on the first edge after a reset asserts.
      - medium
      - Handshake outputs are forced low by their domain's asynchronously asserted reset.
-     - ``reset_fe``, ``reset_mac`` and ``reset_core`` runs
+     - ``reset_each`` run
    * - 18
      - The SRAM Liberty already carries clock power, so adding the estimate doubles the SRAM power in the IR analysis.
      - medium
@@ -136,7 +137,7 @@ Bench runs are named by their ``+test=`` argument.
      - AXI response valids stay high through a core reset, and a power-up value of 1 answers a request never made.
      - medium
      - ``s_axi_bvalid`` and ``s_axi_rvalid`` are forced low by the cfg reset and held low until the stretched reset ends.
-     - ``reset_core`` run
+     - ``reset_each`` run
    * - R7
      - A MAP FIFO of 4 entries drops ``map_ready`` on a stream of one grant word per ``clk_mac`` cycle, because a word's round trip through the two pointer synchronizers takes about 4.4 cycles.
      - low
@@ -171,7 +172,7 @@ Bench runs are named by their ``+test=`` argument.
      - After an unmapped read, ``rst_core_n`` falls while ``rvalid`` waits; ``s_axi_rvalid`` drops at once, but a synchronous-reset ``rresp`` register keeps SLVERR until the one more ``clk_cfg`` edge that the divider gives, so ``rresp`` reads 10 with its valid at 0 in reset. The same holds for ``bresp``.
      - medium
      - Bit 1 of each response bus is its register ANDed with the valid output, which carries the reset, in the RTL and in the layout.
-     - bench ``registers`` run: three ``rst_core_n`` pulses while a write and a read wait with SLVERR, both buses checked at 00 from the reset edge; faults ``rresp_with_valid_flop`` and ``bresp_with_valid_flop`` of the release 1.2 configuration; four-state run on the patched RTL
+     - bench ``registers`` run: three ``rst_core_n`` pulses while a write and a read wait with SLVERR, both buses checked at 00 from the reset edge; faults ``rresp_with_valid_flop`` and ``bresp_with_valid_flop`` of the sign-off configuration; four-state run
    * - 24
      - The base route session unroutes every net on an added cell, so a new register on the ``s_axi_rdata`` clock leaf would reroute that leaf, and a clock 0.6 ps earlier turns the +0.5 ps output hold of ``s_axi_rdata[27]`` negative, which repair limited to new cells cannot pad.
      - high
@@ -215,8 +216,8 @@ Bench runs are named by their ``+test=`` argument.
    * - 32
      - A bench that takes the expected revision from the RTL's own definition lets a mutant of that value survive.
      - medium
-     - The model states the expected 0x0200 as the interface gives it (section Registers), and the bench checks ``REVISION`` against the model.
-     - fault ``revision_minor_one`` of the base configuration (0x0201 in the RTL, caught by the bench); mutants
+     - The model states the expected value as the interface gives it (section Registers), and the bench checks ``REVISION`` against the model.
+     - fault ``revision_left_at_2_0`` of the sign-off configuration (0x0200 in the RTL, caught by the bench); mutants
    * - 33
      - The respin draws the thinnest output hold again (``s_axi_rdata[27]``, +0.57 ps in release 1.2), and no step of the flow or its checks looks at it.
      - medium
@@ -225,7 +226,7 @@ Bench runs are named by their ``+test=`` argument.
    * - 34
      - CI still applies ``eco/cmp_csr.patch`` and tests the ECO's scripts, which fail once the change is in ``rtl/``.
      - medium
-     - The patches, the ECO's scripts and its configuration leave the repository, and CI runs the bench, mutants, coverage and faults on ``rtl/``.
+     - Release 1.2's patches, the ECO's scripts and its configuration leave the repository, and CI applies no patch and runs the bench, mutants, coverage and faults on ``rtl/``.
      - a fresh-clone run of ``.ci/run`` with an empty home at commit 40150d1: 12 steps passed, none failed, the bench step with the seven faults included
    * - 35
      - The base configuration allows both response buses as constant outputs with the reason that every response is OKAY, which release 2.0 makes untrue.
@@ -235,7 +236,7 @@ Bench runs are named by their ``+test=`` argument.
    * - 36
      - The read-data register of bit 4 loads through an enable mux fed back from its own output, so an OR of the flag ahead of its ``D`` forces ``rdata[4]`` to 1 on every read while the flag is set: a read of ``CONTROL`` returns 0x10, a refused read returns 0x10 with SLVERR, and ``rdata[4]`` changes under a waiting ``rvalid``.
      - high
-     - The flag joins the ``D`` of ``s_axi_rdata[4]`` as flag AND ``read_due`` AND the ``STATUS`` select, through ``spare_21_nor0``, ``spare_21_inv0``, ``spare_21_nor1`` and ``spare_21_or0`` (specification, section Readiness for metal-only changes).
+     - The flag joins the ``D`` of ``s_axi_rdata[4]`` as flag AND ``read_due`` AND the ``STATUS`` select, through ``spare_21_nor0``, ``spare_21_inv0``, ``spare_21_nor1`` and ``spare_21_or0`` (``eco/net_list.txt``).
      - ``registers`` run on the patched sources (a read of ``CONTROL`` and a refused read with the flag set, a B SLVERR while an R waits); faults ``axi_error_in_read_data`` and ``axi_error_in_held_read_data``; ``equiv`` and ``rtl`` on the ECO database
    * - 37
      - Every existing net that gains a pin is rerouted whole on M2 to M5, so any of its wiring on V5, M6 or M7 disappears and the held layers fail.

@@ -265,7 +265,7 @@ Layout revision
 ---------------
 
 Software reads the layout revision of the block from ``REVISION`` at 0x018 (interface, section Registers), with the major revision in bits [15:8] and the minor revision in bits [7:0].
-Release 2.0 reads 0x0000_0200.
+Release 2.0 reads 0x0000_0200, and release 2.1 reads 0x0000_0201.
 ``ID`` stays 0x41434D50, so your driver reads ``REVISION`` to tell the layouts apart, and a later release that changes only metal layers changes its value.
 A read of 0x018 also tells the earlier releases apart.
 
@@ -284,6 +284,9 @@ A read of 0x018 also tells the earlier releases apart.
    * - 2.0
      - OKAY
      - 0x0000_0200
+   * - 2.1
+     - OKAY
+     - 0x0000_0201
 
 Release 2.0
 -----------

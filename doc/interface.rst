@@ -481,11 +481,9 @@ A write to ``STATUS`` is answered with SLVERR and has no other effect, so it set
 ``rst_core_n`` clears the flag.
 
 The flag appears only in ``STATUS``.
-Every other register reads as before, a refused read returns 0, and ``s_axi_rdata`` holds while ``s_axi_rvalid`` waits for ``s_axi_rready``, whatever the flag does meanwhile.
+Every other register reads as it would without the flag, a refused read returns 0, and ``s_axi_rdata`` holds while ``s_axi_rvalid`` waits for ``s_axi_rready``, whatever the flag does meanwhile.
 
-Release 2.0, whose RTL is the one in ``rtl/``, has no flag.
-Bit 4 of ``STATUS`` reads 0 there, and ``REVISION`` reads 0x00000200.
-Release 2.1 is that RTL patched by the files in ``eco/``, which ``make metal_src`` applies to a copy under ``build/metal/src``.
+Release 2.0 has no flag, so bit 4 of ``STATUS`` reads 0 there, and its ``REVISION`` reads 0x00000200.
 
 Resets at the pins
 ------------------

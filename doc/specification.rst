@@ -325,6 +325,25 @@ A frame counts as started once its first word is presented on ``up_*``.
 When the read side sees the write side's flush request, it reads on only while words of a started frame remain, and drops a word read ahead of a frame that is not yet presented.
 It sees the request at most one ``clk_core`` cycle and three ``clk_mac`` cycles after ``rst_core_n`` asserts, so a frame whose first word reaches ``up_*`` within that time is finished as well.
 
+AXI error flag
+~~~~~~~~~~~~~~
+
+The AXI error flag, ``AXI_ERR`` in bit 4 of ``STATUS``, lets software that polls the block see that one of its accesses was refused without checking every response.
+The interface document gives the register in section Registers and the flag as you see it at the bus in section AXI error flag.
+
+The flag is one ``clk_cfg`` register in ``cmp_csr``, ``axi_error``, with the CSR's synchronous reset.
+On each edge it takes set OR (flag AND NOT clear), or 0 while the CSR is in reset.
+The set term is a write or read response handshake with bit 1 of its response at 1.
+The clear term is the ``read_due`` cycle of a read of word 0x003 (``STATUS``), so the flag is cleared on the edge that loads the read data, and a response taken on that edge sets it again.
+The flag enters the read data only through the ``STATUS`` word of the read select, so every other word, a refused read and data that waits for ``s_axi_rready`` do not depend on it.
+It adds no crossing.
+
+The model states the flag's next state on its own.
+The testbench follows the flag from the bus in every run and checks bit 4 of every ``STATUS`` read against it.
+Its registers run sets the flag with refused reads and writes, with a write to ``STATUS``, with responses held for five cycles and with a write response taken on the edge that loads ``STATUS``, and it reads ``STATUS`` while a refused write response waits.
+It clears the flag by reads of ``STATUS`` and by ``rst_core_n``, and it reads ``CTRL``, ``LOOP_SETPOINT`` and unmapped words while the flag is set, once with a refused write response taken while the read data waits.
+The sign-off configuration plants five faults on the flag, which the testbench must catch: a clear that never clears, a clear that wins over a set on the same edge, a set on a valid without its ready, and the flag ORed into every read's data or into data that waits.
+
 Clocks
 ------
 
@@ -549,7 +568,7 @@ In capture (``test_mode`` = 1, ``scan_en`` = 0) all domains are clocked by ``tes
 Readiness for metal-only changes
 --------------------------------
 
-Release 2.0 carries spare cells and revision ties in its layout, so that a later fix can be made by changing metal and vias alone.
+The layout carries spare cells and revision ties, so that a later fix can be made by changing metal and vias alone.
 Spare clusters are spread over the standard-cell area, each with a few gates, two scan flops and a tie cell.
 The 16 revision pairs of ``REVISION`` (section RTL freeze) stand beside the CSR read logic.
 
@@ -673,79 +692,7 @@ Note that ``SDFHx1`` has no reset and only an inverted output, so a new register
 A spare flop keeps the clock domain that it was given, and ``scripts/check_spares.tcl`` lists the domain of each one, so you take the nearest cluster whose flops are on the domain of the new register.
 
 Only metal and via layers change.
-The cells, their places and the fill stay as in release 2.0, and the sign-off configuration of such a change holds them with ``base_layers`` in the ``keep`` list of its ``[frozen]`` table, against release 2.0's final database.
-
-The change of release 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 2.1 (section AXI error flag of release 2.1) is made on release 2.0's ``final.odb`` with nine spare cells of clusters 21 and 22 and revision pair 0.
-Cluster 21 stands beside the CSR's read logic, and cluster 22 holds the two spare flops on ``clk_cfg``, about 45 um to its right.
-The change is written once, as the net list ``eco/net_list.txt``, which the edit, the route and the spare check all read.
-
-.. list-table::
-   :header-rows: 1
-
-   * - cell
-     - function
-     - inputs
-     - output net
-   * - ``spare_21_nor0``
-     - clear = ``read_due`` AND ``STATUS`` select
-     - ``_000235_`` (``read_due``'s ``QN``), ``_071887_`` (NOT ``read_word`` == 0x003)
-     - ``axi_error_clear``
-   * - ``spare_21_inv0``
-     - NOT clear
-     - ``axi_error_clear``
-     - ``axi_error_clear_n``
-   * - ``spare_21_nor1``
-     - flag AND clear
-     - ``spare_22_flop0_qn``, ``axi_error_clear_n``
-     - ``axi_error_read``
-   * - ``spare_21_or0``
-     - new ``D`` of ``s_axi_rdata[4]``
-     - ``_026852_`` (the old ``D``), ``axi_error_read``
-     - ``axi_error_rdata4``
-   * - ``spare_21_aoi0``
-     - NOT set
-     - ``net8502`` (``s_axi_bready``), ``net8551`` (``s_axi_bresp[1]``), ``net8503`` (``s_axi_rready``), ``net8585`` (``s_axi_rresp[1]``)
-     - ``axi_error_set_n``
-   * - ``spare_21_oai0``
-     - set OR (flag AND NOT clear)
-     - ``spare_22_flop0_qn``, ``axi_error_clear``, ``axi_error_set_n`` on both B pins
-     - ``axi_error_next``
-   * - ``spare_22_inv0``
-     - NOT next
-     - ``axi_error_next``
-     - ``axi_error_next_n``
-   * - ``spare_22_nor0``
-     - next AND NOT reset
-     - ``_071256_`` (the CSR's reset, active high), ``axi_error_next_n``
-     - ``axi_error_d``
-   * - ``spare_22_flop0``
-     - the flag, on ``clk_cfg``, with its ``SE``, ``SI`` and chain place kept
-     - ``axi_error_d`` on ``D``
-     - ``spare_22_flop0_qn`` (NOT flag), which also drives its scan successor
-
-The flag enters the read data only as flag AND clear, ORed into the ``D`` of ``s_axi_rdata[4]``, whose old ``D`` reads 0 in a ``STATUS`` read, so every other read and data that waits for ``s_axi_rready`` are as before.
-The response terms are taken inside the port buffers, and the ready terms after the input buffers.
-``eco/tap_proof.py`` proves on release 2.0's netlist that ``_071887_`` is NOT (``read_word`` == 0x003) for all 1,024 values of ``read_word`` and reads nothing else, and checks the other taps by structure.
-Revision bit 0's net, ``u_csr.g_revision[0].low``, moves from its ``TIELO`` to its ``TIEHI``, and the ``TIELO`` takes the ``TIEHI``'s open net, so ``REVISION`` reads 0x0201.
-
-The list moves 30 pins and names 21 nets: 8 new ones, the 13 existing nets that gain or lose a pin, and the two revision nets among them.
-Before the edit, ``eco/net_layers.py`` prints the layers of every listed existing net from release 2.0's DEF, and the edit stops if any is wired on V5 or above, since a net is routed again whole.
-None is: the 13 nets use M1 to M4 and V1 to V3.
-
-``make metal_route`` routes the listed nets in a scratch design read from the edit's DEF, where every other net is held as special wires, on M2 to M5.
-Their wires are then copied into the edited copy of ``final.odb``, which keeps the FIRM places and ``dont_touch``, and each copy is compared with its route shape by shape.
-The scratch router does not check corner spacing against special wires, so ``eco/metal_check.tcl`` runs the router's rule check on the spliced database round the change.
-A marker on a listed net blocks its box on its layer for the next route, which runs again from the same edit.
-The first route of the change, with cluster 22's ``OAI22``, shorted its output to the scan-enable net on M2, which covers that pin, so the change uses cluster 21's ``OAI22``.
-
-Only metal and via layers change, and of those only M2 to M5 and V1 to V4, with the ``M1`` enclosures of the new ``V1`` cuts on the cells' pins.
-``make metal_masks`` (part of ``make signoff``) compares the change's GDS with release 2.0's layer by layer with ``eco/mask_diff.py`` and writes ``build/metal/checks/masks.txt``: it fails on a difference in any layer but M1 to M5 and V1 to V4, and on an ``M1`` difference farther than 20 nm from a changed ``V1`` cut.
-So ``M1`` is a changed mask in release 2.1, though only by the bottom enclosures of the new vias on the cells' pins; ``tests/mask_diff_bad.sh`` shows the comparison failing on small layouts with an ``M1`` shape away from the cuts, an ``M1`` enclosure wider than the margin, a shape on ``M6`` and ``M1`` left out of the allowed layers, and runs in CI.
-The cells, their places, the fill, the clock tree, V5 and every layer above are release 2.0's, and the ECO configuration holds them with ``base_layers`` and its ``[frozen]`` layers against release 2.0's ``final.odb``.
-Every wire of a net that is not listed stays as release 2.0 routed it.
+The cells, their places and the fill stay as in the release that the change starts from, and the sign-off configuration of such a change holds them with ``base_layers`` in the ``keep`` list of its ``[frozen]`` table, against that release's final database.
 
 Spare check
 ~~~~~~~~~~~
@@ -760,7 +707,7 @@ It fails on any of these:
 * a spare flop whose clock reaches no functional clock mux, whose ``SE`` is not on ``scan_en``, or which is in no chain
 * a point of the rows more than 25 um from a full cluster, or spares over 2% of the row area
 * a revision bit driven by none or both of its ties, a pair without ``dont_touch``, or a pair's cells more than 2 um apart
-* a revision value, read from the tie that drives each bit, other than ``SPARE_REVISION`` (0x0200 unless you set it)
+* a revision value, read from the tie that drives each bit, other than ``SPARE_REVISION`` (0x0201 unless you set it)
 
 For a metal-only change you give the check the change's net list in ``SPARE_NET_LIST``.
 Each spare and revision tie that the list names must then have exactly its listed net on every signal pin, and each ``net`` record must hold in the database.
@@ -768,7 +715,7 @@ Every other spare keeps the rules above, and an unlisted spare flop's ``QN`` mus
 The clusters that the change uses are no longer full, so the check names them and reports the largest distance to a full cluster and the pair distances without failing on them.
 
 ``tests/check_spares_bad.sh`` shows the check failing on bad copies of the placed database, one fault a copy, and runs in CI.
-It then makes a trial change (revision bit 0 on its ``TIEHI``, and a NAND, an inverter and a flop of the cluster nearest that pair on new nets) with its net list, shows that it passes at 0x0201, and plants one fault a copy in it.
+It then makes a trial change (revision bit 1 on its ``TIEHI``, and a NAND, an inverter and a flop of the cluster nearest that pair on new nets) with its net list, shows that it passes at 0x0203, and plants one fault a copy in it.
 
 Verification
 ------------
@@ -816,6 +763,12 @@ Release 2.0 is a respin that prepares the block for changes on metal layers alon
 - The SLVERR responses that release 1.2 made as an ECO (interface, section AXI4-Lite slave) are written into the CSR as the ECO's patch gave them. The RTL then matches the layout again, and a later metal-only change starts from it. The model and the testbench check the responses as in release 1.2.
 - ``REVISION`` at 0x018 (interface, section Registers) is added, because software could not tell a changed layout from the old one by any register. Each of its 16 bits is taken from one of two tie cells instantiated side by side in the CSR, a ``TIEHIx1_ASAP7_75t_R`` and a ``TIELOx1_ASAP7_75t_R``, and the other cell's output is left open. Synthesis keeps both cells, so the read logic never sees a constant, and moving a bit's net to the other cell is a change of metal and vias only.
 
+Release 2.1 is a new layout from synthesis, which ``make signoff`` signs off with ``signoff/argent_cmp.toml``, and it changes the RTL in three places:
+
+- The AXI error flag (section AXI error flag) is added, and ``REVISION`` reads 0x0201.
+- The uplink FIFO's flush finishes only a frame whose first word is already on ``up_*`` and drops a word read ahead of any other (section Uplink FIFO).
+- The MAP FIFO's flush clears its output register, and the grant pool counts a word in ``GRANTS`` when its input register takes it (section Grant pool).
+
 The revision value is stated once in the RTL (``REVISION`` in ``cmp_csr``).
 The model states the expected value on its own, and the registers run checks the register against it, so a change of the RTL's value alone fails the testbench.
 For a metal-only release you change the value in the RTL and in the model, and move the nets of the bits that change.
@@ -827,47 +780,11 @@ Release 1.2 was made as a functional ECO on release 1.1's routed database.
 Its CSR change was a patch that make applied to a copy of the sources, a script built the new logic into that database, and a separate sign-off configuration held the result to the block's limits and to a ``[frozen]`` table against release 1.1.
 Its last commit, e1884b0, still builds it, with the patches in ``eco/`` and the configuration ``signoff/argent_cmp_eco.toml``.
 Release 2.0 takes the function into the RTL (section RTL freeze), so release 1.2's patches, the ECO's scripts and its configuration are no longer in the repository.
-``eco/`` and ``signoff/argent_cmp_eco.toml`` now hold release 2.1 (section AXI error flag of release 2.1).
 
-AXI error flag of release 2.1
------------------------------
+Metal-only form of release 2.1
+------------------------------
 
-Release 2.1 adds the AXI error flag, ``AXI_ERR`` in bit 4 of ``STATUS``, and moves ``REVISION`` to 0x0201, as a change of metal layers alone on release 2.0's routed database.
-Software that polls the block can then see that one of its accesses was refused without checking every response.
-The interface document, section AXI error flag, gives the flag as you see it at the bus.
-
-The flag is one ``clk_cfg`` register in ``cmp_csr``, ``axi_error``, with the CSR's synchronous reset.
-On each edge it takes set OR (flag AND NOT clear), or 0 while the CSR is in reset.
-The set term is a write or read response handshake with bit 1 of its response at 1.
-The clear term is the ``read_due`` cycle of a read of word 0x003 (``STATUS``), so the flag is cleared on the edge that loads the read data, and a response taken on that edge sets it again.
-The flag enters the read data only through the ``STATUS`` word of the read select, so every other word, a refused read and data that waits for ``s_axi_rready`` read as in release 2.0.
-It adds no crossing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - release
-     - ``REVISION``
-     - ``STATUS[4]``
-     - sources
-   * - 2.0
-     - 0x00000200
-     - 0
-     - ``rtl/``, ``model/`` and ``tb/``
-   * - 2.1
-     - 0x00000201
-     - ``AXI_ERR``
-     - the copy under ``build/metal/src`` that ``make metal_src`` patches with ``eco/cmp_csr.patch``, ``eco/model.patch`` and ``eco/bench.patch``
-
-The RTL, the model and the testbench in the repository stay release 2.0's, so make still builds release 2.0's database, from which the change starts.
-That RTL reads 0x0200 and has no flag.
-Release 2.1 is the patched copy, which ``make metal_synth`` synthesizes with the base synthesis script into ``build/metal/synth.v``, and its sign-off configuration is ``signoff/argent_cmp_eco.toml``.
-That netlist has 76,229 cells and 20,039 flip-flops, against 76,273 and 20,038 in release 2.0's.
-The one more flip-flop is ``u_csr.axi_error``, and the other differences are spread over the block, where the logic mapping chose other cells.
-The configuration's faults are release 2.0's, planted in the copy with the revision fault set to 0x0200, and five on the flag: a clear that never clears, a clear that wins over a set on the same edge, a set on a valid without its ready, and the flag ORed into every read's data or into data that waits.
-
-The patched model states 0x0201 and the flag's next state on its own.
-The patched testbench follows the flag from the bus in every run and checks bit 4 of every ``STATUS`` read against it.
-Its registers run sets the flag with refused reads and writes, with a write to ``STATUS``, with responses held for five cycles and with a write response taken on the edge that loads ``STATUS``, and it reads ``STATUS`` while a refused write response waits.
-It clears the flag by reads of ``STATUS`` and by ``rst_core_n``, and it reads ``CTRL``, ``LOOP_SETPOINT`` and unmapped words while the flag is set, once with a refused write response taken while the read data waits.
-On the patched copy the testbench covers 98.9% of the lines and 98.2% of the branches, catches 28 of 30 mutants over all modules and 17 of 20 in control logic (the survivors are release 2.0's, in long counters and the token bucket), and catches all 12 faults.
+``eco/`` and ``signoff/argent_cmp_eco.toml`` hold a form of release 2.1 made on release 2.0's routed database by changing metal and vias alone.
+It takes the AXI error flag and revision 0x0201 from nine spare cells of clusters 21 and 22 and from revision pair 0, as ``eco/net_list.txt`` lists them, and changes the masks of V1 to V4 and M2 to M5, and of M1 only by the bottom enclosures of the new ``V1`` cuts on the cells' pins.
+That form is not built now, and neither the Makefile nor continuous integration reads its files.
+``make signoff`` at commit a9d7744 builds it and signs it off (run records, Metal-only change of release 2.1).
