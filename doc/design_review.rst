@@ -4,6 +4,7 @@ Argent-CMP design review
 The plan was reviewed before design work by readers who had only the requirements and the plan, and who reported only faults that they could show with a failing case.
 A second review of the plan added cases R1 to R6, and R7 and R8 were found while the RTL was written.
 Cases 19 to 22 come from the same kind of review of the clock-tree plan for release 1.1, cases 23 to 27 from that of the functional ECO plan for release 1.2, cases 28 to 35 from that of the plan for release 2.0, and cases 36 to 47 from that of the plan for release 2.1.
+Case 48 was found by top-level simulation of release 2.1 under full grant with short grants.
 Each row gives the case, its severity, the fix now in the specification, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -144,8 +145,8 @@ Bench runs are named by their ``+test=`` argument.
    * - R8
      - With the loop on from start-up, the full token bucket lets the uplink run at the MAC's rate, the integrator winds down to a depth of 12, and 1,109 granted blocks are lost once the bucket drains.
      - medium
-     - The integrator holds while the depth sits at 4 or 12 and the error pushes further.
-     - loop unit bench, whose model holds the integrator the same way; the ``workload`` run still enables the loop only after the bucket drains, so start-up with the loop on is not run at the top level
+     - The integrator holds while its own term drives the depth past 4 or 12 and the error pushes further (case 48).
+     - the full-grant runs of case 48, which enable the loop together with the core while the bucket is full
    * - 19
      - A tree-stage gate of 70 ps of spread passes the tree that failed: release 1.0's tree gave 66.4 ps at the tree stage and 87.2 ps routed, and a new estimate proven only on a tree that the gate admits would never be compared with a routed one.
      - high
@@ -291,3 +292,8 @@ Bench runs are named by their ``+test=`` argument.
      - low
      - The set term takes ``net8551`` and ``net8585``, the nets ahead of the output buffers of ``s_axi_bresp[1]`` and ``s_axi_rresp[1]``, and the two ready inputs after their input buffers.
      - ``eco/tap_proof.py`` on release 2.0's netlist; the net list
+   * - 48
+     - Full grant from reset with the loop enabled together with the core and every loop register at its reset value, at 20 Gb/s with grants of 4 to 12 blocks, loses 375 to 4,610 beats at the ingress FIFO in 120,000 cycles, and a few at 25 Gb/s with 6- and 8-block grants. Each close or release moves the fill by a slot, four depth steps at 64 slots, so the proportional term alone puts the depth at 4 and the integrator, held at depth 4, never winds to the value that depth 4 at the set point needs. A set point of 32 words is also the whole closed-slot space of a channel at 32 slots, and a base of 8 starts the loop at a depth that overloads the uplink.
+     - high
+     - The integrator holds on the depth that its own term gives. ``LOOP_BASE`` resets to 4, ``LOOP_SETPOINT`` to a quarter of a channel's closed-slot space (8, 12 and 14 words at 32, 64 and 128 slots) and ``LOOP_GAIN`` to ``KP`` 64, ``KI`` 1, ``SHIFT`` 10, so one slot is at most two depth steps.
+     - full-grant runs from reset with the loop on, with 4-, 8- and 12-block grants at 20 Gb/s and 3- and 6-block grants at 25 Gb/s, each with ``INGRESS_OVERFLOW`` 0

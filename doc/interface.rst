@@ -361,17 +361,17 @@ Counters are 32 bits, count up from 0 after ``rst_core_n``, wrap, and are never 
    * - 0x020
      - ``LOOP_SETPOINT``
      - RW
-     - 0x20
+     - 0x8, 0xC and 0xE at 32, 64 and 128 frame slots
      - [10:0] fill set point, in 128-bit words
    * - 0x024
      - ``LOOP_GAIN``
      - RW
-     - 0x00080140
+     - 0x000A0140
      - [7:0] ``KP``, [15:8] ``KI``, [20:16] ``SHIFT``
    * - 0x028
      - ``LOOP_BASE``
      - RW
-     - 8
+     - 4
      - [3:0] base depth
    * - 0x040 + 4t
      - ``OVERRIDE[t]``, t = 0 to 15

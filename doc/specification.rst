@@ -274,17 +274,28 @@ It counts held space rather than written words because the buffer runs out of sl
 On every change of the fill of c, the loop computes, for that channel alone:
 
 * e = fill - ``LOOP_SETPOINT``, a signed number;
-* I[c] = I[c] + e, saturated to -32,768 to 32,767, except that I[c] holds while depth[c] is 4 and e > 0, or 12 and e < 0;
+* d_I = ``LOOP_BASE`` - (``KI`` I[c] >> ``SHIFT``), the depth that the integral term alone gives;
+* I[c] = I[c] + e, saturated to -32,768 to 32,767, except that I[c] holds while d_I < 4 and e > 0, or d_I > 12 and e < 0;
 * u = ``KP`` e + ``KI`` I[c], with the updated I[c];
-* depth[c] = clamp(``LOOP_BASE`` - (u >> ``SHIFT``), 4, 12), with an arithmetic shift.
+* depth[c] = clamp(``LOOP_BASE`` - (u >> ``SHIFT``), 4, 12), with arithmetic shifts.
 
-The integrator holds at a depth limit so that it does not wind up while the buffer cannot follow, as after start-up, when the full token bucket lets the uplink run at the MAC's rate until it drains.
+The integrator holds at its own limit so that it does not wind up while the buffer cannot follow, as after start-up, when the full token bucket lets the uplink run at the MAC's rate until it drains.
+The limit is judged on the integral term alone because the proportional term reaches depth 4 by itself whenever the fill lies a slot or two above the set point.
+A hold on the clamped depth would then stop the integrator exactly when it has to rise, so it would never reach the value that gives depth 4 at the set point.
+The integrator can pass its limit by one error, and by a few more when updates of one channel follow each other closely, because d_I comes from the channel's last update that has reached the depth register.
 While ``LOOP_EN`` is 0 the loop holds I at 0 and every depth at the clamped ``LOOP_BASE``.
 The new depth is in the depth register at most 7 ``clk_core`` cycles after the buffer write that changed the fill, when no other channel's update is waiting.
 The seven stages are fill update, error, multiply stage 1, multiply stage 2, sum and shift, clamp, and depth register.
+The limit test runs beside the depth in multiply stage 2 and the clamp stage on ``KI`` I[c] alone, and its two flags are written with the depth register, so it adds no stage.
 Updates of different channels in one cycle are taken one per cycle, in channel order.
 
 A depth above the base means the buffer is emptier than the set point.
+The reset values put the loop where full grant settles, at the depth whose frames fit the programmed rate.
+``LOOP_BASE`` resets to 4, the lowest depth, which every carried load fits, and the integrator raises the depth only while the buffer stays below the set point, that is while the uplink has room.
+Because 16 slots are always open, a channel can hold (``FRAME_SLOTS`` - 16) / 16 closed slots of W words.
+``LOOP_SETPOINT`` resets to a quarter of that space, 8, 12 and 14 words at 32, 64 and 128 slots, and the rest is the margin that the loop's swing uses above the set point.
+With short grants every frame holds a slot of its own, so a close or a release moves the fill by W words.
+With the reset ``LOOP_GAIN`` (``KP`` 64, ``KI`` 1, ``SHIFT`` 10) that is 2, 1 and 0.5 depth steps at 32, 64 and 128 slots, and the integrator moves the depth by one step per 1,024 words of summed error.
 Bursts whose burst type is pinned by ``OVERRIDE`` are outside the loop's guarantee, because their depth does not follow the fill.
 
 Framer and token bucket
@@ -307,6 +318,7 @@ Full grant on all 16 channels is carried when the programmed rate R covers the f
 At the loop's lowest depth (m = 4, 72-bit blocks) a slot of 2,048 bits holds 28 blocks in 32 payload words plus the header, 75.4 bits a block, so R must be at least 15.5 Gb/s for long grants.
 Short grants cost a header and a padded word per frame.
 A grant of L blocks at m = 4 needs 1 + ceil(72 L / 64) words, so at R = 20 Gb/s (1.53 words per block) the shortest grant that full grant can carry is 4 blocks, and at 25 Gb/s it is 3 blocks.
+The loop carries these loads with its reset values when it is enabled together with the core, because it starts at depth 4 and raises the depth only as far as the uplink leaves the buffer below the set point.
 
 Uplink FIFO
 ~~~~~~~~~~~

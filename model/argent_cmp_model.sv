@@ -198,6 +198,7 @@ package cmp_model_pkg;
                                               int kp, int ki, int shift, int base, bit enable);
     loop_state_t next;
     int error;
+    int integral_depth;
     longint u;
     if (!enable) begin
       next.integral = 0;
@@ -205,7 +206,12 @@ package cmp_model_pkg;
       return next;
     end
     error = fill - setpoint;
-    next.integral = state.integral + error;
+
+    // Hold the integrator while its own term drives the depth past a limit
+    integral_depth = base - int'((longint'(ki) * state.integral) >>> shift);
+    next.integral = state.integral;
+    if (!(integral_depth < 4 && error > 0) && !(integral_depth > 12 && error < 0))
+      next.integral = state.integral + error;
     if (next.integral > 32767)
       next.integral = 32767;
     if (next.integral < -32768)

@@ -60,6 +60,10 @@ module cmp_csr #(
 
   localparam logic [31:0] BLOCK_CONFIG = {8'd0, 8'd16, 8'(1024 / FRAME_SLOTS), 8'(FRAME_SLOTS)};
 
+  // Reset the loop's set point to a quarter of the closed-slot space of a channel, (FRAME_SLOTS - 16) / 16
+  // slots of 1024 / FRAME_SLOTS words, because 16 slots are always open and the rest is the loop's margin
+  localparam logic [10:0] SETPOINT_RESET = 11'(16 - 256 / FRAME_SLOTS);
+
   // Words that a write changes: CONTROL, RATE, CAPACITY, SETPOINT, GAIN, BASE and the 16 overrides
   function automatic logic writable(input logic [9:0] word);
     return word == 10'h002 || word == 10'h004 || word == 10'h005 || word == 10'h008 || word == 10'h009 ||
@@ -178,9 +182,9 @@ module cmp_csr #(
       control  <= 4'd0;
       rate     <= 17'd0;
       capacity <= 16'h0080;
-      setpoint <= 11'h020;
-      gain     <= 21'h08_0140;
-      base     <= 4'd8;
+      setpoint <= SETPOINT_RESET;
+      gain     <= 21'h0A_0140;
+      base     <= 4'd4;
     end else if (perform) begin
       case (write_word)
         10'h002: control  <= 4'(merge(control_word, write_data, write_strobe));

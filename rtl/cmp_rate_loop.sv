@@ -38,7 +38,6 @@ module cmp_rate_loop (
   // An update of the same channel in the cycle before is forwarded from the integrate stage.
   logic signed [15:0] integral [16];
   logic signed [11:0] error;
-  logic [3:0]         fill_depth;
   logic               read_valid;
   logic [3:0]         read_channel;
   logic signed [11:0] read_error;
@@ -47,7 +46,6 @@ module cmp_rate_loop (
   logic signed [15:0] integral_next;
 
   assign error      = $signed({1'b0, fill_words}) - $signed({1'b0, loop_setpoint});
-  assign fill_depth = loop_depth[4*fill_channel +: 4];
 
   always_ff @(posedge clk) begin
     read_channel <= fill_channel;
@@ -59,9 +57,14 @@ module cmp_rate_loop (
     end
   end
 
-  // Hold the integrator while the depth sits at a limit and the error pushes further
+  // Hold the integrator while its own term drives the depth past a limit and the error pushes further
+  // Judge the limit on KI I alone, from the channel's last update to reach the depth register. A hold on the
+  // depth itself stops the integrator whenever the proportional term alone reaches depth 4.
+  logic [15:0] integral_low;
+  logic [15:0] integral_high;
+
   always_ff @(posedge clk) begin
-    read_hold <= (fill_depth == 4'd4 && error > 12'sd0) || (fill_depth == 4'd12 && error < 12'sd0);
+    read_hold <= (integral_low[fill_channel] && error > 12'sd0) || (integral_high[fill_channel] && error < 12'sd0);
   end
 
   // Integrate, saturating
@@ -171,9 +174,13 @@ module cmp_rate_loop (
   assign join_sum       = join_level1[0] ^ join_level1[1] ^ ki_carry;
   assign join_carry     = ((join_level1[0] & join_level1[1]) | (join_level1[0] & ki_carry) | (join_level1[1] & ki_carry)) <<< 1;
 
+  // Join KI I alone beside u, for the integrator's limit flags
+  logic signed [24:0] integral_term;
+
   always_ff @(posedge clk) begin
-    sum_channel <= product_channel;
-    control     <= join_sum + join_carry;
+    sum_channel   <= product_channel;
+    control       <= join_sum + join_carry;
+    integral_term <= ki_sum + ki_carry;
   end
 
   // Shift and clamp
@@ -190,6 +197,27 @@ module cmp_rate_loop (
   assign shifted_small   = (control_shifted[24:4] == 21'd0) || (control_shifted[24:4] == {21{1'b1}});
   assign depth_small     = $signed({2'b00, loop_base}) - 6'($signed(control_shifted[4:0]));
   assign base_depth      = loop_base < 4'd4 ? 4'd4 : loop_base > 4'd12 ? 4'd12 : loop_base;
+
+  // Compare the depth that KI I alone gives with the limits, in the same way
+  logic               clamp_low;
+  logic               clamp_high;
+  logic signed [24:0] integral_shifted;
+  logic               integral_small;
+  logic signed [5:0]  integral_depth;
+
+  assign integral_shifted = integral_term >>> loop_shift;
+  assign integral_small   = (integral_shifted[24:4] == 21'd0) || (integral_shifted[24:4] == {21{1'b1}});
+  assign integral_depth   = $signed({2'b00, loop_base}) - 6'($signed(integral_shifted[4:0]));
+
+  always_ff @(posedge clk) begin
+    if (!integral_small) begin
+      clamp_low  <= !integral_shifted[24];
+      clamp_high <= integral_shifted[24];
+    end else begin
+      clamp_low  <= integral_depth < 6'sd4;
+      clamp_high <= integral_depth > 6'sd12;
+    end
+  end
 
   always_ff @(posedge clk) begin
     clamp_channel <= sum_channel;
@@ -230,6 +258,21 @@ module cmp_rate_loop (
       for (int c = 0; c < 16; c++) begin
         if (clamp_channel == 4'(c)) begin
           loop_depth[4*c +: 4] <= clamp_depth;
+        end
+      end
+    end
+  end
+
+  // Limit flags, written with the depth
+  always_ff @(posedge clk) begin
+    if (!rst_n || !loop_en) begin
+      integral_low  <= {16{loop_base < 4'd4}};
+      integral_high <= {16{loop_base > 4'd12}};
+    end else if (clamp_valid) begin
+      for (int c = 0; c < 16; c++) begin
+        if (clamp_channel == 4'(c)) begin
+          integral_low[c]  <= clamp_low;
+          integral_high[c] <= clamp_high;
         end
       end
     end
