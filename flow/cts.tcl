@@ -403,6 +403,14 @@ unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]
 set test_target [mean_arrival $core_registers]
 set test_net [[$core_mux findITerm B1] getNet]
+
+# Split the three far muxes off the test_clk port net
+# The port net ran from the northwest corner to the muxes in the west and east, and its wire delayed
+# test_clk at the clk_core mux by about 19 ps, which put the shift-mode insertion delay over its limit.
+# One buffer beside the clk_core mux now drives the feeds, so the port net stays a few microns long.
+lassign [inst_xy $core_mux] x y
+set test_split_net [new_clock_net clk_test_split_net]
+add_buffer clk_test_split BUFx4_ASAP7_75t_L [expr {$x - 1.0}] $y $test_net $test_split_net
 foreach domain {cfg fe mac} {
   set mux [$block findInst u_clk_${domain}_mux.u_out]
   set registers [registers_only [tree_sinks [[$mux findITerm Y] getNet]]]
@@ -410,7 +418,7 @@ foreach domain {cfg fe mac} {
   set test_input [$mux findITerm B1]
   lassign [inst_xy $mux] x y
   set feed_net [new_clock_net clk_${domain}_test_feed_net]
-  add_buffer clk_${domain}_test_feed BUFx4_ASAP7_75t_L [expr {$x - 1.0}] $y [$test_input getNet] $feed_net
+  add_buffer clk_${domain}_test_feed BUFx4_ASAP7_75t_L [expr {$x - 1.0}] $y $test_split_net $feed_net
   $test_input disconnect
   $test_input connect $feed_net
   foreach round {1 2} {

@@ -15,6 +15,11 @@ module argent_cmp_tb;
   localparam logic [11:0] REG_LOOP_SETPOINT = 12'h020;
   localparam logic [11:0] REG_LOOP_GAIN = 12'h024;
   localparam logic [11:0] REG_LOOP_BASE = 12'h028;
+
+  // Loop reset values
+  // The set point resets to a quarter of a channel's closed-slot space, so it follows the frame slots.
+  localparam logic [31:0] LOOP_GAIN_RESET = 32'h000A0140;
+  localparam logic [31:0] LOOP_BASE_RESET = 32'h4;
   localparam logic [11:0] REG_OVERRIDE = 12'h040;
   localparam logic [11:0] REG_DEPTH = 12'h080;
   localparam logic [11:0] REG_CH_BEATS = 12'h100;
@@ -1456,9 +1461,10 @@ module argent_cmp_tb;
   logic [31:0] config_ctrl = CORE_EN;
   logic [31:0] config_rate = 0;
   logic [31:0] config_bucket = 32'h80;
-  logic [31:0] config_setpoint = 32'h20;
-  logic [31:0] config_gain = 32'h00080140;
-  logic [31:0] config_base = 8;
+  logic [31:0] config_setpoint = 32'd12;
+  logic        config_setpoint_given = 0;
+  logic [31:0] config_gain = LOOP_GAIN_RESET;
+  logic [31:0] config_base = LOOP_BASE_RESET;
   logic [31:0] config_override [16];
 
   task automatic program_registers();
@@ -1509,6 +1515,10 @@ module argent_cmp_tb;
   endtask
 
   // Start of every run
+  function automatic logic [31:0] loop_setpoint_reset();
+    return 32'(16 - 256 / frame_slots);
+  endfunction
+
   task automatic start_run();
     logic [31:0] value;
     fe_run = 0;
@@ -1536,6 +1546,8 @@ module argent_cmp_tb;
         || !(frame_slots == 32 || frame_slots == 64 || frame_slots == 128))
       fail($sformatf("CONFIG reads %08h", value));
     note($sformatf("%0d frame slots of %0d bits", frame_slots, slot_bits));
+    if (!config_setpoint_given)
+      config_setpoint = loop_setpoint_reset();
     program_registers();
     align_cycles();
   endtask
@@ -1660,7 +1672,7 @@ module argent_cmp_tb;
     else if (cfg_edges_at_write > 12)
       fail($sformatf("AXI write after rst_core_n answered only after %0d clk_cfg_out edges", cfg_edges_at_write));
     expect_register(REG_RATE, 32'hFFFFFFFF, 32'h0, "RATE after rst_core_n");
-    expect_register(REG_LOOP_BASE, 32'hFFFFFFFF, 32'h8, "LOOP_BASE after rst_core_n");
+    expect_register(REG_LOOP_BASE, 32'hFFFFFFFF, LOOP_BASE_RESET, "LOOP_BASE after rst_core_n");
     expect_register(REG_CTRL, 32'hFFFFFFFF, 32'h0, "CTRL after rst_core_n");
     recover(RESET_CORE, "rst_core_n");
   endtask
@@ -1981,6 +1993,7 @@ module argent_cmp_tb;
     config_rate = 18204;
     config_gain = WORKLOAD_GAIN;
     config_setpoint = WORKLOAD_SETPOINT;
+    config_setpoint_given = 1;
     start_run();
     note($sformatf("programmed rate %0.3f Gb/s; model: long grants need %0.2f Gb/s at m = 4, %0.2f at m = 5, %0.2f at m = 6",
                    programmed_rate_bps(18204) / 1.0e9, full_grant_rate_bps(4, slot_bits) / 1.0e9,
@@ -3093,9 +3106,9 @@ module argent_cmp_tb;
   function automatic logic [31:0] rw_reset_value(logic [11:0] address);
     case ({address[11:2], 2'b00})
       REG_BUCKET: return 32'h80;
-      REG_LOOP_SETPOINT: return 32'h20;
-      REG_LOOP_GAIN: return 32'h00080140;
-      REG_LOOP_BASE: return 32'h8;
+      REG_LOOP_SETPOINT: return loop_setpoint_reset();
+      REG_LOOP_GAIN: return LOOP_GAIN_RESET;
+      REG_LOOP_BASE: return LOOP_BASE_RESET;
       default: return 32'h0;
     endcase
   endfunction
@@ -3419,7 +3432,7 @@ module argent_cmp_tb;
     expect_register(REG_STATUS, 32'h01FFFF0F, {7'h0, 9'h0, 8'(frame_slots), 8'h0}, "STATUS reset value");
     /*verilator unroll_disable*/
     for (int c = 0; c < 16; c++) begin
-      expect_register(REG_DEPTH + 12'(4 * c), 32'hFFFFFFFF, 32'h8, $sformatf("DEPTH[%0d] reset value", c));
+      expect_register(REG_DEPTH + 12'(4 * c), 32'hFFFFFFFF, LOOP_BASE_RESET, $sformatf("DEPTH[%0d] reset value", c));
       expect_register(REG_CH_BEATS + 12'(16 * c), 32'hFFFFFFFF, 0, $sformatf("CH_BEATS[%0d] reset value", c));
       expect_register(REG_CH_BLOCKS + 12'(16 * c), 32'hFFFFFFFF, 0, $sformatf("CH_BLOCKS[%0d] reset value", c));
       expect_register(REG_CH_DROPS + 12'(16 * c), 32'hFFFFFFFF, 0, $sformatf("CH_DROPS[%0d] reset value", c));
@@ -3440,9 +3453,9 @@ module argent_cmp_tb;
     check_access(REG_CTRL, 32'h0000000F, 32'h0, "CTRL");
     check_access(REG_RATE, 32'h0001FFFF, 32'h0, "RATE");
     check_access(REG_BUCKET, 32'h0000FFFF, 32'h80, "BUCKET");
-    check_access(REG_LOOP_SETPOINT, 32'h000007FF, 32'h20, "LOOP_SETPOINT");
-    check_access(REG_LOOP_GAIN, 32'h001FFFFF, 32'h00080140, "LOOP_GAIN");
-    check_access(REG_LOOP_BASE, 32'h0000000F, 32'h8, "LOOP_BASE");
+    check_access(REG_LOOP_SETPOINT, 32'h000007FF, loop_setpoint_reset(), "LOOP_SETPOINT");
+    check_access(REG_LOOP_GAIN, 32'h001FFFFF, LOOP_GAIN_RESET, "LOOP_GAIN");
+    check_access(REG_LOOP_BASE, 32'h0000000F, LOOP_BASE_RESET, "LOOP_BASE");
     /*verilator unroll_disable*/
     for (int t = 0; t < 16; t++)
       check_access(REG_OVERRIDE + 12'(4 * t), 32'h0000001F, 32'h0, $sformatf("OVERRIDE[%0d]", t));
@@ -3692,7 +3705,7 @@ module argent_cmp_tb;
         fail($sformatf("ID after an SLVERR read gives %08h", value));
       axi_read(unmapped[8 - i], 1, value, handshake[0], read_done);
       axi_read(REG_LOOP_BASE, 1, value, handshake[0], read_done);
-      if (value != 32'h8)
+      if (value != LOOP_BASE_RESET)
         fail($sformatf("LOOP_BASE after an SLVERR read gives %08h", value));
     end
     /*verilator unroll_disable*/
@@ -3718,7 +3731,7 @@ module argent_cmp_tb;
 
     // rst_core_n while both responses wait with SLVERR, then the first accesses after it
     core_reset_with_errors_waiting(REG_ID, 12'h01C, REG_LOOP_BASE, REG_LOOP_BASE, read_value);
-    if (read_value != 32'h8)
+    if (read_value != LOOP_BASE_RESET)
       fail($sformatf("LOOP_BASE read on the first cycle after rst_core_n gives %08h", read_value));
     expect_register(REG_LOOP_BASE, 32'hFFFFFFFF, 32'h0, "LOOP_BASE written on the first cycle after rst_core_n");
     recover(RESET_CORE, "rst_core_n with both responses waiting");

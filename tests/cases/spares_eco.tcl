@@ -66,7 +66,7 @@ foreach {inst pin net} [list $nand A $tap $nand Y $flag_n $inverter A $flag_n $i
   $iterm connect $net
 }
 puts "make_bad: spare_${best}_nand0 A on [plain [$tap getName]], Y on trial_flag_n; spare_${best}_inv0 from trial_flag_n to trial_flag;\
- spare_${best}_flop0/D on trial_flag ([format %.1f [expr {double($best_distance) / $dbu}]] um from revision pair 0)"
+ spare_${best}_flop0/D on trial_flag ([format %.1f [expr {double($best_distance) / $dbu}]] um from revision pair 1)"
 
 # Move bit 1's net to its TIEHI
 $low_pin disconnect
