@@ -2333,6 +2333,8 @@ module argent_cmp_tb;
     config_ctrl = CORE_EN | LOOP_EN;
     config_gain = 32'h00060010;
     config_base = 6;
+    config_setpoint = 32'h20;
+    config_setpoint_given = 1;
     config_override[3] = 32'h1C;
     config_override[5] = 32'h12;
     config_override[9] = 32'h1F;
