@@ -775,9 +775,10 @@ Release 2.0 is a respin that prepares the block for changes on metal layers alon
 - The SLVERR responses that release 1.2 made as an ECO (interface, section AXI4-Lite slave) are written into the CSR as the ECO's patch gave them. The RTL then matches the layout again, and a later metal-only change starts from it. The model and the testbench check the responses as in release 1.2.
 - ``REVISION`` at 0x018 (interface, section Registers) is added, because software could not tell a changed layout from the old one by any register. Each of its 16 bits is taken from one of two tie cells instantiated side by side in the CSR, a ``TIEHIx1_ASAP7_75t_R`` and a ``TIELOx1_ASAP7_75t_R``, and the other cell's output is left open. Synthesis keeps both cells, so the read logic never sees a constant, and moving a bit's net to the other cell is a change of metal and vias only.
 
-Release 2.1 is a new layout from synthesis, which ``make signoff`` signs off with ``signoff/argent_cmp.toml``, and it changes the RTL in three places:
+Release 2.1 is a new layout from synthesis, which ``make signoff`` signs off with ``signoff/argent_cmp.toml``, and it changes the RTL in four places:
 
 - The AXI error flag (section AXI error flag) is added, and ``REVISION`` reads 0x0201.
+- The rate loop's integrator holds on the depth that its own term gives, and ``LOOP_SETPOINT``, ``LOOP_GAIN`` and ``LOOP_BASE`` reset to values at which full grant with short grants is carried (section Rate loop).
 - The uplink FIFO's flush finishes only a frame whose first word is already on ``up_*`` and drops a word read ahead of any other (section Uplink FIFO).
 - The MAP FIFO's flush clears its output register, and the grant pool counts a word in ``GRANTS`` when its input register takes it (section Grant pool).
 
