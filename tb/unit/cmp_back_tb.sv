@@ -291,6 +291,9 @@ module cmp_back_tb #(
   int loop_expected [$];
   int loop_due [$];
   int loop_channel_q [$];
+  int loop_integral_depth [$];
+  bit integral_low [16];
+  bit integral_high [16];
   int loop_checked = 0;
   int loop_quiet_until = 0;
   int cycle = 0;
@@ -301,12 +304,32 @@ module cmp_back_tb #(
     int e;
     int u;
     int d;
+    // Retire the due updates first, since the limit flags that they write are seen by an update taken on the same edge
+    // The flags take the gains of the retiring cycle, as the pipeline's late stages do.
+    while (loop_due.size() > 0 && loop_due[0] == cycle) begin
+      if (loop_en && cycle > loop_quiet_until && int'(loop_depth[4*loop_channel_q[0] +: 4]) != loop_expected[0]) begin
+        $display("ERROR: cycle %0d depth of channel %0d is %0d, expected %0d", cycle, loop_channel_q[0],
+                 loop_depth[4*loop_channel_q[0] +: 4], loop_expected[0]);
+        errors++;
+      end
+      d = int'(loop_base) - ((int'(loop_ki) * loop_integral_depth[0]) >>> loop_shift);
+      integral_low[loop_channel_q[0]] = d < 4;
+      integral_high[loop_channel_q[0]] = d > 12;
+      loop_checked++;
+      void'(loop_integral_depth.pop_front());
+      void'(loop_due.pop_front());
+      void'(loop_expected.pop_front());
+      void'(loop_channel_q.pop_front());
+    end
     if (!rst_n || !loop_en) begin
-      for (int c = 0; c < 16; c++) loop_integral[c] = 0;
+      for (int c = 0; c < 16; c++) begin
+        loop_integral[c] = 0;
+        integral_low[c] = loop_base < 4;
+        integral_high[c] = loop_base > 12;
+      end
     end else if (fill_valid) begin
       e = int'(fill_words) - int'(loop_setpoint);
-      d = int'(loop_depth[4*fill_channel +: 4]);
-      if (!((d == 4 && e > 0) || (d == 12 && e < 0)))
+      if (!((integral_low[fill_channel] && e > 0) || (integral_high[fill_channel] && e < 0)))
         loop_integral[fill_channel] = loop_integral[fill_channel] + e;
       if (loop_integral[fill_channel] > 32767) loop_integral[fill_channel] = 32767;
       if (loop_integral[fill_channel] < -32768) loop_integral[fill_channel] = -32768;
@@ -315,19 +338,9 @@ module cmp_back_tb #(
       if (d < 4) d = 4;
       if (d > 12) d = 12;
       loop_expected.push_back(d);
+      loop_integral_depth.push_back(loop_integral[fill_channel]);
       loop_due.push_back(cycle + 6);
       loop_channel_q.push_back(int'(fill_channel));
-    end
-    while (loop_due.size() > 0 && loop_due[0] == cycle) begin
-      if (loop_en && cycle > loop_quiet_until && int'(loop_depth[4*loop_channel_q[0] +: 4]) != loop_expected[0]) begin
-        $display("ERROR: cycle %0d depth of channel %0d is %0d, expected %0d", cycle, loop_channel_q[0],
-                 loop_depth[4*loop_channel_q[0] +: 4], loop_expected[0]);
-        errors++;
-      end
-      loop_checked++;
-      void'(loop_due.pop_front());
-      void'(loop_expected.pop_front());
-      void'(loop_channel_q.pop_front());
     end
   end
 

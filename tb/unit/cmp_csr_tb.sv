@@ -243,9 +243,9 @@ module cmp_csr_tb;
     expect_register(12'h008, 32'h0000_0000, "CTRL");
     expect_register(12'h00C, 32'h0100_250D, "STATUS");
     expect_register(12'h014, 32'h0000_0080, "BUCKET");
-    expect_register(12'h020, 32'h0000_0020, "LOOP_SETPOINT");
-    expect_register(12'h024, 32'h0008_0110, "LOOP_GAIN");
-    expect_register(12'h028, 32'h0000_0008, "LOOP_BASE");
+    expect_register(12'h020, 32'h0000_000C, "LOOP_SETPOINT");
+    expect_register(12'h024, 32'h000A_0140, "LOOP_GAIN");
+    expect_register(12'h028, 32'h0000_0004, "LOOP_BASE");
     expect_register(12'h080, 32'h012C_0009, "DEPTH[0]");
     expect_register(12'h300, 32'h0000_0000, "unmapped");
 
@@ -255,7 +255,7 @@ module cmp_csr_tb;
     write_register(12'h014, 32'hFFFF_1234, 4'h1, 1);
     expect_register(12'h014, 32'h0000_0034, "BUCKET after a strobed write");
     write_register(12'h024, 32'h001F_2233, 4'h6, 2);
-    expect_register(12'h024, 32'h001F_2210, "LOOP_GAIN after a strobed write");
+    expect_register(12'h024, 32'h001F_2240, "LOOP_GAIN after a strobed write");
     write_register(12'h04C, 32'h0000_001C, 4'hF, 0);
     expect_register(12'h04C, 32'h0000_001C, "OVERRIDE[3]");
     if (!override_en[3] || override_depth[15:12] != 4'hC) begin
@@ -286,8 +286,8 @@ module cmp_csr_tb;
     wvalid = 1'b0;
     arvalid = 1'b0;
     while (!rvalid) cfg_edge();
-    if (rdata !== 32'h8) begin
-      $display("ERROR: read beside a write returned 0x%08h, the old value 8 expected", rdata);
+    if (rdata !== 32'h4) begin
+      $display("ERROR: read beside a write returned 0x%08h, the old value 4 expected", rdata);
       errors++;
     end
     repeat (4) cfg_edge();
@@ -332,7 +332,7 @@ module cmp_csr_tb;
     for (int i = 0; i < 20; i++) begin
       #($urandom_range(3000) / 1000.0);
       core_reset(8.0 * 0.888889 + $urandom_range(20000) / 1000.0);
-      expect_register(12'h028, 32'h0000_0008, "LOOP_BASE after rst_core_n");
+      expect_register(12'h028, 32'h0000_0004, "LOOP_BASE after rst_core_n");
     end
 
     if (errors == 0) begin
