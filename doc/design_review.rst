@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the requirement
 A second review of the plan added cases R1 to R6, and R7 and R8 were found while the RTL was written.
 Cases 19 to 22 come from the same kind of review of the clock-tree plan for release 1.1, cases 23 to 27 from that of the functional ECO plan for release 1.2, cases 28 to 35 from that of the plan for release 2.0, and cases 36 to 47 from that of the plan for release 2.1.
 That plan was for the metal-only form of release 2.1 (specification, section Metal-only form of release 2.1), so the fixes, covering runs and scripts of cases 36 to 47 are those of commit a9d7744.
-Cases 48 to 50 were found by top-level simulation of release 2.1, and the fix of case 50 changed the rate loop, so it was reviewed as the plan was.
+Cases 48 to 50 were found by top-level simulation of release 2.1, and the fix of case 50 changed the rate loop, so the changed loop was reviewed as the plan was, which gave cases 51 to 53.
 Each row gives the case, its severity, the fix now in the specification, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -308,3 +308,18 @@ Bench runs are named by their ``+test=`` argument.
      - high
      - The integrator holds on the depth that its own term gives. ``LOOP_BASE`` resets to 4, ``LOOP_SETPOINT`` to a quarter of a channel's closed-slot space (8, 12 and 14 words at 32, 64 and 128 slots) and ``LOOP_GAIN`` to ``KP`` 64, ``KI`` 1, ``SHIFT`` 10, so one slot is at most two depth steps.
      - full-grant runs from reset with the loop on, with 4-, 8- and 12-block grants at 20 Gb/s and 3- and 6-block grants at 25 Gb/s, each with ``INGRESS_OVERFLOW`` 0
+   * - 51
+     - At 32 slots with 160-block grants the loop keeps every depth at 4 at 20 and at 25 Gb/s (1.147 words per block), where the programmed rate would carry depth 5 or 6. The fill counts the open slot's words, which average 16 with long grants, above the set point of 8.
+     - medium
+     - None in the design: set points of 20 and 24 words at 32 slots lost blocks with long and with 4- and 8-block grants. The specification states the limit (section Rate loop).
+     - the review's full-grant runs on a 32-slot copy of the testbench, outside the bench, which builds 64 slots
+   * - 52
+     - The full-grant runs do not judge the new hold rule: with the high-limit flag stuck at 0, or with no hold at all, they pass and deliver the same words as the design. The sign-off mutant check left the two flag-write mutants of ``cmp_rate_loop`` alive.
+     - medium
+     - @@HOLDFIX@@
+     - @@HOLDTEST@@
+   * - 53
+     - The specification said only that close updates of one channel read flags one update old; a model needs the window.
+     - low
+     - The specification states it: an update whose buffer write comes within 5 cycles of the channel's previous one reads the flags of the update before that.
+     - the review's unit bench of ``cmp_rate_loop`` against the equation, run outside the repository (about 2.4 million depths, 0 mismatches), which fails when the flags are taken a cycle early

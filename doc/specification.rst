@@ -286,7 +286,7 @@ On every change of the fill of c, the loop computes, for that channel alone:
 The integrator holds at its own limit so that it does not wind up while the buffer cannot follow, as after start-up, when the full token bucket lets the uplink run at the MAC's rate until it drains.
 The limit is judged on the integral term alone because the proportional term reaches depth 4 by itself whenever the fill lies a slot or two above the set point.
 A hold on the clamped depth would then stop the integrator exactly when it has to rise, so it would never reach the value that gives depth 4 at the set point.
-The integrator can pass its limit by one error, and by a few more when updates of one channel follow each other closely, because d_I comes from the channel's last update that has reached the depth register.
+The integrator can pass its limit by one error, and by a few more when updates of one channel follow each other closely, because d_I comes from the channel's last update that has reached the depth register: an update whose buffer write comes within 5 cycles of the channel's previous one reads the flags of the update before that.
 While ``LOOP_EN`` is 0 the loop holds I at 0 and every depth at the clamped ``LOOP_BASE``.
 The new depth is in the depth register at most 7 ``clk_core`` cycles after the buffer write that changed the fill, when no other channel's update is waiting.
 The seven stages are fill update, error, multiply stage 1, multiply stage 2, sum and shift, clamp, and depth register.
@@ -294,12 +294,13 @@ The limit test runs beside the depth in multiply stage 2 and the clamp stage on 
 Updates of different channels in one cycle are taken one per cycle, in channel order.
 
 A depth above the base means the buffer is emptier than the set point.
-The reset values put the loop where full grant settles, at the depth whose frames fit the programmed rate.
+The reset values put the loop where full grant settles, at a depth whose frames fit the programmed rate.
 ``LOOP_BASE`` resets to 4, the lowest depth, which every carried load fits, and the integrator raises the depth only while the buffer stays below the set point, that is while the uplink has room.
 Because 16 slots are always open, a channel can hold (``FRAME_SLOTS`` - 16) / 16 closed slots of W words.
 ``LOOP_SETPOINT`` resets to a quarter of that space, 8, 12 and 14 words at 32, 64 and 128 slots, and the rest is the margin that the loop's swing uses above the set point.
 With short grants every frame holds a slot of its own, so a close or a release moves the fill by W words.
 With the reset ``LOOP_GAIN`` (``KP`` 64, ``KI`` 1, ``SHIFT`` 10) that is 2, 1 and 0.5 depth steps at 32, 64 and 128 slots, and the integrator moves the depth by one step per 1,024 words of summed error.
+At 32 slots the open slot of a long grant holds 16 words on average, which lies above the set point of 8 words, so the loop keeps long grants at depth 4 even where the programmed rate would carry depth 5 or 6.
 Bursts whose burst type is pinned by ``OVERRIDE`` are outside the loop's guarantee, because their depth does not follow the fill.
 
 Framer and token bucket
