@@ -2222,6 +2222,7 @@ module argent_cmp_tb;
     generate_grants();
     finish_run(1, 0);
     check_fill_each_channel();
+    check_integral_limits();
     $display("FIGURE accept_interval_cycles %0.4f", interval);
     if (interval > 4.0)
       fail($sformatf("accept_interval_cycles %0.4f above 4", interval));
@@ -2267,6 +2268,137 @@ module argent_cmp_tb;
     fe_run = 0;
     if (nonzero == 0)
       note("each channel released last in turn: every DEPTH[c] fill read 0 with every slot free");
+  endtask
+
+  // Integrator limits of the rate loop
+  // Each step grants the chosen channels one grant each and waits until the uplink has released every slot, so
+  // that no fill changes while the loop registers are written. Idle front-end cycles between beats keep the
+  // uplink ahead of blocks of depth 12.
+  task automatic loop_frames(logic [15:0] channels, int blocks, int space);
+    logic [31:0] status;
+    realtime start;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 16; c++)
+      if (channels[c])
+        force_grant(c, blocks);
+    while (map_queue.size() != 0)
+      #20;
+    #(block_margin);
+    fe_space = space;
+    fe_run = 1;
+    while (time_diff(fe_time, latest_grant_end) < 6)
+      @(negedge fe_clock);
+    start = $realtime;
+    forever begin
+      read_register(REG_STATUS, status);
+      if (status[2:0] == 0 && int'(status[15:8]) == (frame_slots & 255) && frame_buffer.size() == 0
+          && $realtime - last_transfer_time > 300.0)
+        break;
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("slots of the %0d-block grants not released in 20 us (STATUS %08h)", blocks, status));
+        break;
+      end
+      #100;
+    end
+    fe_run = 0;
+    fe_space = 0;
+  endtask
+
+  task automatic program_loop(int kp, int ki, int shift, int base, int setpoint);
+    write_register(REG_LOOP_GAIN, {11'h0, 5'(shift), 8'(ki), 8'(kp)});
+    write_register(REG_LOOP_BASE, 32'(base));
+    write_register(REG_LOOP_SETPOINT, 32'(setpoint));
+  endtask
+
+  // Depths that the loop equation gives for an integrator anywhere from low to high, with a zero error
+  task automatic expect_integral_depth(int channel, int low, int high, int ki, int shift, int base, string what);
+    logic [31:0] value;
+    loop_state_t state;
+    loop_state_t low_end;
+    loop_state_t high_end;
+    int depth;
+    state.depth = 0;
+    state.integral = low;
+    low_end = loop_update(state, 0, 0, 0, ki, shift, base, 1);
+    state.integral = high;
+    high_end = loop_update(state, 0, 0, 0, ki, shift, base, 1);
+    read_register(REG_DEPTH + 12'(4 * channel), value);
+    depth = int'(value[3:0]);
+    if (depth < high_end.depth || depth > low_end.depth)
+      fail($sformatf("DEPTH[%0d] gives depth %0d after %s, the integrator held at its limit gives %0d to %0d",
+                     channel, depth, what, high_end.depth, low_end.depth));
+    else if (channel < 2)
+      note($sformatf("DEPTH[%0d] gives depth %0d after %s (%0d to %0d expected)", channel, depth, what,
+                     high_end.depth, low_end.depth));
+  endtask
+
+  // Hold of the held channels at I = 0 on their low limit while the others wind down and then climb from -32,768
+  // LOOP_BASE 3 puts I = 0 past the low limit, and SHIFT 13 leaves the high limit out of reach. The updates of
+  // the climbing channels must not clear the low flags of the held ones.
+  task automatic check_low_hold(logic [15:0] held);
+    int frame_words;
+    int frame_sum;
+    int shift;
+
+    // Wind the other channels down to -32,768
+    write_register(REG_CTRL, CORE_EN);
+    program_loop(0, 1, 13, 3, 2047);
+    write_register(REG_CTRL, CORE_EN | LOOP_EN);
+    loop_frames(~held, 24, 1);
+
+    // Raise every fill over a set point of 0 together
+    write_register(REG_LOOP_SETPOINT, 32'h0);
+    loop_frames(16'hFFFF, 64, 1);
+
+    // Read the held channels through a shift beyond the sum of a 3-block frame's fills
+    // Each of the frame's word writes and its close adds at most W words to I, and only while its low flag is 0.
+    frame_words = (3 * block_bits(DEPTH_MAX) + 127) / 128;
+    frame_sum = (frame_words + 1) * (slot_bits / 128);
+    shift = 0;
+    while ((1 << shift) <= frame_sum)
+      shift++;
+    program_loop(0, 1, shift, 12, 0);
+    loop_frames(held, 3, 1);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 16; c++)
+      if (held[c])
+        expect_integral_depth(c, 0, frame_sum, 1, shift, 12, "a hold at the low limit beside other channels' updates");
+    note($sformatf("integrators of channels %04h held at the low limit beside channels under it, read through SHIFT %0d",
+                   held, shift));
+  endtask
+
+  task automatic check_integral_limits();
+    int setpoint_high;
+    int high_floor;
+    setpoint_high = 2047;
+
+    // Wind every channel down with the fill far under the set point
+    // KI 1 and SHIFT 0 put the high limit at I = -5. The update that crosses it and the five behind it in the
+    // pipeline integrate before its flag is written, so I ends no lower than -4 - 6 x 2,047.
+    write_register(REG_CTRL, CORE_EN);
+    program_loop(0, 1, 0, 8, setpoint_high);
+    write_register(REG_CTRL, CORE_EN | LOOP_EN);
+    depth_exact = 0;
+    loop_frames(16'hFFFF, 24, 1);
+    high_floor = -4 - 6 * setpoint_high;
+
+    // Read every integrator through SHIFT 12 after a 3-block frame above a set point of 0
+    program_loop(0, 1, 12, 4, 0);
+    loop_frames(16'hFFFF, 3, 1);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 16; c++)
+      expect_integral_depth(c, high_floor, 0, 1, 12, 4, "a wind-down against the high limit");
+    note("integrators held at the high limit on every channel");
+
+    // Hold the even and then the odd channels at their low limit
+    // The front end sends the channels in turn, so the update before a held channel's own is mostly that of
+    // the channel before it, and that one must be a climbing channel for a flag written across channels to show.
+    check_low_hold(16'h5555);
+    check_low_hold(16'hAAAA);
+
+    // Restore the run's own control
+    write_register(REG_CTRL, config_ctrl);
+    depth_exact = (config_ctrl & LOOP_EN) == 0;
   endtask
 
   // Loop direction against the held space that DEPTH[c] reports.
