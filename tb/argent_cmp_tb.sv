@@ -2332,13 +2332,14 @@ module argent_cmp_tb;
                      high_end.depth, low_end.depth));
   endtask
 
-  // Hold of the held channels at I = 0 on their low limit while the others wind down and then climb from -32,768
+  // Low-limit hold of the held channels at I = 0 while the others wind down and then climb from -32,768
   // LOOP_BASE 3 puts I = 0 past the low limit, and SHIFT 13 leaves the high limit out of reach. The updates of
   // the climbing channels must not clear the low flags of the held ones.
   task automatic check_low_hold(logic [15:0] held);
     int frame_words;
     int frame_sum;
     int shift;
+    int errors_before;
 
     // Wind the other channels down to -32,768
     write_register(REG_CTRL, CORE_EN);
@@ -2359,17 +2360,20 @@ module argent_cmp_tb;
       shift++;
     program_loop(0, 1, shift, 12, 0);
     loop_frames(held, 3, 1);
+    errors_before = error_count;
     /*verilator unroll_disable*/
     for (int c = 0; c < 16; c++)
       if (held[c])
         expect_integral_depth(c, 0, frame_sum, 1, shift, 12, "a hold at the low limit beside other channels' updates");
-    note($sformatf("integrators of channels %04h held at the low limit beside channels under it, read through SHIFT %0d",
-                   held, shift));
+    if (error_count == errors_before)
+      note($sformatf("integrators of channels %04h held at the low limit beside channels under it, read through SHIFT %0d",
+                     held, shift));
   endtask
 
   task automatic check_integral_limits();
     int setpoint_high;
     int high_floor;
+    int errors_before;
     setpoint_high = 2047;
 
     // Wind every channel down with the fill far under the set point
@@ -2385,10 +2389,12 @@ module argent_cmp_tb;
     // Read every integrator through SHIFT 12 after a 3-block frame above a set point of 0
     program_loop(0, 1, 12, 4, 0);
     loop_frames(16'hFFFF, 3, 1);
+    errors_before = error_count;
     /*verilator unroll_disable*/
     for (int c = 0; c < 16; c++)
       expect_integral_depth(c, high_floor, 0, 1, 12, 4, "a wind-down against the high limit");
-    note("integrators held at the high limit on every channel");
+    if (error_count == errors_before)
+      note("integrators held at the high limit on every channel");
 
     // Hold the even and then the odd channels at their low limit
     // The front end sends the channels in turn, so the update before a held channel's own is mostly that of
