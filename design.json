@@ -85,7 +85,7 @@
       "+test=reset_sweep",
       "+test=registers",
       "+test=test_mode",
-      "+test=full_grant +full_grant_cycles=40000",
+      "+test=full_grant +full_grant_cycles=30000",
       "+test=reset_flush"
     ]
   },

@@ -147,7 +147,7 @@ Bench runs are named by their ``+test=`` argument.
      - With the loop on from start-up, the full token bucket lets the uplink run at the MAC's rate, the integrator winds down to a depth of 12, and 1,109 granted blocks are lost once the bucket drains.
      - medium
      - The integrator holds while its own term drives the depth past 4 or 12 and the error pushes further (case 50).
-     - the full-grant runs of case 50, which enable the loop together with the core while the bucket is full
+     - the full-grant runs of case 50, which enable the loop together with the core while the bucket is full, and the integrator-limit phases of the ``backlog`` run (case 52)
    * - 19
      - A tree-stage gate of 70 ps of spread passes the tree that failed: release 1.0's tree gave 66.4 ps at the tree stage and 87.2 ps routed, and a new estimate proven only on a tree that the gate admits would never be compared with a routed one.
      - high
@@ -316,8 +316,8 @@ Bench runs are named by their ``+test=`` argument.
    * - 52
      - The full-grant runs do not judge the new hold rule: with the high-limit flag stuck at 0, or with no hold at all, they pass and deliver the same words as the design. The sign-off mutant check left the two flag-write mutants of ``cmp_rate_loop`` alive.
      - medium
-     - @@HOLDFIX@@
-     - @@HOLDTEST@@
+     - None in the design. The ``backlog`` run ends with phases that drive every channel's integrator to its high limit and, with alternate channels held, to its low limit, and read back the depths that held integrators give.
+     - ``backlog`` run, integrator-limit phases; each of the two flag-write mutants fails it
    * - 53
      - The specification said only that close updates of one channel read flags one update old; a model needs the window.
      - low
