@@ -41,12 +41,14 @@ timing_summary "route global before repair" $report_dir/route_timing.rpt
 # Hold was repaired per corner after the tree with a 10 ps margin, and is judged again once extracted.
 set step_start [clock seconds]
 global_route -start_incremental
+set_dont_touch [get_cells spare_*_flop*]
 repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $usable_exceptions]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5.0 -repair_tns 20
 unset_case_analysis [get_ports test_mode]
+unset_dont_touch [get_cells spare_*_flop*]
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
