@@ -41,11 +41,11 @@ $(FLOW)/cts_scan.inputs: FORCE $(FLOW)/cts_tree.odb $(CORNER_LIBS)
 	  $(wildcard constraints/*.tcl) $(CORNER_LIBS),"FLOW_SDC=$(FLOW_SDC)" FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/cts.inputs: FORCE $(FLOW)/cts_scan.odb
-	$(call stamp,$(FLOW)/cts_scan.odb flow/repair.tcl $(CORNER_SCRIPTS) $(FLOW_SDC) $(wildcard constraints/*.tcl) \
+	$(call stamp,$(FLOW)/cts_scan.odb flow/repair.tcl flow/spare_sizes.tcl $(CORNER_SCRIPTS) $(FLOW_SDC) $(wildcard constraints/*.tcl) \
 	  $(CORNER_LIBS),"FLOW_SDC=$(FLOW_SDC)" FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/route.inputs: FORCE $(FLOW)/cts.odb
-	$(call stamp,$(FLOW)/cts.odb flow/route.tcl $(CORNER_SCRIPTS) $(FLOW_SDC) $(wildcard constraints/*.tcl) \
+	$(call stamp,$(FLOW)/cts.odb flow/route.tcl flow/spare_sizes.tcl $(CORNER_SCRIPTS) $(FLOW_SDC) $(wildcard constraints/*.tcl) \
 	  $(CORNER_LIBS),"FLOW_SDC=$(FLOW_SDC)" FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/finish.inputs: FORCE $(FLOW)/eco.odb

@@ -19,6 +19,7 @@ if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
 }
 source flow/corners.tcl
 source flow/clock_utils.tcl
+source flow/spare_sizes.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
@@ -29,10 +30,11 @@ set start_time [clock seconds]
 
 # Repair slew, capacitance and setup at SS, with SLVT allowed for setup
 # The fast corner has setup to spare, and with both corners loaded the divided clock's latency is mixed.
-# The spare flops keep their size, because they stand FIRM where placement put them and a larger flop
-# overlaps its neighbour and stops the legalizer.
+# The spare flops get their size back afterwards, because they stand FIRM where placement put them and
+# a larger flop overlaps its neighbour and stops the legalizer. A dont_touch would also stop the
+# resizer from buffering their nets.
 if {$corner eq "ss"} {
-  set_dont_touch [get_cells spare_*_flop*]
+  set spare_sizes [spare_flop_sizes]
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* *_ASAP7_75t_SL}]
   repair_design
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -40,7 +42,7 @@ if {$corner eq "ss"} {
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 5.0 -repair_tns 50
   unset_case_analysis [get_ports test_mode]
-  unset_dont_touch [get_cells spare_*_flop*]
+  restore_spare_flops $spare_sizes
   puts "repair: setup repaired in [expr {[clock seconds] - $start_time}] s"
   timing_summary "repair setup ss"
 }

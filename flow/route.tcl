@@ -6,6 +6,7 @@ set_thread_count $::env(FLOW_THREADS)
 read_db $flow_dir/cts.odb
 source flow/corners.tcl
 source flow/clock_utils.tcl
+source flow/spare_sizes.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
@@ -41,14 +42,14 @@ timing_summary "route global before repair" $report_dir/route_timing.rpt
 # Hold was repaired per corner after the tree with a 10 ps margin, and is judged again once extracted.
 set step_start [clock seconds]
 global_route -start_incremental
-set_dont_touch [get_cells spare_*_flop*]
+set spare_sizes [spare_flop_sizes]
 repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $usable_exceptions]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5.0 -repair_tns 20
 unset_case_analysis [get_ports test_mode]
-unset_dont_touch [get_cells spare_*_flop*]
+restore_spare_flops $spare_sizes
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
