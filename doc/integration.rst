@@ -4,14 +4,13 @@ Argent-CMP integration notes
 ``argent_cmp`` is delivered as a hard block of 235.494 x 168.210 um (core 231.174 x 163.890 um) for the chip top.
 It has four functional clocks plus a test clock, three resets, VDD and VSS, and it routes its own signals on M1 to M7.
 This guide tells you what the top must provide, what the block's views assume, and how the top's acceptance check reads them.
-Release 2.0 is a new layout of the block, built from RTL that holds release 1.2's error responses, with a revision register and spare cells for later changes on metal layers alone (see Release 2.0). The README lists what is closed and open, and the table at the end of this guide gives each figure with the run that made it.
+Release 2.1 is a new layout of the block, built from RTL that adds the AXI error flag and mends three defects at the pins, on the outline, pins and budgets of release 2.0 (see Release 2.1). The README lists what is closed and open, and the table at the end of this guide gives each figure with the run that made it.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/flow/views/`` from the routed database ``build/flow/final.odb``, and ``make finish`` writes the GDS as ``build/flow/final.gds``.
-In release 2.0 they come from release 2.0's layout, with the same files as in release 1.2, and the set for the top is the one that the release run, release-2.0b, made, which signed release 2.0 off (release notes, section Release 2.0).
-The first release run, release-2.0, made views of a layout that missed the clock-pin slew limit on three registers; do not use them.
+In release 2.1 they come from release 2.1's layout, with the same files as in release 2.0, and the set for the top is the one that the release run, release-2.1, made (release notes, section Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +148,7 @@ Hold ``test_mode`` and ``scan_en`` at 0 in functional mode.
 In test mode every domain runs on ``test_clk`` through its own tree, and the reset synchronizers follow the reset pins directly, so the tester drives the resets against ``test_clk``.
 The 16 chains run from ``scan_in[k]`` to ``scan_out[k]`` and are spread along the south side.
 Most chains invert, because the scan flop has only an inverted output.
-The chains of release 2.0 hold its spare flops as well, so take chain lengths and order from release 2.0's netlist, not from an earlier release's.
+The chains of releases 2.0 and 2.1 hold their spare flops as well, so take chain lengths and order from the netlist of the release that you integrate.
 ``test_mode`` is a static mode pin. It must settle before shift starts, and it has no timing arc in the model.
 
 Pin map
@@ -288,6 +287,18 @@ A read of 0x018 also tells the earlier releases apart.
      - OKAY
      - 0x0000_0201
 
+Release 2.1
+-----------
+
+Release 2.1 keeps the outline, pins, budgets, clocks, supply pins and view files of release 2.0, and it is built again from synthesis, so every figure of its layout comes from its release run, release-2.1.
+``STATUS[4]`` (``AXI_ERR``) is new and ``REVISION`` reads 0x0000_0201 (interface, sections Registers and AXI error flag).
+The loop registers reset to new values (``LOOP_BASE`` 4, ``LOOP_SETPOINT`` 12 at 64 slots, ``LOOP_GAIN`` 0x000A0140), so firmware that relied on the old reset values must write its own.
+After ``rst_mac_n``, ``GRANTS`` counts every grant word that the pool kept, so a MAP source can resend exactly the words taken on ``map_*`` beyond that count.
+After ``rst_core_n`` the uplink sends only the rest of a frame whose first word was already on ``up_*``.
+In the release run, release-2.1, ``clk_core`` reaches its registers 333.0 ps latest and 301.7 ps mean after the ``clk_core`` pin at SS, and ``clk_cfg`` 317.0 ps latest; in shift mode ``test_clk`` reaches the ``clk_core`` registers 351.2 ps latest, 1.2 ps over the limit, and the ``clk_cfg`` registers 401.3 ps.
+The thinnest ``s_axi_*`` output hold is +30.0 ps at FF (``s_axi_rdata[10]``), and the views check passed.
+Release 2.1 is not signed off because of the shift-mode figure (README).
+
 Release 2.0
 -----------
 
@@ -334,7 +345,7 @@ Figures and estimates
 
 The figures below come from the release run, release-1.1b, one ``make signoff`` of commit 9e43901 from an empty build folder: the whole sign-off command, and the project's own scripts, ``make views_check`` and ``make hold_report`` on the same finished database. A row that names another run says so.
 Release 1.2's release run, release-1.2, gave the same figures on its database within 0.7 ps of slack and skew and 6 needed hold buffers, and the section Release 1.2 gives those that the top sees (run records, Release 1.2).
-Release 2.0 is a new layout, so these figures do not describe it, and its figures come from its release run, release-2.0b (run records, Release 2.0, second release run, and the README's table of targets).
+Releases 2.0 and 2.1 are new layouts, so these figures do not describe them, and their figures come from their release runs, release-2.0b and release-2.1 (run records, and the README's table of targets).
 
 .. list-table::
    :header-rows: 1

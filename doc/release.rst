@@ -4,6 +4,58 @@ Argent-CMP release notes
 Release 2.0 is the release of ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, as a routed hard block on ASAP7 at 1,125 MHz, made ready for later changes on metal layers alone.
 It was signed off by its second release run, release-2.0b, after its first, release-2.0, had missed the clock-pin slew limit on three registers.
 Release 1.2, release 1.1's routed block changed by a functional ECO so that the AXI4-Lite slave answers SLVERR to a mistaken access, was the release before it; release 1.1 was the first release signed off.
+Release 2.1, a new layout with the AXI error flag and the mends of three defects, is built but not signed off, since its shift-mode ``clk_core`` insertion delay misses the limit by 1.2 ps.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new layout from synthesis on the outline, pins, macro places, power grid, constraints and clock-tree plan of release 2.0, with the spare clusters and revision pairs placed as in 2.0.
+``make signoff`` builds and signs off release 2.1 alone.
+
+Its RTL adds the AXI error flag, ``STATUS[4]`` (``AXI_ERR``), and ``REVISION`` reads 0x0000_0201 (interface, sections Registers and AXI error flag).
+It also mends three defects at the pins:
+
+* Under full grant with short grants the rate loop let the ingress FIFO overflow. ``LOOP_BASE`` now resets to 4, ``LOOP_SETPOINT`` to 12 words at 64 slots and ``LOOP_GAIN`` to 0x000A0140, and the integrator holds on the depth of its own term (specification, section Rate loop). Software that writes its own loop values is not affected by the reset values, but the hold rule is new.
+* After ``rst_core_n`` with a frame's last word waiting on ``up_*``, the next stored frame was sent. Now only a frame whose first word was already on ``up_*`` is finished.
+* After ``rst_mac_n`` with the grant pool full, two words that ``GRANTS`` had not counted reached the pool. Now every word taken on ``map_*`` and not counted in ``GRANTS`` is lost, and a word is counted when the pool's input register takes it, so ``GRANTS`` can read one more than before while the pool is full.
+
+The tree stage drives the ``test_clk`` feeds of the ``clk_cfg``, ``clk_fe`` and ``clk_mac`` muxes from one buffer beside the ``clk_core`` mux, which shortens the ``test_clk`` input of the ``clk_core`` mux.
+The repair and route stages give a spare flop that the resizer has grown its own size back, since a spare flop stands FIRM.
+The clock check judges insertion delay in both modes at both corners.
+The metal-only form of release 2.1 is not built any more, and ``make signoff`` at commit a9d7744 still builds and signs it off (run records, Metal-only change of release 2.1).
+
+The release run, release-2.1, is one ``make signoff RUN_NAME=release-2.1`` at 12 threads and 12 jobs in a fresh clone with an empty build folder, from commit 5a0c584; the clone was brought forward by fast-forward pulls to 157199c during the run, since the testbench gained checks and the repair stage stopped twice on a spare flop that the resizer had grown (run records, Release 2.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - result
+   * - tree gate before routing
+     - passed: ``clk_core`` 51.3 ps of spread (gate 54.0) and 347.8 ps latest (gate 350.4), 2,645 hold pads (gate 2,940)
+   * - ECO
+     - 2 clock gates split, 5 nets split among 26 buffers, 5 pads; one route session to 0 violations in 1,561 s; 0 setup, hold, slew, capacitance and fanout misses at SS and FF in both modes
+   * - ``signoff run --record``
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; setup +2.4 ps at SS, hold +4.3 ps at FF, clock-pin slew 50.17 ps at TT, IR 1.77%, power 79.6 mW, 12 of 12 faults
+   * - ``make checks``, ``make views_check``, ``make hold_report``
+     - ``checks: 1 of 9 failed``: the clock check's ``clk_core`` insertion in shift mode at SS, 351.2 ps from ``test_clk`` against 350 ps; every other item passed (functional ``clk_core`` insertion 333.0 ps, skew 56.8 ps, SLVT 3.22%, hold buffers 1.13%, spares 24.35 um, thinnest ``s_axi_*`` output hold +30.0 ps at FF); the views check passed; ``make signoff`` exited 2
+   * - ``signoff run --release``
+     - not taken: an own script missed, and the session had no time left for it
+
+Release 2.1 is therefore not signed off, and the miss stands in ``signoff/pending``.
+
+Known weaknesses of 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* At 32 slots the loop keeps long grants at depth 4 where the rate would carry 5 or 6 (design review, case 51).
+* The 120,000-cycle full-grant cases and the 32- and 128-slot builds are not in the bench, which builds 64 slots and runs 30,000 cycles a case; they were run once outside it.
+* The packer and loop unit bench, which no script runs, fails 2 depth checks after its mid-traffic gain change.
+* In the uplink FIFO, a frame whose first word reaches ``up_*`` up to one ``clk_core`` and three ``clk_mac`` cycles after ``rst_core_n`` asserts is still finished. That the port never empties inside a frame rests on reasoning and the unit test, not on a proof.
+* In shift mode the ``clk_cfg`` registers take ``test_clk`` about 78 ps after the ``clk_core`` registers, because the tree stage's second padding round cannot take a pad back.
+* The tree stage's ``clk_core`` latest arrival is 347.8 ps against its gate of 350.4 ps, and a trial on release 2.0's RTL with the flag missed that gate at 360.1 ps for a cause not found, so a small change of the RTL can stop the flow at the tree.
+* The shift-mode ``clk_core`` insertion misses its limit by 1.2 ps; ``test_clk`` reaches the registers about 18 ps later than ``clk_core`` for a cause not yet found.
+* Shift mode needs 2,313 hold buffers at SS against 910 in release 2.0, almost all of them outside the scan chains, the SRAM pins and the ``clk_core`` to ``clk_cfg`` class; the cause was not examined.
+* A spare flop that the repair stages want larger gets its size back, so the path that asked for it keeps its smaller driver.
 
 Release 2.0
 -----------

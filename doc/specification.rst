@@ -450,6 +450,29 @@ The 70 ps at SS stands for 55 ps at TT, since a gate's slew at TT has been at mo
 The budget leaves no margin under the 350 ps insertion limit, so a tap that drives a long wire (slew above about 60 ps) is the first place to look when you find the limit missed.
 Leaves whose registers arrive more than 60 ps before the latest register of their domain are padded up to that window, which keeps the spread under the 80 ps skew limit before routing.
 
+The insertion limits apply in both modes: in functional mode from the ``clk_core`` pin, and in shift mode from the ``test_clk`` pin, which reaches every domain through its clock mux.
+The ``test_clk`` pin stands beside the ``clk_core`` pin and drives the ``clk_core`` mux over a few microns, and a BUFx4 beside that mux drives the feeds of the other three muxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - insertion at SS, latest register (ps)
+     - functional mode, from ``clk_core``
+     - shift mode, from ``test_clk``
+     - limit
+   * - ``clk_core``
+     - 333.0
+     - 351.2
+     - 350
+   * - ``clk_cfg``
+     - 317.0
+     - 401.3
+     - 420
+
+The figures are those of the release run release-2.1.
+``test_clk`` reaches the ``clk_core`` registers about 18 ps later than ``clk_core`` does, so the shift-mode figure misses its limit by 1.2 ps; the cause lies between the ``test_clk`` pin and the mux output and is not yet found.
+In shift mode the ``clk_cfg`` registers take ``test_clk`` about 78 ps after the ``clk_core`` registers, because the tree stage pads the ``clk_cfg`` feed in two measured rounds and the second cannot take back a pad that the first put in too many.
+
 The ``clk_cfg`` registers sit along the north edge, about 105 um east of the ``clk_core`` pin.
 The divider and the ``clk_cfg`` mux are placed beside the ``clk_core`` mux, and the divider flop is clocked from a net driven beside the ``clk_core`` pin, ahead of every tree stage.
 A BUFx16f after the ``clk_cfg`` mux drives the wire to the root of the ``clk_cfg`` tree.

@@ -1,0 +1,109 @@
+Release 2.1
+===========
+
+Release 2.1 is a new layout from synthesis of the RTL with the AXI error flag, ``REVISION`` 0x0201 and the mends of the rate loop, the uplink FIFO's flush and the MAP FIFO's flush with the ``GRANTS`` count (specification, section RTL freeze).
+This record gives the bench runs that showed the three defects and their mends, a trial layout, and the release run release-2.1.
+
+Defects at the pins
+-------------------
+
+The new bench runs were written from the specification and run on release 2.0's RTL with the flag (commit b5379d1) before any mend::
+
+    fail run/test=full_grant: BENCH FAIL [9597.4 ns] 4-block grants at 20 Gb/s: INGRESS_OVERFLOW 465 after 10000 clk_core cycles of full grant
+    fail run/test=reset_flush: frame of channel 1 at 2e5310 (sequence 1/3) was stored before rst_core_n, not presented on up_*, and sent after it
+    fail run/test=reset_flush: GRANTS 322 at the end, expected 288 counted before rst_mac_n and 32 taken after
+
+At 120,000 cycles a case the full-grant run lost 1,470, 2,741 and 4,410 beats with 4-, 8- and 12-block grants at 20 Gb/s, and 0 and 10 with 3- and 6-block grants at 25 Gb/s.
+With the uplink and MAP mends alone (commit 6835ee5) ``reset_flush`` passed and ``full_grant`` still failed, as above.
+With the loop's mend the whole bench passed 18 of 18; the full-grant run now takes 30,000 cycles a case, so that every run together stays under the command's 40 s, and the 120,000-cycle cases were run once by hand on a scratch copy at 32, 64 and 128 slots with ``INGRESS_OVERFLOW`` 0 in every case (settled depths 4.0 to 5.3 at 20 Gb/s and 4.0 to 6.4 at 25 Gb/s).
+In the MAP case the word already in the pool's input register when ``rst_mac_n`` asserts has been taken into the pool, so it is counted and kept: 9 of the 10 uncounted words of that case are lost and ``GRANTS`` ends at 321 for 330 words taken.
+
+The sign-off mutant check on the mended RTL first left two mutants of the loop's new limit flags alive, and the review of the changed loop showed that the full-grant runs do not judge the hold rule (design review, cases 51 to 53).
+The ``backlog`` run gained two integrator-limit phases, which kill both; the command's run of ``lock``, ``design``, ``bench``, ``mutants``, ``coverage`` and ``faults`` at commit e7f7333 then gave::
+
+    PASS  bench        18 of 18 items passed, 258 s
+    PASS  coverage     3 of 3 items passed, 259 s
+    PASS  mutants      2 of 2 items passed, 877 s
+    PASS  faults       12 of 12 items passed, 864 s
+
+with 28 of 30 mutants caught over all modules and 19 of 20 in control logic.
+
+Trial layout
+------------
+
+A trial of the flow to the tree on release 2.0's RTL with the flag, at 6 threads, failed the tree gate::
+
+    cts: gate: FAIL clk_core latest 360.1 ps, gate 350.4 ps (350 less -5.4 less 5)
+
+Every register arrived about 19 ps later than in release 2.0's tree (earliest 315.8 ps, mean 333.7 ps), with the same spread; the cause was not found.
+The trial also measured where ``test_clk`` ran: the port net reached the four clock muxes at (9.8, 163.4), (152.1, 141.8), (12.6, 114.8) and (154.3, 114.5) um, so the ``clk_core`` mux took ``test_clk`` through most of 300 um of wire.
+That wire is the cause of the shift-mode insertion of release-2.0b, 350.2 ps at SS from ``test_clk`` against 330.9 ps from ``clk_core``, and the tree stage now drives the three far muxes from one buffer beside the ``clk_core`` mux.
+
+Release run release-2.1
+-----------------------
+
+The release run is one ``make signoff RUN_NAME=release-2.1`` at 12 threads and 12 jobs, in a fresh clone of commit 5a0c584 with an empty build folder, from 02:05 UTC on 2026-12-30.
+During placement the clone was brought forward to e9c9b08 and then e7f7333, which change the testbench, ``design.json``'s plusargs and documents only, none of them an input of a layout stage.
+Synthesis gave 76,771 cells with 20,098 flops, placement put 62 spare clusters (farthest point 24.2 um) and 16 revision pairs, and the tree passed its gate::
+
+    cts: gate: PASS clk_core spread 51.3 ps, gate 54.0 ps (80 less 21.0 less 5)
+    cts: gate: PASS clk_core latest 347.8 ps, gate 350.4 ps (350 less -5.4 less 5)
+    cts: gate: PASS clk_cfg latest 336.6 ps (at most 420), mean +12.3 ps from the clk_core mean (within 40)
+
+The SS repair session then stopped the run twice:
+
+* ``[ERROR DPL-0033] detailed placement checks failed``, with ``spare_57_flop1 (SDFHx1_ASAP7_75t_R) overlaps spare_57_flop0 (SDFHx2_ASAP7_75t_R)``. The setup repair had grown a spare flop, which stands FIRM beside its neighbour.
+* After a first fix that set ``dont_touch`` on the spare flops during the repair, ``[ERROR RSZ-3006] Failed to insert buffer before loads for net _004423_``: a ``dont_touch`` cell also stops the resizer from buffering its net.
+
+The repair and route stages now record the spare flops' masters before they repair and give a grown flop its size back afterwards (``flow/spare_sizes.tcl``, commit 157199c, to which the clone was brought forward); the run went on from the tree, whose database was unchanged, and the SS session reported ``spares: spare_57_flop0 back from SDFHx2_ASAP7_75t_R to SDFHx1_ASAP7_75t_R``.
+Repair put in 2,645 hold pads (gate 2,940), routing ended with 0 violations after 2,898 s of detailed routing, and the ECO split 2 clock gates and 5 wide nets, put in 5 pads and routed them to 0 violations in one session (``release-2.1/layout.txt``).
+A CI run on a fresh clone of 157199c ran beside routing and the ECO until it was stopped during its placement.
+
+The command run ended SIGNOFF PASS with 29 checks passed (``release-2.1/verdict.txt``)::
+
+    PASS  slack        45 of 45 items passed, 687 s
+    PASS  clocks       16 of 16 items passed, 2224 s
+    PASS  faults       12 of 12 items passed, 331 s
+    SIGNOFF PASS argent_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The own scripts then failed one item of nine (``release-2.1/own_checks.txt``)::
+
+    check_clocks: func SS: PASS insertion_clk_core: latest 333.0 ps, mean 301.7 ps, earliest 276.2 ps from the clk_core port (latest u_reorder.g_slot[3].entry_length[11]$_DFF_P_/CLK), limit 350 ps
+    check_clocks: shift SS: FAIL insertion_clk_core: latest 351.2 ps, mean 319.9 ps, earliest 294.4 ps from the test_clk port (latest u_reorder.g_slot[3].entry_length[11]$_DFF_P_/CLK), limit 350 ps
+    checks: 1 of 9 failed
+
+So ``make signoff`` exited 2, and ``signoff run --release`` was not taken.
+The short ``test_clk`` input of the ``clk_core`` mux did not move the shift-mode figure: the same register reads 18.2 ps later from ``test_clk`` than from ``clk_core``, as in release-2.0b (350.2 against 330.9 ps).
+The delay therefore lies between the ``test_clk`` pin and the mux output, and the next step is to read the two clock paths to that register stage by stage; the miss stands in ``signoff/pending``.
+The ``clk_cfg`` registers read ``test_clk`` 397.5 ps on average against 319.9 ps for the ``clk_core`` registers: the tree stage's first padding round of the ``clk_cfg`` test feed went 32.2 ps past its target, and the second cannot take a pad back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-2.1
+     - release-2.0b
+   * - setup, func, SS
+     - +2.4 ps
+     - +3.4 ps
+   * - hold, worst
+     - +4.3 ps (FF)
+     - +2.2 ps (shift, SS)
+   * - ``clk_core`` insertion, func / shift, SS
+     - 333.0 / 351.2 ps
+     - 330.9 / 350.2 ps
+   * - ``clk_core`` skew, SS
+     - 56.8 ps
+     - 56.4 ps
+   * - hold buffers
+     - 2,650, 1.13%
+     - 1,395, 0.59%
+   * - needed in shift at SS
+     - 2,313
+     - 910
+   * - thinnest ``s_axi_*`` output hold, FF
+     - +30.0 ps
+     - +16.2 ps
+   * - power at the workload
+     - 79.6 mW
+     - 78.4 mW
