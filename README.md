@@ -19,7 +19,7 @@ Its RTL adds the AXI error flag (`STATUS[4]`, `AXI_ERR`) and reads `REVISION` 0x
 - A `rst_core_n` while a frame's last word waited on `up_*` sent the next stored frame after the reset. A frame now counts as started once its first word is on `up_*`, and the flush drops a word read ahead of any other frame (specification, section Uplink FIFO).
 - A `rst_mac_n` with the grant pool full kept two grant words that `GRANTS` had not counted. The MAP FIFO's flush now clears its output register, and the pool counts a word when its input register takes it (specification, section Grant pool).
 
-The testbench gains the full-grant run with 4-, 8- and 12-block grants at 20 Gb/s and 3- and 6-block grants at 25 Gb/s, loop on from reset, and the `reset_flush` run of the two reset cases; each of them failed on release 2.0's RTL with the flag.
+The testbench gains the full-grant run with 4-, 8- and 12-block grants at 20 Gb/s and 3- and 6-block grants at 25 Gb/s, loop on from reset, and the `reset_flush` run of the two reset cases; both runs failed on release 2.0's RTL with the flag.
 The tree stage now gives the `clk_core` mux a short `test_clk` input of its own, and the clock check judges insertion delay in both modes at both corners, from `test_clk` in shift mode.
 The metal-only form of release 2.1, a change of wires on release 2.0's routed database, is not built any more: its scripts, patches, net list and configuration stay in `eco/` and `signoff/argent_cmp_eco.toml`, outside the build and CI, and `make signoff` at commit `a9d7744` builds and signs it off (run records, Metal-only change of release 2.1).
 Release 2.0 is built by `make signoff` at commit `a224892`, and release 1.2 at `e1884b0`.
