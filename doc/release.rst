@@ -53,7 +53,7 @@ Known weaknesses of 2.1
 * In the uplink FIFO, a frame whose first word reaches ``up_*`` up to one ``clk_core`` and three ``clk_mac`` cycles after ``rst_core_n`` asserts is still finished. That the port never empties inside a frame rests on reasoning and the unit test, not on a proof.
 * In shift mode the ``clk_cfg`` registers take ``test_clk`` about 78 ps after the ``clk_core`` registers, because the tree stage's second padding round cannot take a pad back.
 * The tree stage's ``clk_core`` latest arrival is 347.8 ps against its gate of 350.4 ps, and a trial on release 2.0's RTL with the flag missed that gate at 360.1 ps for a cause not found, so a small change of the RTL can stop the flow at the tree.
-* The shift-mode ``clk_core`` insertion misses its limit by 1.2 ps; ``test_clk`` reaches the registers about 18 ps later than ``clk_core`` for a cause not yet found.
+* The shift-mode ``clk_core`` insertion misses its limit by 1.2 ps, because the ``test_clk`` pin still drives a clock buffer about 50 um away, which the tree stage left on it; the fix needs a run from the tree on.
 * Shift mode needs 2,313 hold buffers at SS against 910 in release 2.0, almost all of them outside the scan chains, the SRAM pins and the ``clk_core`` to ``clk_cfg`` class; the cause was not examined.
 * A spare flop that the repair stages want larger gets its size back, so the path that asked for it keeps its smaller driver.
 

@@ -470,7 +470,8 @@ The ``test_clk`` pin stands beside the ``clk_core`` pin and drives the ``clk_cor
      - 420
 
 The figures are those of the release run release-2.1.
-``test_clk`` reaches the ``clk_core`` registers about 18 ps later than ``clk_core`` does, so the shift-mode figure misses its limit by 1.2 ps; the cause lies between the ``test_clk`` pin and the mux output and is not yet found.
+``test_clk`` reaches the ``clk_core`` registers about 18 ps later than ``clk_core`` does, so the shift-mode figure misses its limit by 1.2 ps.
+The ``test_clk`` pin still drives, besides the mux and its feed buffer, a BUFx12f about 50 um south that ``repair_clock_nets`` put in, and the 10.3 fF on the pin cost 17 ps through the port's driving cell.
 In shift mode the ``clk_cfg`` registers take ``test_clk`` about 78 ps after the ``clk_core`` registers, because the tree stage pads the ``clk_cfg`` feed in two measured rounds and the second cannot take back a pad that the first put in too many.
 
 The ``clk_cfg`` registers sit along the north edge, about 105 um east of the ``clk_core`` pin.

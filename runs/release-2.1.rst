@@ -74,7 +74,16 @@ The own scripts then failed one item of nine (``release-2.1/own_checks.txt``)::
 
 So ``make signoff`` exited 2, and ``signoff run --release`` was not taken.
 The short ``test_clk`` input of the ``clk_core`` mux did not move the shift-mode figure: the same register reads 18.2 ps later from ``test_clk`` than from ``clk_core``, as in release-2.0b (350.2 against 330.9 ps).
-The delay therefore lies between the ``test_clk`` pin and the mux output, and the next step is to read the two clock paths to that register stage by stage; the miss stands in ``signoff/pending``.
+The two clock paths to that register, read afterwards on the release run's database with its extracted SS parasitics, differ at the pin::
+
+    3   10.3   51.0   19.3   19.3 ^ test_clk (in)
+    2    3.2   27.8   28.1   47.4 ^ u_clk_core_mux.u_out/Y (AO22x2_ASAP7_75t_SL)
+    1    1.0   14.6    2.3    2.3 ^ clk_core (in)
+    2    3.2   27.8   26.9   29.2 ^ u_clk_core_mux.u_out/Y (AO22x2_ASAP7_75t_SL)
+
+The ``test_clk`` port net still has three loads: the ``clk_core`` mux, the new feed buffer ``clk_test_split``, and ``wire9797``, a BUFx12f that the tree stage's ``repair_clock_nets`` put in at (12.6, 113.4) um, about 50 um south of the pin.
+The port's driving cell, a BUFx4 in the constraints, therefore sees 10.3 fF where ``clk_core``'s sees 1.0 fF, which costs 17 ps at the pin and 1 ps more in the mux.
+The fix is to move that buffer's input onto the feed buffer's output in the tree stage, which needs a run from the tree on; the miss stands in ``signoff/pending``.
 The ``clk_cfg`` registers read ``test_clk`` 397.5 ps on average against 319.9 ps for the ``clk_core`` registers: the tree stage's first padding round of the ``clk_cfg`` test feed went 32.2 ps past its target, and the second cannot take a pad back.
 
 .. list-table::

@@ -10,7 +10,7 @@ The picture is the routed block of release 2.1, from its release run `release-2.
 The regfile column stands on the west edge, the grant-pool SRAM south of centre, the four reorder-buffer banks along the south edge in the east, and the uplink regfile on the east edge.
 `runs/place.png` shows release 2.0's placed block, with its cells coloured by unit, the spare clusters as black squares and the revision pairs as green ones.
 
-**Status: release 2.1 is not signed off. Its release run `release-2.1` gave SIGNOFF PASS with 29 checks passed, and every own script passed but one: the clock check found the `clk_core` insertion delay in shift mode at SS 351.2 ps from `test_clk`, 1.2 ps over the 350 ps limit, so `make signoff` exited with an error. The miss stands in `signoff/pending` with its cause, which is not yet found. Release 2.0, signed off by `release-2.0b`, reads 350.2 ps on the same measure, which its clock check did not judge then.**
+**Status: release 2.1 is not signed off. Its release run `release-2.1` gave SIGNOFF PASS with 29 checks passed, and every own script passed but one: the clock check found the `clk_core` insertion delay in shift mode at SS 351.2 ps from `test_clk`, 1.2 ps over the 350 ps limit, so `make signoff` exited with an error. The miss stands in `signoff/pending` with its cause: the `test_clk` pin still drives a clock buffer about 50 um away, which the tree stage left on it. Release 2.0, signed off by `release-2.0b`, reads 350.2 ps on the same measure, which its clock check did not judge then.**
 
 Release 2.1 is a new layout from synthesis on the outline, pins, macro places, power grid and clock-tree plan of release 2.0, with spare clusters and revision pairs as in 2.0.
 Its RTL adds the AXI error flag (`STATUS[4]`, `AXI_ERR`) and reads `REVISION` 0x0000_0201, and it mends three defects found by top-level simulation of release 2.0 with the flag:
