@@ -588,3 +588,44 @@ proc pad_pin {name iterm delay} {
   }
   return $count
 }
+
+# Input pins on a net
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A net that reaches no sink: no port and no input pin but repeaters whose outputs reach none
+proc dead_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {![is_repeater [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL" && ![dead_net $out]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Remove a repeater whose output reaches no sink, with the repeaters and nets below it
+proc remove_dead_repeater {inst} {
+  set out [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$out ne "NULL"} {
+    foreach iterm [net_loads $out] {
+      remove_dead_repeater [$iterm getInst]
+    }
+    odb::dbNet_destroy $out
+  }
+}

@@ -401,7 +401,6 @@ estimate_parasitics -placement
 # two measured rounds.
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]
-set test_target [mean_arrival $core_registers]
 set test_net [[$core_mux findITerm B1] getNet]
 
 # Split the three far muxes off the test_clk port net
@@ -413,14 +412,56 @@ set test_split_net [new_clock_net clk_test_split_net]
 add_buffer clk_test_split BUFx4_ASAP7_75t_L [expr {$x - 1.0}] $y $test_net $test_split_net
 foreach domain {cfg fe mac} {
   set mux [$block findInst u_clk_${domain}_mux.u_out]
-  set registers [registers_only [tree_sinks [[$mux findITerm Y] getNet]]]
-  set late [expr {$test_target - [mean_arrival $registers]}]
   set test_input [$mux findITerm B1]
   lassign [inst_xy $mux] x y
   set feed_net [new_clock_net clk_${domain}_test_feed_net]
   add_buffer clk_${domain}_test_feed BUFx4_ASAP7_75t_L [expr {$x - 1.0}] $y $test_split_net $feed_net
   $test_input disconnect
   $test_input connect $feed_net
+}
+
+# Leave the clk_core mux and the split buffer alone on the test_clk port net
+# repair_clock_nets buffered the port net while it still reached the far muxes, and one of its
+# buffers stayed on the port net after the split: on release 2.1's routed block a BUFx12f 50 um south
+# loaded the port's driving cell with 10.3 fF, so test_clk reached the clk_core mux 19 ps later than
+# clk_core reached it, and the shift-mode insertion delay missed its limit. A repeater left there
+# that reaches no sink is removed; one that still reaches sinks takes its input from the split.
+set kept [list "[$core_mux getName]/B1" "clk_test_split/A"]
+foreach iterm [net_loads $test_net] {
+  set inst [$iterm getInst]
+  set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+  if {$pin in $kept} {
+    continue
+  }
+  if {![is_repeater [[$inst getMaster] getName]]} {
+    puts "cts: error: test_clk port net drives $pin, which is no repeater"
+    exit 1
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL" || [dead_net $out]} {
+    puts "cts: removed $pin from the test_clk port net, since it reaches no sink"
+    remove_dead_repeater $inst
+  } else {
+    puts "cts: moved $pin from the test_clk port net to the split buffer's output"
+    $iterm disconnect
+    $iterm connect $test_split_net
+  }
+}
+set port_loads [lsort [lmap iterm [net_loads $test_net] {
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+puts "cts: test_clk port net drives [join $port_loads {, }]"
+if {$port_loads ne [lsort $kept]} {
+  puts "cts: error: the test_clk port net should drive [join [lsort $kept] {, }] alone"
+  exit 1
+}
+
+# Pad each feed to the clk_core registers in two measured rounds
+estimate_parasitics -placement
+set test_target [mean_arrival $core_registers]
+foreach domain {cfg fe mac} {
+  set mux [$block findInst u_clk_${domain}_mux.u_out]
+  set registers [registers_only [tree_sinks [[$mux findITerm Y] getNet]]]
+  set late [expr {$test_target - [mean_arrival $registers]}]
   foreach round {1 2} {
     puts [format "cts: test_clk reaches the %s registers %.1f ps before the clk_core ones" $domain $late]
     pad_branch clk_${domain}_test_feed $late 1
@@ -505,6 +546,17 @@ foreach domain {clk_core clk_cfg clk_fe clk_mac} {
       "clk_cfg latest %.1f ps (at most 420), mean %+.1f ps from the clk_core mean (within 40)" $high [expr {$mean - $core_mean}]]
   }
 }
+# In shift mode test_clk drives the clk_core tree through the mux's other input, so its latest
+# register should read as in functional mode; release 2.1's 18 ps more came from the port net's load.
+lassign [arrival_spread $core_registers] count low mean core_latest
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+lassign [arrival_spread $core_registers] count low mean shift_latest
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+gate_line $handle [expr {$shift_latest - $core_latest <= 10.0}] [format \
+  "clk_core latest in shift mode from test_clk %.1f ps, %+.1f ps from functional mode (at most 10)" \
+  $shift_latest [expr {$shift_latest - $core_latest}]]
 gate_line $handle [expr {[tcl::mathfunc::min {*}$sram_leads] >= 0.0}] [format \
   "SRAM clock leads %.1f to %.1f ps, none after its feeding registers" [tcl::mathfunc::min {*}$sram_leads] \
   [tcl::mathfunc::max {*}$sram_leads]]
