@@ -423,7 +423,7 @@ Counters are 32 bits, count up from 0 after ``rst_core_n``, wrap, and are never 
      - ``FRAMES_DROPPED``
      - counter
      -
-     - frames that the framer was writing when an uplink flush began, and not whole frames lost from the FIFO
+     - frames that the framer was writing when an uplink flush began; whole frames lost from the FIFO are not counted
    * - 0x210
      - ``UPLINK_WORDS``
      - counter
