@@ -629,3 +629,31 @@ proc remove_dead_repeater {inst} {
     odb::dbNet_destroy $out
   }
 }
+
+# Relay a feed buffer's input over a long wire
+# Puts repeaters at most step um apart on the straight line from the source net's driver to the
+# feed, so that no stage drives more than step um of wire; returns their count.
+proc relay_feed {feed_name step master_name} {
+  set block [ord::get_db_block]
+  set feed [$block findInst $feed_name]
+  set input [$feed findITerm A]
+  set source [$input getNet]
+  lassign [inst_xy [[net_driver $source] getInst]] sx sy
+  lassign [inst_xy $feed] fx fy
+  set length [expr {abs($fx - $sx) + abs($fy - $sy)}]
+  set count [expr {int(ceil($length / $step)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set name ${feed_name}_relay_$index
+    set net [new_clock_net ${name}_net]
+    add_buffer $name $master_name [expr {$sx + $share * ($fx - $sx)}] [expr {$sy + $share * ($fy - $sy)}] \
+      $source $net
+    set source $net
+  }
+  if {$count > 0} {
+    $input disconnect
+    $input connect $source
+  }
+  puts [format "cts: %s relayed by %d buffers over %.1f um" $feed_name [expr {max(0, $count)}] $length]
+  return [expr {max(0, $count)}]
+}

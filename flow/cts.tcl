@@ -455,6 +455,15 @@ if {$port_loads ne [lsort $kept]} {
   exit 1
 }
 
+# Relay the split buffer's wire to each feed
+# The split net reaches the west and east muxes over up to 200 um of wire, which alone put test_clk
+# 50 to 62 ps later at the clk_fe and clk_mac registers than at the clk_core ones, too late for any
+# pad to mend. A repeater every 60 um or less keeps each stage short, and the pads then set the arrival.
+foreach domain {cfg fe mac} {
+  relay_feed clk_${domain}_test_feed 60.0 BUFx12f_ASAP7_75t_L
+}
+detailed_placement
+
 # Pad each feed to the clk_core registers in two measured rounds
 estimate_parasitics -placement
 set test_target [mean_arrival $core_registers]
@@ -469,10 +478,12 @@ foreach domain {cfg fe mac} {
     set late [expr {$test_target - [mean_arrival $registers]}]
   }
 }
+set test_offsets {}
 foreach domain {cfg fe mac} {
   set registers [registers_only [tree_sinks [[[$block findInst u_clk_${domain}_mux.u_out] findITerm Y] getNet]]]
   puts [format "cts: test_clk at the %s registers %.1f ps, at the clk_core ones %.1f ps" $domain \
     [mean_arrival $registers] [mean_arrival $core_registers]]
+  lappend test_offsets clk_$domain [expr {[mean_arrival $registers] - [mean_arrival $core_registers]}]
 }
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 0 [get_ports test_mode]
@@ -557,6 +568,10 @@ set_case_analysis 0 [get_ports test_mode]
 gate_line $handle [expr {$shift_latest - $core_latest <= 10.0}] [format \
   "clk_core latest in shift mode from test_clk %.1f ps, %+.1f ps from functional mode (at most 10)" \
   $shift_latest [expr {$shift_latest - $core_latest}]]
+foreach {domain offset} $test_offsets {
+  gate_line $handle [expr {abs($offset) <= 25.0}] [format \
+    "%s registers in shift mode %+.1f ps from the clk_core ones, mean from test_clk (within 25)" $domain $offset]
+}
 gate_line $handle [expr {[tcl::mathfunc::min {*}$sram_leads] >= 0.0}] [format \
   "SRAM clock leads %.1f to %.1f ps, none after its feeding registers" [tcl::mathfunc::min {*}$sram_leads] \
   [tcl::mathfunc::max {*}$sram_leads]]
