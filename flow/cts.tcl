@@ -409,7 +409,7 @@ set test_net [[$core_mux findITerm B1] getNet]
 # One buffer beside the clk_core mux now drives the feeds, so the port net stays a few microns long.
 lassign [inst_xy $core_mux] x y
 set test_split_net [new_clock_net clk_test_split_net]
-add_buffer clk_test_split BUFx4_ASAP7_75t_L [expr {$x - 1.0}] $y $test_net $test_split_net
+add_buffer clk_test_split BUFx12f_ASAP7_75t_L [expr {$x - 1.0}] $y $test_net $test_split_net
 foreach domain {cfg fe mac} {
   set mux [$block findInst u_clk_${domain}_mux.u_out]
   set test_input [$mux findITerm B1]
@@ -456,11 +456,15 @@ if {$port_loads ne [lsort $kept]} {
 }
 
 # Relay the split buffer's wire to each feed
-# The split net reaches the west and east muxes over up to 200 um of wire, which alone put test_clk
-# 50 to 62 ps later at the clk_fe and clk_mac registers than at the clk_core ones, too late for any
-# pad to mend. A repeater every 60 um or less keeps each stage short, and the pads then set the arrival.
+# The split buffer sits in the northwest corner beside the clk_core mux, the clk_fe mux 60 um south
+# of it and the clk_mac mux 185 um away near the centre. Driven by a BUFx4 with no repeater, that wire
+# put test_clk 62 and 50 ps later at the clk_fe and clk_mac registers than at the clk_core ones; with
+# a repeater every 60 um the clk_mac path took five stages and came 60 ps late. The split is a
+# BUFx12f and a repeater stands every 100 um or less (one, on the way to the clk_mac mux), and the
+# pads then set the arrival of the early domains. The split's larger input puts test_clk about 4 ps
+# later at the clk_core registers than clk_core.
 foreach domain {cfg fe mac} {
-  relay_feed clk_${domain}_test_feed 60.0 BUFx12f_ASAP7_75t_L
+  relay_feed clk_${domain}_test_feed 100.0 BUFx12f_ASAP7_75t_L
 }
 detailed_placement
 
@@ -568,6 +572,8 @@ set_case_analysis 0 [get_ports test_mode]
 gate_line $handle [expr {$shift_latest - $core_latest <= 10.0}] [format \
   "clk_core latest in shift mode from test_clk %.1f ps, %+.1f ps from functional mode (at most 10)" \
   $shift_latest [expr {$shift_latest - $core_latest}]]
+# In shift mode every register takes test_clk, so a domain's offset from the clk_core registers acts
+# as skew on the paths between them, which hold buffers pay for; a pad is about 25 ps.
 foreach {domain offset} $test_offsets {
   gate_line $handle [expr {abs($offset) <= 25.0}] [format \
     "%s registers in shift mode %+.1f ps from the clk_core ones, mean from test_clk (within 25)" $domain $offset]
