@@ -10,7 +10,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/flow/views/`` from the routed database ``build/flow/final.odb``, and ``make finish`` writes the GDS as ``build/flow/final.gds``.
-In release 2.1 they come from release 2.1's layout, with the same files as in release 2.0, and the set for the top is the one that the release run, release-2.1, made (release notes, section Release 2.1).
+In release 2.1 they come from release 2.1's layout, with the same files as in release 2.0, and the set for the top is the one that the release run, release-2.1b, made (release notes, section Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -290,14 +290,13 @@ A read of 0x018 also tells the earlier releases apart.
 Release 2.1
 -----------
 
-Release 2.1 keeps the outline, pins, budgets, clocks, supply pins and view files of release 2.0, and it is built again from synthesis, so every figure of its layout comes from its release run, release-2.1.
+Release 2.1 keeps the outline, pins, budgets, clocks, supply pins and view files of release 2.0, and it is built again from synthesis, so every figure of its layout comes from its release run, release-2.1b.
 ``STATUS[4]`` (``AXI_ERR``) is new and ``REVISION`` reads 0x0000_0201 (interface, sections Registers and AXI error flag).
 The loop registers reset to new values (``LOOP_BASE`` 4, ``LOOP_SETPOINT`` 12 at 64 slots, ``LOOP_GAIN`` 0x000A0140), so firmware that relied on the old reset values must write its own.
 After ``rst_mac_n``, ``GRANTS`` counts every grant word that the pool kept, so a MAP source can resend exactly the words taken on ``map_*`` beyond that count.
 After ``rst_core_n`` the uplink sends only the rest of a frame whose first word was already on ``up_*``.
-In the release run, release-2.1, ``clk_core`` reaches its registers 333.0 ps latest and 301.7 ps mean after the ``clk_core`` pin at SS, and ``clk_cfg`` 317.0 ps latest; in shift mode ``test_clk`` reaches the ``clk_core`` registers 351.2 ps latest, 1.2 ps over the limit, and the ``clk_cfg`` registers 401.3 ps.
-The thinnest ``s_axi_*`` output hold is +30.0 ps at FF (``s_axi_rdata[10]``), and the views check passed.
-Release 2.1 is not signed off because of the shift-mode figure (README).
+In the release run, release-2.1b, ``clk_core`` reaches its registers 333.5 ps latest and 304.6 ps mean after the ``clk_core`` pin at SS, and ``clk_cfg`` 316.5 ps latest; in shift mode ``test_clk`` reaches the ``clk_core`` registers 337.5 ps latest and the ``clk_cfg`` registers 308.5 ps.
+The thinnest ``s_axi_*`` output hold is +18.1 ps at FF (``s_axi_rdata[10]``), and the views check passed.
 
 Release 2.0
 -----------
@@ -345,7 +344,7 @@ Figures and estimates
 
 The figures below come from the release run, release-1.1b, one ``make signoff`` of commit 9e43901 from an empty build folder: the whole sign-off command, and the project's own scripts, ``make views_check`` and ``make hold_report`` on the same finished database. A row that names another run says so.
 Release 1.2's release run, release-1.2, gave the same figures on its database within 0.7 ps of slack and skew and 6 needed hold buffers, and the section Release 1.2 gives those that the top sees (run records, Release 1.2).
-Releases 2.0 and 2.1 are new layouts, so these figures do not describe them, and their figures come from their release runs, release-2.0b and release-2.1 (run records, and the README's table of targets).
+Releases 2.0 and 2.1 are new layouts, so these figures do not describe them, and their figures come from their release runs, release-2.0b and release-2.1b (run records, and the README's table of targets).
 
 .. list-table::
    :header-rows: 1

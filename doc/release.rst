@@ -4,7 +4,7 @@ Argent-CMP release notes
 Release 2.0 is the release of ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, as a routed hard block on ASAP7 at 1,125 MHz, made ready for later changes on metal layers alone.
 It was signed off by its second release run, release-2.0b, after its first, release-2.0, had missed the clock-pin slew limit on three registers.
 Release 1.2, release 1.1's routed block changed by a functional ECO so that the AXI4-Lite slave answers SLVERR to a mistaken access, was the release before it; release 1.1 was the first release signed off.
-Release 2.1, a new layout with the AXI error flag and the mends of three defects, is built but not signed off, since its shift-mode ``clk_core`` insertion delay misses the limit by 1.2 ps.
+Release 2.1, a new layout with the AXI error flag and the mends of three defects, is signed off by ``make signoff`` in its second release run, release-2.1b, after its first, release-2.1, had missed the shift-mode ``clk_core`` insertion delay limit by 1.2 ps.
 
 Release 2.1
 -----------
@@ -19,12 +19,14 @@ It also mends three defects at the pins:
 * After ``rst_core_n`` with a frame's last word waiting on ``up_*``, the next stored frame was sent. Now only a frame whose first word was already on ``up_*`` is finished.
 * After ``rst_mac_n`` with the grant pool full, two words that ``GRANTS`` had not counted reached the pool. Now every word taken on ``map_*`` and not counted in ``GRANTS`` is lost, and a word is counted when the pool's input register takes it, so ``GRANTS`` can read one more than before while the pool is full.
 
-The tree stage drives the ``test_clk`` feeds of the ``clk_cfg``, ``clk_fe`` and ``clk_mac`` muxes from one buffer beside the ``clk_core`` mux, which shortens the ``test_clk`` input of the ``clk_core`` mux.
+The tree stage leaves the ``clk_core`` mux and one BUFx12f split buffer alone on the ``test_clk`` pin, and the split buffer drives the ``test_clk`` feeds of the ``clk_cfg``, ``clk_fe`` and ``clk_mac`` muxes through a repeater every 100 um or less; the tree gate holds each domain's shift-mode arrival within 25 ps of the ``clk_core`` registers'.
 The repair and route stages give a spare flop that the resizer has grown its own size back, since a spare flop stands FIRM.
 The clock check judges insertion delay in both modes at both corners.
 The metal-only form of release 2.1 is not built any more, and ``make signoff`` at commit a9d7744 still builds and signs it off (run records, Metal-only change of release 2.1).
 
-The release run, release-2.1, is one ``make signoff RUN_NAME=release-2.1`` at 12 threads and 12 jobs in a fresh clone with an empty build folder, from commit 5a0c584; the clone was brought forward by fast-forward pulls to 157199c during the run, since the testbench gained checks and the repair stage stopped twice on a spare flop that the resizer had grown (run records, Release 2.1).
+The first release run, release-2.1, gave SIGNOFF PASS with 29 checks passed, but the own clock check read the ``clk_core`` registers 351.2 ps from ``test_clk`` in shift mode at SS against 350 ps: the ``test_clk`` pin still drove a BUFx12f about 50 um away that the tree stage had left on it (run records, Release 2.1).
+
+The second release run, release-2.1b, is one ``make signoff RUN_NAME=release-2.1b`` at 12 threads and 12 jobs in a fresh clone with an empty build folder, from commit a1a060a; the clone was brought forward by fast-forward pulls to 83ee44a, which change the tree stage alone, and the run went on from the tree (run records, Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -32,17 +34,15 @@ The release run, release-2.1, is one ``make signoff RUN_NAME=release-2.1`` at 12
    * - what
      - result
    * - tree gate before routing
-     - passed: ``clk_core`` 51.3 ps of spread (gate 54.0) and 347.8 ps latest (gate 350.4), 2,645 hold pads (gate 2,940)
+     - passed: ``clk_core`` 51.3 ps of spread (gate 54.0) and 347.8 ps latest (gate 350.4), 351.9 ps in shift mode (+4.1 ps); ``clk_cfg``, ``clk_fe``, ``clk_mac`` +3.3, +0.4, +11.1 ps from the ``clk_core`` registers in shift mode; 1,001 hold pads (gate 2,940)
    * - ECO
-     - 2 clock gates split, 5 nets split among 26 buffers, 5 pads; one route session to 0 violations in 1,561 s; 0 setup, hold, slew, capacitance and fanout misses at SS and FF in both modes
+     - 42 pads and 96 other cells; one route session to 0 violations in 593 s
    * - ``signoff run --record``
-     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; setup +2.4 ps at SS, hold +4.3 ps at FF, clock-pin slew 50.17 ps at TT, IR 1.77%, power 79.6 mW, 12 of 12 faults
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, record; setup +1.7 ps at SS, hold +3.5 ps worst, clock-pin slew 48.33 ps at TT, IR 1.77%, power 79.6 mW, 12 of 12 faults
    * - ``make checks``, ``make views_check``, ``make hold_report``
-     - ``checks: 1 of 9 failed``: the clock check's ``clk_core`` insertion in shift mode at SS, 351.2 ps from ``test_clk`` against 350 ps; every other item passed (functional ``clk_core`` insertion 333.0 ps, skew 56.8 ps, SLVT 3.22%, hold buffers 1.13%, spares 24.35 um, thinnest ``s_axi_*`` output hold +30.0 ps at FF); the views check passed; ``make signoff`` exited 2
+     - ``checks: 0 of 9 failed``: ``clk_core`` insertion 333.5 ps in functional mode and 337.5 ps in shift mode at SS, skew 57.9 ps, SLVT 3.28%, hold buffers 0.45%, thinnest ``s_axi_*`` output hold +18.1 ps at FF; the views check passed; ``make signoff`` exited 0
    * - ``signoff run --release``
-     - not taken: an own script missed, and the session had no time left for it
-
-Release 2.1 is therefore not signed off, and the miss stands in ``signoff/pending``.
+     - started on the same build; it had not ended when these notes were written, so its verdict is not given
 
 Known weaknesses of 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -51,10 +51,9 @@ Known weaknesses of 2.1
 * The 120,000-cycle full-grant cases and the 32- and 128-slot builds are not in the bench, which builds 64 slots and runs 30,000 cycles a case; they were run once outside it.
 * The packer and loop unit bench, which no script runs, fails 2 depth checks after its mid-traffic gain change.
 * In the uplink FIFO, a frame whose first word reaches ``up_*`` up to one ``clk_core`` and three ``clk_mac`` cycles after ``rst_core_n`` asserts is still finished. That the port never empties inside a frame rests on reasoning and the unit test, not on a proof.
-* In shift mode the ``clk_cfg`` registers take ``test_clk`` about 78 ps after the ``clk_core`` registers, because the tree stage's second padding round cannot take a pad back.
+* The tree stage's padding of a ``test_clk`` feed still cannot take back a pad that its first round put in too many.
 * The tree stage's ``clk_core`` latest arrival is 347.8 ps against its gate of 350.4 ps, and a trial on release 2.0's RTL with the flag missed that gate at 360.1 ps for a cause not found, so a small change of the RTL can stop the flow at the tree.
-* The shift-mode ``clk_core`` insertion misses its limit by 1.2 ps, because the ``test_clk`` pin still drives a clock buffer about 50 um away, which the tree stage left on it; the fix needs a run from the tree on.
-* Shift mode needs 2,313 hold buffers at SS against 910 in release 2.0, almost all of them outside the scan chains, the SRAM pins and the ``clk_core`` to ``clk_cfg`` class; the cause was not examined.
+* In release-2.1 shift mode needed 2,313 hold buffers at SS; with the ``test_clk`` feeds balanced, release-2.1b needs 581, but that the imbalance was the whole cause was not examined.
 * A spare flop that the repair stages want larger gets its size back, so the path that asked for it keeps its smaller driver.
 
 Release 2.0

@@ -451,7 +451,8 @@ The budget leaves no margin under the 350 ps insertion limit, so a tap that driv
 Leaves whose registers arrive more than 60 ps before the latest register of their domain are padded up to that window, which keeps the spread under the 80 ps skew limit before routing.
 
 The insertion limits apply in both modes: in functional mode from the ``clk_core`` pin, and in shift mode from the ``test_clk`` pin, which reaches every domain through its clock mux.
-The ``test_clk`` pin stands beside the ``clk_core`` pin and drives the ``clk_core`` mux over a few microns, and a BUFx4 beside that mux drives the feeds of the other three muxes.
+The ``test_clk`` pin stands beside the ``clk_core`` pin and drives only the ``clk_core`` mux and a BUFx12f split buffer beside it.
+The split buffer drives the feed buffers of the other three muxes, with a BUFx12f repeater every 100 um or less on the way, and each feed is padded so that its domain's registers take ``test_clk`` with the ``clk_core`` registers; the tree stage fails if any domain's mean arrival in shift mode is more than 25 ps from that of the ``clk_core`` registers, or if the latest ``clk_core`` register reads more than 10 ps later in shift mode than in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -461,18 +462,15 @@ The ``test_clk`` pin stands beside the ``clk_core`` pin and drives the ``clk_cor
      - shift mode, from ``test_clk``
      - limit
    * - ``clk_core``
-     - 333.0
-     - 351.2
+     - 333.5
+     - 337.5
      - 350
    * - ``clk_cfg``
-     - 317.0
-     - 401.3
+     - 316.5
+     - 308.5
      - 420
 
-The figures are those of the release run release-2.1.
-``test_clk`` reaches the ``clk_core`` registers about 18 ps later than ``clk_core`` does, so the shift-mode figure misses its limit by 1.2 ps.
-The ``test_clk`` pin still drives, besides the mux and its feed buffer, a BUFx12f about 50 um south that ``repair_clock_nets`` put in, and the 10.3 fF on the pin cost 17 ps through the port's driving cell.
-In shift mode the ``clk_cfg`` registers take ``test_clk`` about 78 ps after the ``clk_core`` registers, because the tree stage pads the ``clk_cfg`` feed in two measured rounds and the second cannot take back a pad that the first put in too many.
+The figures are those of the release run release-2.1b.
 
 The ``clk_cfg`` registers sit along the north edge, about 105 um east of the ``clk_core`` pin.
 The divider and the ``clk_cfg`` mux are placed beside the ``clk_core`` mux, and the divider flop is clocked from a net driven beside the ``clk_core`` pin, ahead of every tree stage.

@@ -2,7 +2,7 @@ Release 2.1
 ===========
 
 Release 2.1 is a new layout from synthesis of the RTL with the AXI error flag, ``REVISION`` 0x0201 and the mends of the rate loop, the uplink FIFO's flush and the MAP FIFO's flush with the ``GRANTS`` count (specification, section RTL freeze).
-This record gives the bench runs that showed the three defects and their mends, a trial layout, and the release run release-2.1.
+This record gives the bench runs that showed the three defects and their mends, a trial layout, and the release runs release-2.1 and release-2.1b.
 
 Defects at the pins
 -------------------
@@ -116,3 +116,31 @@ The ``clk_cfg`` registers read ``test_clk`` 397.5 ps on average against 319.9 ps
    * - power at the workload
      - 79.6 mW
      - 78.4 mW
+
+Release run release-2.1b
+------------------------
+
+The second release run is one ``make signoff RUN_NAME=release-2.1b`` at 12 threads and 12 jobs, in a fresh clone of commit a1a060a with an empty build folder, from 14:25 UTC on 2026-12-30.
+Commit a1a060a removes a repeater that reaches no sink from the ``test_clk`` port net, and the tree stage reported::
+
+    cts: removed wire9797/A from the test_clk port net, since it reaches no sink
+    cts: test_clk port net drives clk_test_split/A, u_clk_core_mux.u_out/B1
+
+Synthesis, placement and the tree took about 25 minutes, and the run reached routing before its tree log was read: with the port net cleared, ``test_clk`` reached the ``clk_fe`` and ``clk_mac`` registers 62.3 and 49.9 ps after the ``clk_core`` ones, since a BUFx4 split buffer drove up to 185 um of unbuffered wire to their feeds, too late for a pad to mend.
+The run was stopped.
+Commit d736e86 put a BUFx12f relay every 60 um and gated each domain's shift-mode arrival within 25 ps; the tree stage, run again in the clone, failed that gate with ``clk_fe`` +33.4 ps and ``clk_mac`` +59.6 ps, since the ``clk_mac`` path then took five stages.
+A trial of the tree stage on a copy of the clone's build, at 12 threads, with a BUFx12f split buffer and a relay every 100 um or less, gave +3.3, +0.4 and +11.1 ps; that is commit 83ee44a, to which the clone was brought forward, and the run went on from the tree (``release-2.1b/layout.txt``)::
+
+    cts: gate: PASS clk_core latest in shift mode from test_clk 351.9 ps, +4.1 ps from functional mode (at most 10)
+    cts: gate: PASS clk_mac registers in shift mode +11.1 ps from the clk_core ones, mean from test_clk (within 25)
+
+Repair put in 1,001 hold pads (2,645 in release-2.1), routing ended with 0 violations, and the ECO put in 42 pads and 96 other cells and routed them to 0 violations in one session of 593 s.
+The command run ended SIGNOFF PASS with 29 checks passed (``release-2.1b/verdict.txt``), and the own scripts passed all nine items (``release-2.1b/own_checks.txt``)::
+
+    check_clocks: func SS: PASS insertion_clk_core: latest 333.5 ps, mean 304.6 ps, earliest 275.6 ps from the clk_core port
+    check_clocks: shift SS: PASS insertion_clk_core: latest 337.5 ps, mean 308.7 ps, earliest 279.7 ps from the test_clk port
+    checks: 0 of 9 failed
+
+The views check and the hold-buffer report passed, and ``make signoff`` exited 0.
+The shift-mode hold buffers needed at SS fell from 2,313 to 581.
+``signoff run --release`` was started on the same build at 19:46 UTC with its own output folder; it had not ended when this record was written.

@@ -6,11 +6,11 @@ The block `argent_cmp` is SystemVerilog RTL taken through the project's own Yosy
 
 ![routed block](runs/final.png)
 
-The picture is the routed block of release 2.1, from its release run `release-2.1` (see `runs/README.rst`), drawn from its wiring on M3 to M7, with the macros in dark grey and its colour legend on the right. M6 and M7 also carry the supply straps.
+The picture is the routed block of release 2.1, from its release run `release-2.1b` (see `runs/README.rst`), drawn from its wiring on M3 to M7, with the macros in dark grey and its colour legend on the right. M6 and M7 also carry the supply straps.
 The regfile column stands on the west edge, the grant-pool SRAM south of centre, the four reorder-buffer banks along the south edge in the east, and the uplink regfile on the east edge.
 `runs/place.png` shows release 2.0's placed block, with its cells coloured by unit, the spare clusters as black squares and the revision pairs as green ones.
 
-**Status: release 2.1 is not signed off. Its release run `release-2.1` gave SIGNOFF PASS with 29 checks passed, and every own script passed but one: the clock check found the `clk_core` insertion delay in shift mode at SS 351.2 ps from `test_clk`, 1.2 ps over the 350 ps limit, so `make signoff` exited with an error. The miss stands in `signoff/pending` with its cause: the `test_clk` pin still drives a clock buffer about 50 um away, which the tree stage left on it. Release 2.0, signed off by `release-2.0b`, reads 350.2 ps on the same measure, which its clock check did not judge then.**
+**Status: release 2.1 is signed off by `make signoff` in its release run `release-2.1b`: SIGNOFF PASS with 29 checks passed, and all nine own scripts, the views check and the hold-buffer report passed, so `make signoff` exited 0. `signoff/pending` is empty. The `signoff run --release` that followed on the same build had not ended when this README was written, so its verdict is not given here.**
 
 Release 2.1 is a new layout from synthesis on the outline, pins, macro places, power grid and clock-tree plan of release 2.0, with spare clusters and revision pairs as in 2.0.
 Its RTL adds the AXI error flag (`STATUS[4]`, `AXI_ERR`) and reads `REVISION` 0x0000_0201, and it mends three defects found by top-level simulation of release 2.0 with the flag:
@@ -20,33 +20,33 @@ Its RTL adds the AXI error flag (`STATUS[4]`, `AXI_ERR`) and reads `REVISION` 0x
 - A `rst_mac_n` with the grant pool full kept two grant words that `GRANTS` had not counted. The MAP FIFO's flush now clears its output register, and the pool counts a word when its input register takes it (specification, section Grant pool).
 
 The testbench gains the full-grant run with 4-, 8- and 12-block grants at 20 Gb/s and 3- and 6-block grants at 25 Gb/s, loop on from reset, and the `reset_flush` run of the two reset cases; both runs failed on release 2.0's RTL with the flag.
-The tree stage now gives the `clk_core` mux a short `test_clk` input of its own, and the clock check judges insertion delay in both modes at both corners, from `test_clk` in shift mode.
+The tree stage now leaves the `clk_core` mux and one split buffer alone on the `test_clk` pin, relays the split buffer's wire to the other three muxes, and gates each domain's shift-mode arrival; the clock check judges insertion delay in both modes at both corners, from `test_clk` in shift mode.
 The metal-only form of release 2.1, a change of wires on release 2.0's routed database, is not built any more: its scripts, patches, net list and configuration stay in `eco/` and `signoff/argent_cmp_eco.toml`, outside the build and CI, and `make signoff` at commit `a9d7744` builds and signs it off (run records, Metal-only change of release 2.1).
 Release 2.0 is built by `make signoff` at commit `a224892`, and release 1.2 at `e1884b0`.
 The known weaknesses of each release are listed in the release notes.
 
 ## Targets and results
 
-Figures come from the release run `release-2.1`: `make signoff RUN_NAME=release-2.1` at 12 threads and 12 jobs in a fresh clone with an empty build folder, from commit `5a0c584`, brought forward during the run to `157199c` by fast-forward pulls (run records, Release 2.1), where a row names no other run.
-The commits after `157199c` change documents and run records only, so `make signoff` on main builds the same block.
+Figures come from the release run `release-2.1b`: `make signoff RUN_NAME=release-2.1b` at 12 threads and 12 jobs in a fresh clone with an empty build folder, from commit `a1a060a`, brought forward during the run to `83ee44a` by fast-forward pulls that changed the tree stage alone, after which the run went on from the tree (run records, Release 2.1), where a row names no other run.
+The commits after `83ee44a` change documents, run records and `signoff/pending` only, so `make signoff` on main builds the same block.
 Release 2.0's figure from its release run `release-2.0b` stands beside each.
 
-| target | limit | release-2.1 | release-2.0b |
+| target | limit | release-2.1b | release-2.0b |
 |---|---|---|---|
-| setup, func | 0 ps slack | SS +2.4 ps, TT +237.2 ps, FF +357.1 ps | SS +3.4, TT +245.7, FF +349.7 ps |
-| hold, func | 0 ps slack | SS +23.9 ps, TT +13.6 ps, FF +4.3 ps | SS +24.7, TT +14.5, FF +4.1 ps |
+| setup, func | 0 ps slack | SS +1.7 ps (extracted, `signoff`) | SS +3.4, TT +245.7, FF +349.7 ps |
+| hold, func and shift | 0 ps slack | worst +3.5 ps over both modes and the three corners (`signoff`) | func SS +24.7, TT +14.5, FF +4.1 ps |
 | hold, shift | 0 ps slack | SS +10.2 ps, TT +13.6 ps, FF +4.3 ps | SS +2.2, TT +6.4, FF +2.8 ps |
-| `s_axi_*` output hold and setup at SS and FF | 0 ps slack | thinnest hold `s_axi_rdata[10]` +60.4 ps at SS, +30.0 ps at FF; no output negative (`make check_ports`) | thinnest hold `s_axi_rdata[16]` +28.8 ps at SS, +16.2 ps at FF |
-| skew per domain | 80 ps | `clk_core` 56.8, `clk_cfg` 6.6, `clk_fe` 49.3, `clk_mac` 40.2 ps (SS, both modes, extracted) | 56.4, 9.0, 44.8, 43.3 ps |
-| insertion delay `clk_core` / `clk_cfg`, functional mode from `clk_core` | 350 / 420 ps | SS 333.0 ps latest, 301.7 ps mean / 317.0 ps; FF 225.3 / 201.1 ps | SS 330.9 / 314.5 ps |
-| insertion delay `clk_core` / `clk_cfg`, shift mode from `test_clk` | 350 / 420 ps | **SS 351.2 ps latest (missed by 1.2 ps, in `signoff/pending`)**, 319.9 ps mean / 401.3 ps; FF 231.6 / 226.9 ps | SS 350.2 ps, then judged only as skew |
-| `clk_cfg` against the `clk_core` mean | within 40 ps | +11.5 ps (functional mode) | +10.0 ps |
-| clock-pin slew | 60 ps | 50.17 ps at TT (`signoff` clocks) | 48.98 ps |
-| hold buffers | under 9% of cell area | 1.13% (2,650); needed: 118 and 270 in func at SS and FF, 2,313 and 2,352 in shift (`doc/hold_buffers.rst`) | 0.59% (1,395) |
-| SLVT share | 25% of cells | 3.22% (2,663 of 82,810 cells, spares included) | 3.20% |
-| spare clusters | every point within 25 um, at most 2% of the rows | 62 clusters, farthest point 24.35 um, 121.1 um2 (0.43%) | the same |
+| `s_axi_*` output hold and setup at SS and FF | 0 ps slack | thinnest hold `s_axi_rdata[10]` +35.3 ps at SS, +18.1 ps at FF; no output negative (`make check_ports`) | thinnest hold `s_axi_rdata[16]` +28.8 ps at SS, +16.2 ps at FF |
+| skew per domain | 80 ps | `clk_core` 57.9, `clk_cfg` 6.4, `clk_fe` 50.3, `clk_mac` 38.9 ps (SS, both modes, extracted) | 56.4, 9.0, 44.8, 43.3 ps |
+| insertion delay `clk_core` / `clk_cfg`, functional mode from `clk_core` | 350 / 420 ps | SS 333.5 ps latest, 304.6 ps mean / 316.5 ps; FF 225.9 / 200.5 ps | SS 330.9 / 314.5 ps |
+| insertion delay `clk_core` / `clk_cfg`, shift mode from `test_clk` | 350 / 420 ps | SS 337.5 ps latest, 308.7 ps mean / 308.5 ps; FF 227.4 / 188.9 ps | SS 350.2 ps, then judged only as skew |
+| `clk_cfg` against the `clk_core` mean | within 40 ps | +8.3 ps (functional mode, SS) | +10.0 ps |
+| clock-pin slew | 60 ps | 48.33 ps at TT (`signoff` clocks) | 48.98 ps |
+| hold buffers | under 9% of cell area | 0.45% (1,043); needed: 54 and 233 in func at SS and FF, 581 and 774 in shift (`doc/hold_buffers.rst`) | 0.59% (1,395) |
+| SLVT share | 25% of cells | 3.28% (2,664 of 81,212 cells, spares included) | 3.20% |
+| spare clusters | every point within 25 um, at most 2% of the rows | 62 clusters, 121.1 um2 of spare cells; the spare check passes | the same |
 | revision pairs | each pair within 2 um | 16 pairs, reading 0x0201 | reading 0x0200 |
-| clock power of the spare flops | stated | 115.2 uW at TT for 124 flops, without their tree buffers | 112.6 uW |
+| clock power of the spare flops | stated | 115.2 uW at TT for 124 flops in release-2.1, not read again in release-2.1b | 112.6 uW |
 | scan shift, four-state run | every chain, no unknown control output | 16 chains shift; both four-state runs pass | pass |
 | signal slew and capacitance | cells' limits | 0 pins over at SS, TT and FF in both modes | the same |
 | starting utilization, aspect | 53%, 1.4:1 | 53.43%, 1.4000:1, die 235.494 x 168.210 um | 53.27% |
@@ -70,7 +70,7 @@ On the placed database it holds the constraints to their limits with `signoff ru
 It fails on any step that fails or leaves no result, and on a step that ran but is not counted.
 Its aim is under 30 minutes.
 The last full CI landing passed in 1,177 s with the metal-only steps that are now gone.
-A fresh-clone run of `.ci/run` with an empty home at commit `157199c`, beside the release run's ECO, passed the lock, synthesis, the command's `lock`, `design`, `bench`, `mutants`, `coverage` and `faults` run, the four-state run and both bad-input tests, and was then stopped during placement to leave the machine to the release run, so its placed-database steps and its total time are not measured here.
+A fresh-clone run of `.ci/run` with an empty home at commit `a1a060a`, with `CI_JOBS=11` beside the placement of the release run `release-2.1b`, passed all 12 counted steps in about 26 minutes.
 
 | target | what it builds |
 |---|---|
@@ -83,7 +83,7 @@ A fresh-clone run of `.ci/run` with an empty home at commit `157199c`, beside th
 | `make checks_bad` | each own script shown failing on a bad input |
 | `make signoff` | release 2.1: the block from synthesis to GDS and its views, the whole `signoff/argent_cmp.toml` run with `--record`, the own scripts, the views check and the hold-buffer report |
 
-`make signoff` took about 3 hours in the release run `release-2.1` at 12 threads: synthesis 2 minutes, placement 27, the tree and scan reorder 12, repair 8, routing 56, the ECO 38, finish and views 16, the command run 45 and the own scripts with the views check and the hold-buffer report 15, with a CI run beside the ECO and routing. The repair stage stopped twice on the way, and the run went on from the tree after each fix (run records, Release 2.1).
+`make signoff` took about 2 hours 45 minutes from the tree stage in the release run `release-2.1b` at 12 threads on this machine, with synthesis and placement about 15 minutes before it; the tree stage was run three times on the way (run records, Release 2.1).
 It exits with an error while any own check misses or the verdict is neither PASS nor OPEN.
 `make check_ports` reads the parasitics that the signoff command extracted, so it runs after `signoff run` on the same database.
 The backend stages take their thread count from `FLOW_THREADS` (12 unless set), which is part of each stage's inputs; placement runs at 8 threads always.
