@@ -78,7 +78,7 @@
       "+test=workload",
       "+test=backlog",
       "+test=grants",
-      "+test=grants +seed=2",
+      "+test=grants +seed=2 +loop_kp=94 +loop_shift=9",
       "+test=backpressure",
       "+test=reset_each",
       "+test=reset_all",

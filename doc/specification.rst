@@ -757,6 +757,7 @@ Verification
 
 The reference model (``model/``) is an untimed SystemVerilog description of the formats and of the quantizer, packer and loop equations above.
 The self-checking testbench decodes the uplink stream, rebuilds each channel's block sequence, checks every block bit-exactly against the model at the depth that the block states, and checks the global frame sequence number for release in close order.
+In its two ``grants`` runs, with ``KI`` 0, it reads each channel's ``DEPTH`` word four times in a row and, where the four reads agree and the fill is not 0, holds the depth to the model's loop equation for that fill: ``KP`` 16 and ``SHIFT`` 6 in one run, so that row 4 of the ``KP`` multiplier alone carries a term, and ``KP`` 94 and ``SHIFT`` 9 in the other, so that rows 1 to 4 and 6 do; a run fails if none of the depths so judged lies inside 4 to 12.
 
 .. list-table::
    :header-rows: 1

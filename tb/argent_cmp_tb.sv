@@ -2414,6 +2414,13 @@ module argent_cmp_tb;
   int direction_below = 0;
   int direction_against = 0;
 
+  // Depths held to the loop equation, with KI 0, where the four reads agree in fill and depth
+  // With no integral gain the depth is the model's function of the last fill alone. A read of fill 0 is left out:
+  // a channel whose fill has not changed since LOOP_EN still holds LOOP_BASE there.
+  int equation_reads = 0;
+  int equation_inside = 0;
+  int equation_wrong = 0;
+
   task automatic check_loop_direction(int rounds);
     logic [31:0] value [4];
     longint target;
@@ -2423,10 +2430,15 @@ module argent_cmp_tb;
     int setpoint;
     int base;
     bit steady;
+    bit same;
+    loop_state_t state;
+    loop_state_t expected;
     target = fe_rounds + rounds;
     margin = slot_bits / 128;
     setpoint = int'(config_setpoint[10:0]);
     base = int'(config_base[3:0]);
+    state.integral = 0;
+    state.depth = 0;
     while (fe_rounds < target) begin
       /*verilator unroll_disable*/
       for (int c = 0; c < 16 && fe_rounds < target; c++) begin
@@ -2439,6 +2451,18 @@ module argent_cmp_tb;
         depth = int'(value[3][3:0]);
         if (!steady)
           continue;
+        same = value[0] == value[1] && value[1] == value[2] && value[2] == value[3];
+        if (same && fill != 0 && config_gain[15:8] == 8'd0) begin
+          expected = loop_update(state, fill, setpoint, int'(config_gain[7:0]), 0, int'(config_gain[20:16]), base, 1);
+          equation_reads++;
+          if (expected.depth > DEPTH_MIN && expected.depth < DEPTH_MAX)
+            equation_inside++;
+          if (depth != expected.depth) begin
+            equation_wrong++;
+            fail($sformatf("DEPTH[%0d] gives depth %0d with fill %0d, the loop equation gives %0d (KP %0d, SHIFT %0d, set point %0d, LOOP_BASE %0d)",
+                           c, depth, fill, expected.depth, config_gain[7:0], config_gain[20:16], setpoint, base));
+          end
+        end
         if (fill > setpoint + margin) begin
           direction_above++;
           if (depth > base) begin
@@ -2463,6 +2487,7 @@ module argent_cmp_tb;
     grant_policy_t p;
     grant_t long_grant;
     int long_sent;
+    int gain_field;
     /*verilator unroll_disable*/
     for (int c = 0; c < 16; c++)
       sample_level[c] = random_range(1, 16);
@@ -2470,6 +2495,11 @@ module argent_cmp_tb;
     // Run the loop without integral gain, so that its direction follows the fill alone
     config_ctrl = CORE_EN | LOOP_EN;
     config_gain = 32'h00060010;
+    // Another KP and SHIFT from plusargs, so that a second run holds more rows of the KP multiplier to the loop equation
+    if ($value$plusargs("loop_kp=%d", gain_field))
+      config_gain[7:0] = 8'(gain_field);
+    if ($value$plusargs("loop_shift=%d", gain_field))
+      config_gain[20:16] = 5'(gain_field);
     config_base = 6;
     config_setpoint = 32'h20;
     config_setpoint_given = 1;
@@ -2525,6 +2555,10 @@ module argent_cmp_tb;
                    direction_above, direction_below, direction_against, config_base));
     if (direction_above == 0 || direction_below == 0)
       fail("loop direction not exercised on both sides of the set point");
+    note($sformatf("loop equation: %0d steady reads judged, %0d of them at a depth inside 4 to 12, %0d wrong",
+                   equation_reads, equation_inside, equation_wrong));
+    if (equation_inside == 0)
+      fail("loop equation not exercised at a depth inside 4 to 12");
     finish_run(1, 1);
 
     // Count the blocks sent inside the long grant, all of which must have arrived
