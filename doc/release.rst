@@ -55,6 +55,9 @@ Known weaknesses of 2.1
 * The tree stage's ``clk_core`` latest arrival is 347.8 ps against its gate of 350.4 ps, and a trial on release 2.0's RTL with the flag missed that gate at 360.1 ps for a cause not found, so a small change of the RTL can stop the flow at the tree.
 * In release-2.1 shift mode needed 2,313 hold buffers at SS; with the ``test_clk`` feeds balanced, release-2.1b needs 581, but that the imbalance was the whole cause was not examined.
 * A spare flop that the repair stages want larger gets its size back, so the path that asked for it keeps its smaller driver.
+* The bench holds the loop's depth to the loop equation only in the two ``grants`` runs, which use ``KI`` 0, and every run with another ``KI`` uses 1, row 0 of the ``KI`` multiplier alone. A fault in the ``KI`` multiplier's carry-save tree, such as ``ki_level2[1]`` with its last AND made an OR, passes every run of the bench (tried on a copy of the RTL).
+* The same fault on ``kp_level1[1]`` fails the second ``grants`` run alone (tried on a copy of the RTL), since the first run's ``KP`` 16 leaves rows 0 to 2 empty.
+* The check that fails a ``grants`` run when none of the depths held to the loop equation lies inside 4 to 12 has not been seen failing: the one attempt, ``KP`` 255 and ``SHIFT`` 0, still read fills at the set point, where the depth is ``LOOP_BASE`` 6.
 
 Release 2.0
 -----------
