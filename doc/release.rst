@@ -4,7 +4,7 @@ Argent-CMP release notes
 Release 2.0 is the release of ``argent_cmp``, the burst-aware sample compressor of the Remote-PHY upstream chip, as a routed hard block on ASAP7 at 1,125 MHz, made ready for later changes on metal layers alone.
 It was signed off by its second release run, release-2.0b, after its first, release-2.0, had missed the clock-pin slew limit on three registers.
 Release 1.2, release 1.1's routed block changed by a functional ECO so that the AXI4-Lite slave answers SLVERR to a mistaken access, was the release before it; release 1.1 was the first release signed off.
-Release 2.1, a new layout with the AXI error flag and the mends of three defects, is signed off by ``make signoff`` in its second release run, release-2.1b, after its first, release-2.1, had missed the shift-mode ``clk_core`` insertion delay limit by 1.2 ps.
+Release 2.1, a new layout with the AXI error flag and the mends of three defects, is signed off by ``make signoff`` in its second release run, release-2.1b, after its first, release-2.1, had missed the shift-mode ``clk_core`` insertion delay limit by 1.2 ps; its third, release-2.1c, on the same sources with the testbench's loop-equation check, built the same final database and passed ``signoff run --release``.
 
 Release 2.1
 -----------
@@ -42,7 +42,11 @@ The second release run, release-2.1b, is one ``make signoff RUN_NAME=release-2.1
    * - ``make checks``, ``make views_check``, ``make hold_report``
      - ``checks: 0 of 9 failed``: ``clk_core`` insertion 333.5 ps in functional mode and 337.5 ps in shift mode at SS, skew 57.9 ps, SLVT 3.28%, hold buffers 0.45%, thinnest ``s_axi_*`` output hold +18.1 ps at FF; the views check passed; ``make signoff`` exited 0
    * - ``signoff run --release``
-     - started on the same build; it had not ended when these notes were written, so its verdict is not given
+     - started on the same build; it had not ended when its record was written, so release-2.1b has no release verdict
+
+The third release run, release-2.1c, is one ``make signoff RUN_NAME=release-2.1c`` at 12 threads and 12 jobs in a fresh clone of commit 99f86d8 with an empty build folder. That commit adds to release-2.1b's sources the testbench's check of the rate loop's depth against the loop equation in the two ``grants`` runs (specification, section Verification); the RTL, constraints and flow are unchanged.
+Its final database is byte for byte release-2.1b's, its command run gave SIGNOFF PASS with 29 checks passed and release-2.1b's figures, the own scripts, the views check and the hold-buffer report passed, and ``make signoff`` exited 0.
+``signoff run --release`` on its build gave SIGNOFF PASS with 30 checks passed, ``record`` included (run records, Release run release-2.1c).
 
 Known weaknesses of 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -349,10 +349,20 @@ Rows from cts-g on carry propagated clocks, and route-g's figures are from extra
      - 0 (deck)
      - 13,624
      - ``make signoff`` of a fresh clone of a1a060a with an empty build folder, at 12 threads, brought forward to 83ee44a (tree stage) and run again from the tree; SIGNOFF PASS, 29 passed; own scripts 0 of 9 failed, ``clk_core`` insertion 333.5 ps func and 337.5 ps shift at SS; ``make signoff`` exited 0; ``--release`` started, not ended when recorded; record ``release-2.1.rst``, excerpts ``release-2.1b/``, figures ``signoff.csv``
+   * - release-2.1c
+     - third release run of 2.1
+     - 64
+     - +1.7 (SS, extracted)
+     - 0.0
+     - +3.5 (worst)
+     - 0
+     - 0 (deck)
+     - 13,624
+     - ``make signoff`` of a fresh clone of 99f86d8 (release-2.1b's sources with the bench's loop-equation check) with an empty build folder, at 12 threads; final database byte for byte release-2.1b's; SIGNOFF PASS, 29 passed, same figures; own scripts 0 of 9 failed; ``make signoff`` exited 0; ``--release``: SIGNOFF PASS, 30 passed, ``record`` included; record ``release-2.1.rst``, excerpts ``release-2.1c/``, figures ``signoff.csv``
 
-The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count), ``place.rst`` (placed timing from place-b to place-g), ``clock-tree.rst`` (the trunk, the tree builder's tree and repair one corner a session), ``backend-trial.rst`` (the first tree, repair and routing trial on the earlier placement), ``route.rst`` (route-g), ``closure.rst`` (place-h to eco-j), ``signoff.rst`` (signoff-g to signoff-j), ``release-1.0.rst`` (the changes before the release run, the release run and its release verdict), ``release-1.1.rst`` (the same for the first release run of 1.1), ``release-1.1b.rst`` (the release run that made 1.1) ``release-1.2.rst`` (the functional ECO of release 1.2, eco-a, eco-b and its release run), ``release-2.0.rst`` (dev-2.0 and the first release run of 2.0), ``release-2.0b.rst`` (the cause of its slew miss, dev-2.0b and the second release run), ``metal-2.1.rst`` (the metal-only form of release 2.1 and its release run) and ``release-2.1.rst`` (the defects of 2.0 at the pins, a trial tree and the release runs release-2.1 and release-2.1b).
+The records of the runs that decided something are ``synth-size.rst`` (the frame-slot count), ``place.rst`` (placed timing from place-b to place-g), ``clock-tree.rst`` (the trunk, the tree builder's tree and repair one corner a session), ``backend-trial.rst`` (the first tree, repair and routing trial on the earlier placement), ``route.rst`` (route-g), ``closure.rst`` (place-h to eco-j), ``signoff.rst`` (signoff-g to signoff-j), ``release-1.0.rst`` (the changes before the release run, the release run and its release verdict), ``release-1.1.rst`` (the same for the first release run of 1.1), ``release-1.1b.rst`` (the release run that made 1.1) ``release-1.2.rst`` (the functional ECO of release 1.2, eco-a, eco-b and its release run), ``release-2.0.rst`` (dev-2.0 and the first release run of 2.0), ``release-2.0b.rst`` (the cause of its slew miss, dev-2.0b and the second release run), ``metal-2.1.rst`` (the metal-only form of release 2.1 and its release run) and ``release-2.1.rst`` (the defects of 2.0 at the pins, a trial tree and the release runs release-2.1, release-2.1b and release-2.1c).
 ``place.png`` is the placed picture of release-2.0, drawn from its ``place.def`` by ``flow/place_image.py`` with the spare clusters and revision pairs marked, and ``final.png`` the routed picture of release-2.1b, each with its legend.
-``signoff.csv`` holds the main figures of release-2.1b's command run, written by its ``signoff run --record``.
+``signoff.csv`` holds the main figures of release-2.1b's command run, written by its ``signoff run --record``; release-2.1c's ``--record`` wrote the same figures.
 ``signoff-j/`` holds excerpts copied from signoff-j's logs: the check lines of the command run (``verdict.txt``, the lock line left out since it names a path outside the project), the own scripts' result lines (``own_checks.txt``), the views check's (``views_check.txt``) and the ECO's timing sessions (``eco_timing.txt``).
 ``release-1.0/`` holds the same excerpts of the release run, and the release verdict's check lines (``release_verdict.txt``).
 ``release-1.1/`` holds those of release-1.1, with the tree report (``cts_tree.txt``), the ``--release`` runs beside and after the command run (``release_verdict_parallel.txt``, ``release_verdict.txt``), the ``rtl`` check alone afterwards (``rtl_rerun.txt``) and the scan check at commit ac277d3 (``scan_rerun.txt``).
@@ -362,3 +372,4 @@ The records of the runs that decided something are ``synth-size.rst`` (the frame
 ``release-2.0b/`` holds those of release-2.0b: the command run's check lines (``verdict.txt``), the ECO's gate split, pads, route session and timing sessions (``eco.txt``), the own scripts' result lines (``own_checks.txt``), the ``s_axi_*`` output slack beside release 1.2's (``port_table.txt``) and the ``--release`` run's check lines (``release_verdict.txt``).
 ``release-2.1/`` holds those of release-2.1: the command run's check lines (``verdict.txt``), the tree gate, repair, route and ECO lines (``layout.txt``), the own scripts' result lines (``own_checks.txt``) and the ``s_axi_*`` output slack beside release 1.2's (``port_table.txt``).
 ``release-2.1b/`` holds those of release-2.1b: the command run's check lines (``verdict.txt``), the tree gate, repair, route and ECO lines (``layout.txt``), the own scripts' result lines (``own_checks.txt``) and the ``s_axi_*`` output slack beside release 1.2's (``port_table.txt``).
+``release-2.1c/`` holds those of release-2.1c: the command run's check lines (``verdict.txt``), the tree gate, repair, route and ECO lines of the stage logs (``layout.txt``), the own scripts', views check's and hold-buffer report's result lines (``own_checks.txt``) and the ``--release`` run's check lines (``release.txt``).

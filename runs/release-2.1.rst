@@ -144,3 +144,20 @@ The command run ended SIGNOFF PASS with 29 checks passed (``release-2.1b/verdict
 The views check and the hold-buffer report passed, and ``make signoff`` exited 0.
 The shift-mode hold buffers needed at SS fell from 2,313 to 581.
 ``signoff run --release`` was started on the same build at 19:46 UTC with its own output folder; it had not ended when this record was written.
+
+Release run release-2.1c
+------------------------
+
+The third release run is one ``make signoff RUN_NAME=release-2.1c`` at 12 threads and 12 jobs, in a fresh clone of commit 99f86d8 with an empty build folder, from 02:40 UTC on 2026-12-31, followed by ``signoff run signoff/argent_cmp.toml --release -j 12`` on the same build with its own output folder.
+Commit 99f86d8 changes the testbench, its run list in ``design.json`` and the specification's section Verification after release-2.1b's sources: the two ``grants`` runs hold each steady ``DEPTH`` read to the loop equation with ``KI`` 0, the second at ``KP`` 94 and ``SHIFT`` 9. The RTL, constraints and flow are release-2.1b's.
+
+The flow gave release-2.1b's tree gate lines, 1,001 hold pads, 0 routing violations, and 42 ECO pads routed to 0 violations in one session of 653 s (``release-2.1c/layout.txt``).
+Its final database is byte for byte release-2.1b's: the hold-buffer report reads the same SHA-256 prefix, 6abb67feb0a3d9d3.
+The command run ended SIGNOFF PASS with 29 checks passed, with the same figures as release-2.1b, which its ``--record`` wrote to ``signoff.csv`` unchanged (``release-2.1c/verdict.txt``); bench 18 of 18, gate-level simulation 24 of 24 on the synthesized and final netlists, coverage 99.1% of lines and 98.2% of branches, mutants 28 of 30 and 19 of 20, faults 12 of 12.
+The own scripts passed all nine items with the same result lines as release-2.1b, and the views check and the hold-buffer report passed (``release-2.1c/own_checks.txt``)::
+
+    check_clocks: shift SS: PASS insertion_clk_core: latest 337.5 ps, mean 308.7 ps, earliest 279.7 ps from the test_clk port
+    checks: 0 of 9 failed
+
+``make signoff`` ended at 04:55 UTC, 2 hours 15 minutes after it started.
+The ``--release`` run, from 05:20 to 05:54 UTC, ended SIGNOFF PASS with 30 checks passed, ``record`` included, and frozen, antenna, rebuilt and levels not applicable (``release-2.1c/release.txt``).

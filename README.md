@@ -10,7 +10,7 @@ The picture is the routed block of release 2.1, from its release run `release-2.
 The regfile column stands on the west edge, the grant-pool SRAM south of centre, the four reorder-buffer banks along the south edge in the east, and the uplink regfile on the east edge.
 `runs/place.png` shows release 2.0's placed block, with its cells coloured by unit, the spare clusters as black squares and the revision pairs as green ones.
 
-**Status: release 2.1 is signed off by `make signoff` in its release run `release-2.1b`: SIGNOFF PASS with 29 checks passed, and all nine own scripts, the views check and the hold-buffer report passed, so `make signoff` exited 0. `signoff/pending` is empty. The `signoff run --release` that followed on the same build had not ended when this README was written, so its verdict is not given here.**
+**Status: release 2.1 is signed off. Its release run `release-2.1c`, `make signoff` of a fresh clone of commit `99f86d8`, gave SIGNOFF PASS with 29 checks passed, and all nine own scripts, the views check and the hold-buffer report passed, so `make signoff` exited 0; the `signoff run --release` that followed on the same build gave SIGNOFF PASS with 30 checks passed. Its final database is byte for byte that of the earlier release run `release-2.1b`, and its figures are the same. `signoff/pending` is empty.**
 
 Release 2.1 is a new layout from synthesis on the outline, pins, macro places, power grid and clock-tree plan of release 2.0, with spare clusters and revision pairs as in 2.0.
 Its RTL adds the AXI error flag (`STATUS[4]`, `AXI_ERR`) and reads `REVISION` 0x0000_0201, and it mends three defects found by top-level simulation of release 2.0 with the flag:
@@ -28,7 +28,7 @@ The known weaknesses of each release are listed in the release notes.
 ## Targets and results
 
 Figures come from the release run `release-2.1b`: `make signoff RUN_NAME=release-2.1b` at 12 threads and 12 jobs in a fresh clone with an empty build folder, from commit `a1a060a`, brought forward during the run to `83ee44a` by fast-forward pulls that changed the tree stage alone, after which the run went on from the tree (run records, Release 2.1), where a row names no other run.
-The commits after `83ee44a` change documents, run records and `signoff/pending` only, so `make signoff` on main builds the same block.
+The commits after `83ee44a` change documents, run records, `signoff/pending` and the testbench only, so `make signoff` on main builds the same block: the release run `release-2.1c`, from commit `99f86d8` with the testbench's loop-equation check, built a final database byte for byte `release-2.1b`'s, and its command run gave the same figures, with bench, gate-level simulation, coverage, mutants and faults run on the new testbench (run records, Release run release-2.1c).
 Release 2.0's figure from its release run `release-2.0b` stands beside each.
 
 | target | limit | release-2.1b | release-2.0b |
@@ -57,8 +57,8 @@ Release 2.0's figure from its release run `release-2.0b` stands beside each.
 | netlist against synthesis and RTL | every point | `equiv` and `rtl` pass | pass |
 | bench goals | as locked | `core_cycles_per_block` 5.493, `uplink_rate_pct` 99.979, `overflow_blocks` 0, `accept_interval_cycles` 4.000 | 99.974% |
 | full grant with short grants, loop on from reset | no beat lost | `INGRESS_OVERFLOW` 0 with 4-, 8-, 12-block grants at 20 Gb/s and 3-, 6-block grants at 25 Gb/s (bench `full_grant`, 30,000 cycles a case) | 1,470 to 4,410 beats lost at 20 Gb/s in 120,000 cycles |
-| mutants, all / control | 85% / 70% | 93% (28 of 30) / 95% (19 of 20) | 93% / 85% |
-| coverage, lines / branches | 90% / 90% | 99.1% / 98.2% | 98.9% / 98.2% |
+| mutants, all / control | 85% / 70% | 93% (28 of 30) / 95% (19 of 20), the same in `release-2.1c` with the loop-equation check | 93% / 85% |
+| coverage, lines / branches | 90% / 90% | 99.1% / 98.2%, the same in `release-2.1c` | 98.9% / 98.2% |
 | faults | each caught | 12 of 12 (the SLVERR logic, the revision value and the AXI error flag) | 7 of 7 |
 | views accepted by a top | every pin and arc | pass; port slacks within 0.002 ps at inputs and 1.81 ps at outputs (`make views_check`) | pass |
 
@@ -84,6 +84,7 @@ A fresh-clone run of `.ci/run` with an empty home at commit `a1a060a`, with `CI_
 | `make signoff` | release 2.1: the block from synthesis to GDS and its views, the whole `signoff/argent_cmp.toml` run with `--record`, the own scripts, the views check and the hold-buffer report |
 
 `make signoff` took about 2 hours 45 minutes from the tree stage in the release run `release-2.1b` at 12 threads on this machine, with synthesis and placement about 15 minutes before it; the tree stage was run three times on the way (run records, Release 2.1).
+In the release run `release-2.1c`, from an empty build folder at 12 threads, it took 2 hours 15 minutes in all, and `signoff run --release` on its build 34 minutes.
 It exits with an error while any own check misses or the verdict is neither PASS nor OPEN.
 `make check_ports` reads the parasitics that the signoff command extracted, so it runs after `signoff run` on the same database.
 The backend stages take their thread count from `FLOW_THREADS` (12 unless set), which is part of each stage's inputs; placement runs at 8 threads always.
