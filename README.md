@@ -69,8 +69,8 @@ It compares the locked limits, synthesizes, then builds the flow through placeme
 On the placed database it holds the constraints to their limits with `signoff run --early`, checks the floorplan and scan targets, shows the floorplan and spare checks failing on bad copies, and shifts a pattern through every chain.
 It fails on any step that fails or leaves no result, and on a step that ran but is not counted.
 Its aim is under 30 minutes.
-The last full CI landing passed in 1,177 s with the metal-only steps that are now gone.
-A fresh-clone run of `.ci/run` with an empty home at commit `a1a060a`, with `CI_JOBS=11` beside the placement of the release run `release-2.1b`, passed all 12 counted steps in about 26 minutes.
+The CI of the last landing, at commit `9df5b1e`, passed in 1,120 s.
+A fresh-clone run of `.ci/run` with an empty home at commit `40a853c`, with `CI_JOBS=11` and nothing else running on the machine, passed all 12 counted steps in about 25 minutes.
 
 | target | what it builds |
 |---|---|
